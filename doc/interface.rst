@@ -170,12 +170,80 @@ cycle in which both ``valid`` and ``ready`` are high. Once ``valid`` is high
 the sender holds it and the payload unchanged until the transfer. ``ready``
 may change in any cycle and does not depend on ``valid`` in the same cycle.
 
-The vertex return is a credit link. The block holds eight credits. In the
-eight cycles after ``rst_n`` is released and the core leaves reset, the block
-pulses ``vtx_credit`` once a cycle, which hands all eight to vertex fetch.
-Vertex fetch sends a vertex only while it holds a credit, and the block
-returns one credit for each vertex that leaves its input buffer. Vertex
-fetch counts the credits itself, and a vertex sent without a credit is lost.
+The vertex return is a credit link, described under Vertex return below.
+
+Vertex return
+-------------
+
+The block has an input buffer of eight vertices and so holds eight credits.
+Vertex fetch sends a vertex only while it holds a credit, one vertex a clock
+at most, and counts the credits itself. The block returns one credit for each
+vertex that leaves its input buffer, as one cycle of ``vtx_credit`` high. The
+buffer drains one vertex a clock whatever the lanes do, so a vertex that
+transfers at edge ``n`` has its credit returned in a cycle that starts no
+later than edge ``n + 3``. A credit loop of eight clocks carries one vertex a
+clock, which leaves vertex fetch four clocks from seeing ``vtx_credit`` high
+to the transfer of the vertex that it pays for. A vertex sent without a credit
+is lost, and the block does not report it.
+
+Every miss is answered by exactly one vertex on ``vtx_slot`` equal to its
+``miss_slot``. Returns may come in any order, and at most one miss per slot
+is outstanding. For the block to take one new vertex a clock, the fetch
+round trip (from the edge at which a miss transfers to the edge at which its
+vertex transfers) must be at most 28 clocks. Beyond that, the block takes
+``62 / (34 + T)`` new vertices a clock for a round trip of ``T`` clocks, as
+derived in Hillock-CCV specification (section Fetch round trip).
+
+Reset at the ports
+------------------
+
+``rst_n`` resets the core and ``jtag_trst_n`` the TAP. Their minimum lengths
+and what each does inside the block are given in Hillock-CCV specification
+(section Resets). The core is in reset in every cycle in which its
+synchronized reset is high, which begins two or three ``clk`` edges after
+``rst_n`` falls and ends two or three edges after it rises, by where each
+change falls against ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - while the core is in reset
+     - first cycle after reset
+     - from the next edge
+   * - ``cmd_ready``
+     - low
+     - low
+     - high while the command input has room
+   * - ``miss_valid``
+     - low
+     - low
+     - by traffic
+   * - ``tri_valid``
+     - low
+     - low
+     - by traffic
+   * - ``vtx_credit``
+     - low
+     - low
+     - high for eight cycles, then one cycle a vertex
+   * - ``cmd_valid``, ``vtx_valid``, ``miss_ready``, ``tri_ready``
+     - ignored
+     - sampled
+     - sampled
+
+So no port accepts a transfer while the core is in reset. A command offered
+in the first cycle after reset transfers at the edge after ``cmd_ready``
+rises, since the source holds it. A transfer that completed before the core
+entered reset is lost with the rest of the core's state. Vertex fetch and
+raster setup must be reset by the same ``rst_n``, so that vertex fetch starts
+with no credits and no vertex or credit from before a reset is seen after it.
+
+``jtag_trst_n`` and five TCK cycles with ``jtag_tms`` high both put the TAP
+in Test-Logic-Reset. There ``jtag_tdo`` is low, the instruction is IDCODE,
+test mode is off and the BIST request is low. Neither reset of one domain
+changes the ports of the other, except that a BIST run ends when the TAP is
+reset (see Where requests meet).
 
 Index beats
 -----------
@@ -289,3 +357,193 @@ even ``i`` and ``(vi+1, vi, vi+2)`` for odd ``i``. A fan triangle ``i`` is
    * - small
      - 3
      - the bounding box is narrower and lower than one pixel
+
+The flags and the cull decision are defined bit for bit in Hillock-CCV
+arithmetic (section Cull decision). A culled triangle does not appear on the
+bus. Survivors leave in the order of the index stream.
+
+Latency and throughput
+----------------------
+
+A triangle whose three slots were valid when its last index was looked up
+transfers on ``tri`` at most 18 ``clk`` edges after the edge at which the beat
+holding its last index transferred on ``cmd``. The bound holds while nothing
+earlier in the stream is still waiting, no BIST is pending and ``tri_ready``
+is high from the beat's transfer on. The bench asserts the bound on every
+such triangle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - seen at the ports
+     - figure
+     - goal
+   * - strips whose vertices hit, half the triangles culled and interleaved
+       with survivors
+     - ``LANES`` triangles decided a clock, a 4-index beat taken every two
+       clocks at two lanes, a survivor on ``tri`` every clock
+     - ``strip_triangles_per_kcycle``, 2,000 at two lanes
+     - 1,900
+   * - unique indices, fetch round trip of 28 clocks
+     - one miss and one vertex a clock
+     - ``new_vertices_per_kcycle``, 1,000
+     - 950
+   * - nothing culled
+     - one survivor a clock, the output busy every clock
+     - ``survivors_per_kcycle``, 1,000
+     - 950
+
+The bench prints each figure as a line ``FIGURE name value`` in its run.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a vertex write and a read of one slot in one cycle
+     - cannot happen, because a slot's valid bit is set the cycle after its
+       write and only valid slots are read (the macro models return X if it
+       did)
+   * - one index in two consecutive beats
+     - the later beat takes the earlier beat's slot (previous-beat match), so
+       the index never has two slots
+   * - the same index twice in one beat
+     - merged into one slot and one miss
+   * - an index whose old slot the previous beat is reallocating, or whose
+       slot is among the eight from the pointer
+     - a miss in a new slot, and the old tag is cleared
+   * - a fan's first index
+     - always fetched into a fan anchor (slot 62 or 63), even when it is
+       cached, and never merged with or matched against other indices
+   * - vertex returns
+     - in any order, each to its own slot; triangles still leave in stream
+       order
+   * - a hit and a release of one slot in one cycle
+     - the hit wins and the slot stays in use
+   * - a configuration packet between two triangles
+     - applies between them in every lane
+   * - a viewport packet inside a primitive
+     - ends the primitive, waits until every outstanding miss is written, then
+       applies, so no triangle mixes two viewports
+   * - a fan start whose anchor is still in use
+     - the beat is split there, so earlier indices and restarts go on and the
+       rest waits for the anchor
+   * - a BIST request during traffic
+     - waits until the core is idle (no miss outstanding, queues and lanes
+       empty, no primitive open, every slot free), so the source must end the
+       open primitive and pause
+   * - a BIST start and a command in one cycle
+     - BIST never starts at an edge at which a command transfers, and from its
+       start to its end ``cmd_ready`` is low
+   * - the BIST request falling during a run, or ``jtag_trst_n``
+     - the run ends early, every tag and valid bit is cleared, and no result
+       is reported
+   * - ``rst_n`` during a run
+     - the run stops, and a request still high starts a new run once the core
+       leaves reset
+   * - IDCODE or BYPASS during traffic
+     - no effect on traffic
+   * - SCAN during traffic
+     - not allowed in function, because while SCAN is the instruction the core
+       reset bypasses its synchronizer, and the block makes no promise about
+       traffic
+   * - a vertex arrival and a credit return in one cycle
+     - independent
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1. ``jtag_tms`` and ``jtag_tdi`` are sampled on the
+rising edge of ``jtag_tck``. ``jtag_tdo`` changes on the falling edge and is
+low outside Shift-IR and Shift-DR. The instruction register has four bits and
+loads ``4'b0001`` in Capture-IR. The instruction, test mode and the BIST
+request take their new values on the falling edge of TCK in Update-IR or
+Update-DR. Registers shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+     - effect
+   * - ``4'h1``
+     - IDCODE (after reset)
+     - IDCODE, 32 bits
+     - none
+   * - ``4'h8``
+     - SCAN
+     - one bit, captures 0
+     - test mode on while it is the instruction
+   * - ``4'h9``
+     - BIST
+     - BIST, 8 bits
+     - request on Update-DR
+   * - ``4'hF`` and every other code
+     - BYPASS
+     - one bit, captures 0
+     - none
+
+IDCODE is ``32'h1C5C_0001``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - ``4'h1``
+   * - 27:12
+     - part number
+     - ``16'hC5C0``
+   * - 11:1
+     - manufacturer identity
+     - ``11'h000``
+   * - 0
+     - fixed
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST bits
+     - shifted in (Update-DR)
+     - captured (Capture-DR)
+   * - 0
+     - request level
+     - the current request
+   * - 1
+     - ignored
+     - done
+   * - 2
+     - ignored
+     - pass
+   * - 7:3
+     - ignored
+     - number of the first failing macro, 31 when none has failed
+
+Done is 1 from the end of a completed run until the request is set low.
+Pass and the failing macro are valid only with done, and read 0 and 31
+while done is 0. Done reaches the TAP through a synchronizer and is captured
+as 1 no earlier than three TCK cycles after the run ends. Macro numbers are
+those of Hillock-CCV specification (section Memories). When several macros
+fail first in one cycle, the lowest number is reported.
+
+A BIST test runs in this order.
+
+1. End the open primitive with a restart index or a topology packet, and stop
+   sending commands.
+2. Load BIST and shift ``8'h01`` through the BIST register. Update-DR raises
+   the request, and the run starts once the core is idle.
+3. Capture the BIST register until done reads 1, then read pass and the
+   failing macro.
+4. Shift ``8'h00`` to drop the request, which clears the result.
+
+Traffic may resume as soon as ``cmd_ready`` rises at the end of the run. The
+run clears every tag and valid bit, so the first indices after it miss.

@@ -1,0 +1,185 @@
+Hillock-CCV design review
+=========================
+
+Before design work the plan was checked by working concrete cases through it:
+the slot protocol, area and pins against the floorplan, budgets across
+boundaries, and the clock and power plans. Each row is a fault shown by its
+failing case, with the fix that Hillock-CCV specification now carries and the
+test or run that covers it. R1 to R14 came from the first pass. R15 to R20
+came from a second pass over the slot protocol, the flags and the mode
+changes, after the first fixes. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Beats ``{10,11,12,13}`` then ``{12,11,14,13}``: the second is compared
+       while the first allocates, so 11, 12 and 13 miss twice and take two
+       slots each. A later lookup of 12 matches two tags and the encoder
+       returns a third slot.
+     - serious
+     - Compare each beat with the previous beat's indices and take that
+       beat's slot on a match. Assert that a ring match has at most one bit.
+     - pipeline model, ``+test=review_cases``, the RTL assertion in every run
+   * - R2
+     - A beat hits slot ``P + 6`` with its last index, the next carries one
+       index and the one after four misses. The lookup waits for a slot that
+       only the stalled beat can free, or overwrites a slot still in use.
+     - serious
+     - Every slot a beat allocates must be free. A hit among the eight slots
+       from the pointer is a miss and its tag is cleared.
+     - pipeline model, ``+test=review_cases``
+   * - R3
+     - Fan A of 40 vertices, a restart, a three-vertex fan, a restart, fan C:
+       C's anchor reuses A's slot while A's triangles are in flight, or a
+       63-vertex fan counted in the mark pins the ring.
+     - serious
+     - Anchors 62 and 63 outside the ring and the mark, each with a busy bit
+       cleared when its fan's mark-only entry retires. Fans take them in
+       turn.
+     - message model, pipeline model, ``+test=topologies``
+   * - R4
+     - A 40-vertex mesh drawn again and again only hits, so idle slots keep
+       old numbers that read as busy after the counter wraps. Two-index
+       strips never release. A slot freed before its late return arrives is
+       overwritten by it.
+     - serious
+     - 13-bit occurrences, a free bit per slot set only with the vertex
+       valid, and a mark-only entry at the end of every primitive.
+     - pipeline model, ``+test=workload`` (past the wrap),
+       ``+test=topologies``
+   * - R5
+     - ``rst_n`` alone with misses outstanding: vertex fetch, not reset,
+       returns old vertices into slots of new indices and holds more credits
+       than the buffer has. BIST, which held the core in reset, did the same.
+     - serious
+     - ``rst_n`` also resets vertex fetch and raster setup (integration
+       rule). BIST no longer resets the core. It waits for idle, holds
+       ``cmd_ready`` low and clears every tag and valid bit.
+     - ``+test=resets``, ``+test=crossings``, ``+test=tap_bist``
+   * - R6
+     - W = NaN, or the position (0, 0, 0, 0): no compare is true, the vertex
+       is mapped, and the triangle leaves with meaningless coordinates and
+       needs-clip clear.
+     - serious
+     - Not-finite and W-not-positive bits in the cull record. NaN culls,
+       infinity and W not above zero set needs-clip, and the outcode compares
+       are written so that NaN sets them.
+     - reference model, ``+test=special_values``
+   * - R7
+     - The 18-cycle bound had no spare: the fourth triangle of a beat left
+       at 18 once the lane register and the three-stage multiply were
+       counted. At peak load the queue filled and a hit triangle waited about
+       1,000 cycles.
+     - serious
+     - Every register counted (first triangle 14, fourth 17). The lookup runs
+       ahead only while the assembler waits for a vertex, otherwise
+       ``cmd_ready`` holds the stream.
+     - latency assertion in every run, ``+test=workload``
+   * - R8
+     - 62 slots at one new vertex a clock: a slot lives at least 34 clocks in
+       the block, so the rate holds only up to a round trip of 28 clocks. At
+       100 clocks it is 463 per 1,000.
+     - serious
+     - The specification states the round trip and ``62 / (34 + T)`` beyond
+       it. The fetch model uses 28.
+     - ``+test=unique``
+   * - R9
+     - 58 mW over 145 x 185 um (2.2 W/mm2, 6.4 W/mm2 over the attribute
+       macros) with twelve alternating bumps drops 3.4 to 6.8% on a plain
+       mesh, against 2.4%.
+     - serious
+     - M8 and M9 straps sized from the estimate, denser M5 to M7 over the
+       east column, each pad a set of source points.
+     - IR run on the first floorplan, sign-off ``ir``
+   * - R10
+     - Choosing ``LANES`` by nearest cell count picks one lane if two lanes
+       come above about 106,000 cells, and one lane cannot reach the strip
+       goal of 1,900.
+     - serious
+     - The rule stands, and a change of ``LANES`` re-locks the strip goal.
+     - first synthesis run
+   * - R11
+     - A packet written into a lane register in one cycle changes the
+       decision of a triangle dealt a cycle earlier.
+     - minor
+     - Packets travel down each lane as entries and update each stage's copy
+       as they pass.
+     - ``+test=configs``
+   * - R12
+     - March C- reading and writing one 1R1W address in one cycle, which the
+       macro model returns as X.
+     - minor
+     - Write one cycle after the read, with a one-cycle gap at each change
+       of direction.
+     - ``+test=tap_bist``, BIST simulation on the final netlist
+   * - R13
+     - A chain ordered by placement alone ends on a synchronizer's first
+       stage beside the south pins.
+     - minor
+     - Synchronizer stages stitched in order, first stage first, and no chain
+       ends on a first stage.
+     - chain report, sign-off ``crossings``
+   * - R14
+     - Runs of eight survivors then eight culled triangles hold the strip
+       figure near 1,333.
+     - minor
+     - The workload interleaves culled and surviving triangles.
+     - ``+test=workload``
+   * - R15
+     - Beats ``[m m m h]`` with ``h`` repeated: ``h`` always takes the
+       previous beat's slot and is never judged by the window. After 21 beats
+       the pointer needs ``h``'s slot, which only a triangle of the waiting
+       beat can release, and the lookup hangs.
+     - serious
+     - Resolve the slot first (previous-beat match over tag match), then
+       apply the window to the resolved slot in the allocation cycle.
+     - pipeline model, ``+test=review_cases``
+   * - R16
+     - Pointer at 10, slot 10 free and tagged A. Beat ``[B]`` takes slot 10
+       while beat ``[A]`` is compared and still sees tag A. The window then
+       covers 11 to 18, so A hits and its triangle gets B's position.
+     - serious
+     - In the allocation cycle, reject tag matches on the slots that the
+       previous beat allocated, unless the index matched that beat's own.
+     - pipeline model, ``+test=review_cases``
+   * - R17
+     - Beats ``[a0 a1 a2 R]``, ``[b0 a0 b2 R]``, ``[c0 c1 c2 R]``: the second
+       ``a0`` takes anchor 62 as an ordinary vertex, 62 is freed with the
+       first fan, ``c0`` is fetched into it, and ``(b0, a0, b2)`` reads
+       ``c0``. Merging ``[a0 R b0 a0]`` inside a beat fails the same way.
+     - serious
+     - Anchor occurrences take no part in the previous-beat match or the
+       merge, in either direction. A fan's first index is always fetched into
+       its anchor and other indices are looked up only in the ring.
+     - pipeline model, message model, ``+test=review_cases``
+   * - R18
+     - Fan A holds 62, then beat ``[R b0 R c0]``: ``b0`` takes 63 and ``c0``
+       waits for 62, but fan A ends only with the first ``R``, which is in
+       the waiting beat. The block hangs.
+     - serious
+     - Split the beat at a fan start whose anchor is busy. Earlier indices
+       and restarts go on, the rest waits. A one-index fan forms no triangle.
+     - pipeline model, ``+test=review_cases``, ``+test=topologies``
+   * - R19
+     - One corner at clip (0, 0, -1, 0.5) and two inside: finite, W above
+       zero, inside the guard band and not trivially rejected, so it leaves
+       mapped with needs-clip clear and depth -2.
+     - serious
+     - Needs-clip is also set when a corner has its near or far outcode bit,
+       after trivial reject.
+     - reference model, ``+test=special_values``
+   * - R20
+     - A strip sends ``v0 v1 v2`` and pauses. The core looks idle, BIST runs
+       and clears the valid bits, and ``(v1, v2, v3)`` then waits forever. A
+       viewport packet there mixes two viewports in one triangle.
+     - serious
+     - BIST starts only with no primitive open and every slot free. A
+       viewport packet ends the open primitive, as a restart does.
+     - ``+test=tap_bist``, ``+test=configs``
