@@ -1,0 +1,155 @@
+// Memory BIST of the whole block through its TAP, for the RTL or a netlist
+`timescale 1ns/100fs
+module bist_netlist_tb;
+
+  localparam logic [3:0]  IR_BIST   = 4'h9;
+  localparam logic [31:0] IDCODE    = 32'h1C5C_0001;
+  localparam int          MAX_POLLS = 100;
+
+  // Clocks
+  logic clk = 1'b0;
+  logic tck = 1'b0;
+
+  always #0.3545 clk = !clk;
+
+  // Ports
+  logic         rst_n = 1'b1;
+  logic         jtag_trst_n = 1'b1;
+  logic         jtag_tms = 1'b1;
+  logic         jtag_tdi = 1'b0;
+  wire          jtag_tdo;
+  wire          cmd_ready;
+  wire          miss_valid;
+  wire  [31:0]  miss_index;
+  wire  [5:0]   miss_slot;
+  wire          vtx_credit;
+  wire          tri_valid;
+  wire  [767:0] tri_data;
+  wire  [3:0]   tri_flags;
+  wire  [15:0]  scan_out;
+
+  ccv dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cmd_valid   (1'b0),
+    .cmd_ready   (cmd_ready),
+    .cmd_config  (1'b0),
+    .cmd_count   (3'd0),
+    .cmd_data    (128'd0),
+    .miss_valid  (miss_valid),
+    .miss_ready  (1'b1),
+    .miss_index  (miss_index),
+    .miss_slot   (miss_slot),
+    .vtx_valid   (1'b0),
+    .vtx_slot    (6'd0),
+    .vtx_position(128'd0),
+    .vtx_handle  (16'd0),
+    .vtx_credit  (vtx_credit),
+    .tri_valid   (tri_valid),
+    .tri_ready   (1'b1),
+    .tri_data    (tri_data),
+    .tri_flags   (tri_flags),
+    .jtag_tck    (tck),
+    .jtag_tms    (jtag_tms),
+    .jtag_tdi    (jtag_tdi),
+    .jtag_tdo    (jtag_tdo),
+    .jtag_trst_n (jtag_trst_n),
+    .scan_en     (1'b0),
+    .scan_in     (16'd0),
+    .scan_out    (scan_out)
+  );
+
+  // JTAG access, TMS and TDI change while TCK is low
+  task automatic tap_clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    jtag_tms = tms_value;
+    jtag_tdi = tdi_value;
+    #10;
+    tdo_value = jtag_tdo;
+    tck = 1'b1;
+    #10;
+    tck = 1'b0;
+  endtask
+
+  task automatic tap_move(input logic tms_value);
+    logic ignored;
+    tap_clock(tms_value, 1'b0, ignored);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] value);
+    logic ignored;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++)
+      tap_clock(i == 3, value[i], ignored);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_data(input int length, input logic [31:0] value, output logic [31:0] captured);
+    captured = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < length; i++)
+      tap_clock(i == length - 1, value[i], captured[i]);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Test sequence
+  logic [31:0] captured;
+  int          polls;
+
+  initial begin
+    // Both resets together, then the core's synchronizer and credit return
+    #5;
+    rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    repeat (40) @(posedge clk);
+    #1;
+    jtag_trst_n = 1'b1;
+    rst_n = 1'b1;
+    repeat (100) @(posedge clk);
+    tap_move(1'b0);
+
+    // IDCODE is the instruction after reset
+    tap_data(32, 32'd0, captured);
+    if (captured !== IDCODE)
+      $fatal(1, "BIST NETLIST FAIL: IDCODE %h, expected %h", captured, IDCODE);
+
+    // Request and poll until done
+    tap_instruction(IR_BIST);
+    tap_data(8, 32'h01, captured);
+    polls = 0;
+    do begin
+      tap_data(8, 32'h01, captured);
+      polls++;
+    end while (captured[1] !== 1'b1 && polls < MAX_POLLS);
+
+    $display("BIST status %h after %0d polls: done %b pass %b first fail %0d",
+             captured[7:0], polls, captured[1], captured[2], captured[7:3]);
+    if (captured[1] !== 1'b1)
+      $fatal(1, "BIST NETLIST FAIL: done not seen");
+    if (captured[2] !== 1'b1 || captured[7:3] !== 5'd31)
+      $fatal(1, "BIST NETLIST FAIL: macro %0d failed", captured[7:3]);
+
+    // Done falls with the request
+    tap_data(8, 32'h00, captured);
+    repeat (10) tap_move(1'b0);
+    tap_data(8, 32'h00, captured);
+    if (captured[7:0] !== 8'hF8)
+      $fatal(1, "BIST NETLIST FAIL: status %h after the request fell", captured[7:0]);
+
+    $display("BIST NETLIST PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #200000;
+    $fatal(1, "BIST NETLIST FAIL: watchdog");
+  end
+
+endmodule
