@@ -1,6 +1,7 @@
 // Hillock-CCV clip-cull-viewport front end.
 module ccv #(
-  parameter int LANES = 2
+  // Set from the first synthesis: 83,859 cells at one lane, 119,969 at two
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
