@@ -1,0 +1,76 @@
+# Hillock-CCV: synthesis and layout of the ccv level
+DESIGN := ccv
+BUILD := build/$(DESIGN)
+
+include tools/tools.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW := flow/lib.tcl flow/$(DESIGN)/config.tcl
+SCAN_SWAP := $(wildcard flow/scan/swap.tcl flow/scan/scan_clock.tcl)
+SCAN_STITCH := $(wildcard flow/scan/stitch.tcl flow/scan/chain_order.tcl flow/scan/scan_clock.tcl)
+
+# LANES=N overrides the RTL's default
+PARAMETERS := $(if $(LANES),LANES=$(LANES))
+
+.PHONY: synth floorplan pdn ir place early check cell_mix FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+# $(call inputs,STAGE,FILES,SETTINGS,EARLIER): STAGE/inputs.sha holds the hash of the files and
+# settings. It is rewritten only when these change, so a stage is redone when the content of
+# its inputs changes, never for a new date alone. EARLIER is built first.
+define inputs
+$(BUILD)/$(1)/inputs.sha: FORCE | $(4)
+	@mkdir -p $$(@D)/reports
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+$(eval $(call inputs,synth,$(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES),$(PARAMETERS) $(SYNTH_SETTINGS)))
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(call run_synth,$(DESIGN),$(RTL),constraints/$(DESIGN)_func.sdc,$@,$(BUILD)/synth/reports,$(PARAMETERS))
+
+# Layout stages, each from the database of the one before
+define stage
+$(eval $(call inputs,$(1),$(2) $(FLOW) flow/$(DESIGN)/$(1).tcl $(CONSTRAINTS) $(PNR_TOOL_FILES) $(3),$(TOOL_SETTINGS),$(2)))
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	FLOW_DESIGN=$(DESIGN) FLOW_BUILD=$(BUILD) FLOW_STAGE=$(1) FLOW_INPUT=$(2) \
+	$$(call run_stage,flow/$(DESIGN)/$(1).tcl,$(BUILD)/$(1)/reports/$(1).log)
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(SCAN_SWAP)))
+$(eval $(call stage,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
+$(eval $(call stage,place,$(BUILD)/pdn/$(DESIGN).odb,$(SCAN_STITCH)))
+
+# Static IR drop of the grid at the estimated peak load
+ir: $(BUILD)/ir/reports/ir.txt
+$(eval $(call inputs,ir,$(BUILD)/pdn/$(DESIGN).odb $(FLOW) flow/$(DESIGN)/ir.tcl $(PNR_TOOL_FILES),$(TOOL_SETTINGS),$(BUILD)/pdn/$(DESIGN).odb))
+$(BUILD)/ir/reports/ir.txt: $(BUILD)/ir/inputs.sha
+	FLOW_DESIGN=$(DESIGN) FLOW_BUILD=$(BUILD) FLOW_STAGE=ir FLOW_INPUT=$(BUILD)/pdn/$(DESIGN).odb \
+	$(call run_stage,flow/$(DESIGN)/ir.tcl,$(BUILD)/ir/reports/ir.log)
+
+# Constraints and taps of the placed design, before routing
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/flow/early
+
+# Floorplan targets of the placed design and the flow's settings
+check: $(BUILD)/place/$(DESIGN).odb
+	CHECK_DB=$(BUILD)/place/$(DESIGN).odb CHECK_NETLIST=$(BUILD)/synth/$(DESIGN).v \
+	$(call run_stage,scripts/check_floorplan.tcl,$(BUILD)/place/reports/check_floorplan.txt); \
+	status=$$?; grep -E "pass|FAIL|check" $(BUILD)/place/reports/check_floorplan.txt; exit $$status
+
+# SLVT share and hold-buffer share of the placed design (STAGE=cts and later once they exist)
+STAGE ?= place
+cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
+	CHECK_DB=$(BUILD)/$(STAGE)/$(DESIGN).odb \
+	$(call run_stage,scripts/check_cell_mix.tcl,$(BUILD)/$(STAGE)/reports/cell_mix.txt); \
+	status=$$?; grep -E "pass|FAIL|check_cell_mix" $(BUILD)/$(STAGE)/reports/cell_mix.txt; exit $$status
+
+# Stages from the clock tree on
+-include flow/backend.mk

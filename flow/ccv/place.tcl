@@ -1,0 +1,76 @@
+# Placement of the ccv level: timing-driven global placement, scan stitch, repair and legal placement
+source flow/lib.tcl
+
+open_stage $::env(FLOW_INPUT)
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_dont_use $layout_dont_use
+
+# First placement inside the units' fences of the floorplan, which are then released
+global_placement -density 0.70
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Port buffers: each switching port is driven or read by a buffer at its pin
+buffer_ports -inputs -outputs
+
+# Timing-driven placement against the functional constraints at the slow corner
+global_placement -timing_driven -incremental -density 0.70
+report_timing_summary global_place
+
+# Scan chains, stitched by where the flops now stand
+# The scan ports join their chains only now, and scan_en is held by case analysis in this mode,
+# which buffer_ports passes over, so each gets its buffer here.
+if {[file exists flow/scan/stitch.tcl]} {
+    set ::env(SCAN_CHAIN_DIR) $stage_dir/scan
+    source flow/scan/stitch.tcl
+    foreach port [get_ports {scan_en scan_in[*] scan_out[*]}] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_port
+    }
+    global_placement -timing_driven -incremental -density 0.70
+}
+run_hook place
+
+# Slew, capacitance and fanout, a first setup repair, then legal places
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_summary place
+
+# Setup misses by unit, for the RTL's owners
+set ends $reports/place_ends.txt
+report_checks -path_delay max -group_path_count 100000 -format end -slack_max 0 -digits 1 > $ends
+set misses [dict create]
+set file [open $ends]
+while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s.*\s(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+        regsub {/[^/]+$} $pin {} pin
+        set unit [lindex [split [string map {\\ {}} $pin] .] 0]
+        if {[string match g_lane* $unit]} {
+            regexp {^g_lane\[[0-9]+\]\.u_lane\.[a-z_]+} [string map {\\ {}} $pin] unit
+        }
+        dict lappend misses $unit $slack
+    }
+}
+close $file
+set summary [open $reports/place_units.txt w]
+puts $summary [format "%-28s %8s %10s %12s" unit endpoints worst_ps total_ps]
+dict for {unit slacks} $misses {
+    puts $summary [format "%-28s %8d %10.1f %12.1f" $unit [llength $slacks] [tcl::mathfunc::min {*}$slacks] \
+        [tcl::mathop::+ {*}$slacks]]
+}
+close $summary
+
+save_stage
+write_def $stage_dir/$design.def
