@@ -74,3 +74,4 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 
 # Stages from the clock tree on
 -include flow/backend.mk
+-include ci.mk

@@ -24,7 +24,9 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -density 0.70
 report_timing_summary global_place
 
-# Scan chains, stitched by where the flops now stand
+# Scan chains, stitched by where the flops now stand. No global placement follows, because an
+# incremental one moved stitched flops apart (stitches from 40 to 130 um); repair and legal
+# placement move cells only a little.
 # The scan ports join their chains only now, and scan_en is held by case analysis in this mode,
 # which buffer_ports passes over, so each gets its buffer here.
 if {[file exists flow/scan/stitch.tcl]} {
@@ -34,7 +36,6 @@ if {[file exists flow/scan/stitch.tcl]} {
         set net [[$block findBTerm [get_full_name $port]] getNet]
         insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_port
     }
-    global_placement -timing_driven -incremental -density 0.70
 }
 run_hook place
 
