@@ -134,6 +134,7 @@ module ccv #(
   logic [3:0]   command_restart;
   logic         command_ready;
   logic         assembler_waiting;
+  logic         lookup_fetching;
   logic [2:0]   assembler_consumed;
   logic         cmd_idle;
   logic         bist_hold;
@@ -155,6 +156,7 @@ module ccv #(
     .out_restart       (command_restart),
     .out_ready         (command_ready),
     .assembler_waiting (assembler_waiting),
+    .fetching          (lookup_fetching),
     .assembler_consumed(assembler_consumed),
     .bist_active       (bist_active),
     .bist_hold         (bist_hold),
@@ -205,6 +207,7 @@ module ccv #(
     .viewport_data (viewport_data),
     .bist_active   (bist_active),
     .bist_clear    (bist_clear),
+    .fetching      (lookup_fetching),
     .idle          (lookup_idle)
   );
 
@@ -212,22 +215,24 @@ module ccv #(
   logic miss_idle;
 
   ccv_miss_queue u_miss_queue (
-    .clk       (clk),
-    .core_reset(core_reset),
-    .in_valid  (lookup_miss_valid),
-    .in_index  (lookup_miss_index),
-    .in_slot   (lookup_miss_slot),
-    .room      (miss_room),
-    .miss_valid(miss_valid),
-    .miss_ready(miss_ready),
-    .miss_index(miss_index),
-    .miss_slot (miss_slot),
-    .idle      (miss_idle)
+    .clk        (clk),
+    .core_reset (core_reset),
+    .test_enable(scan_en),
+    .in_valid   (lookup_miss_valid),
+    .in_index   (lookup_miss_index),
+    .in_slot    (lookup_miss_slot),
+    .room       (miss_room),
+    .miss_valid (miss_valid),
+    .miss_ready (miss_ready),
+    .miss_index (miss_index),
+    .miss_slot  (miss_slot),
+    .idle       (miss_idle)
   );
 
   // Index queue
   logic         head_valid;
-  logic [127:0] head_entry;
+  logic [3:0]   head_bypass;
+  logic [127:0] head_queued;
   logic         head_done;
   logic         queue_empty;
 
@@ -238,7 +243,8 @@ module ccv #(
     .in_entry   (lookup_entry),
     .room       (queue_room),
     .head_valid (head_valid),
-    .head_entry (head_entry),
+    .head_bypass(head_bypass),
+    .head_queued(head_queued),
     .head_done  (head_done),
     .empty      (queue_empty),
     .bist_en    (bist_active),
@@ -266,6 +272,7 @@ module ccv #(
   ) u_vertex_in (
     .clk          (clk),
     .core_reset   (core_reset),
+    .test_enable  (scan_en),
     .vtx_valid    (vtx_valid),
     .vtx_slot     (vtx_slot),
     .vtx_position (vtx_position),
@@ -300,7 +307,9 @@ module ccv #(
     .clk         (clk),
     .core_reset  (core_reset),
     .head_valid  (head_valid),
-    .head_entry  (head_entry),
+    .head_bypass (head_bypass),
+    .head_input  (lookup_entry),
+    .head_queued (head_queued),
     .head_done   (head_done),
     .slot_valid  (slot_valid),
     .tin_valid   (tin_valid),
@@ -461,10 +470,13 @@ module ccv #(
   );
 
   // Idle for BIST: nothing in flight, no primitive open and every slot free.
-  // A waiting request closes cmd_ready once the core is quiet, and the run
-  // may start only with cmd_ready low, so no command transfers at its start.
+  // A waiting request closes cmd_ready once the core is quiet. The run may
+  // start only after a cycle that was quiet with cmd_ready already low and
+  // the hold up, and only while the hold is still up, so no command transfers
+  // at its start or in the cycle after it, whatever the other synchronizer of
+  // the request sees.
   logic quiet;
-  logic quiet_registered;
+  logic quiet_closed;
   logic bist_pending;
 
   assign quiet = cmd_idle && lookup_idle && miss_idle && queue_empty && !head_valid && assembler_idle && retire_idle;
@@ -479,18 +491,21 @@ module ccv #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      quiet_registered <= 1'b0;
-      bist_hold        <= 1'b0;
+      quiet_closed <= 1'b0;
+      bist_hold    <= 1'b0;
     end else begin
-      quiet_registered <= quiet;
-      bist_hold        <= bist_pending && !bist_done && quiet;
+      quiet_closed <= quiet && bist_hold && !cmd_ready;
+      bist_hold    <= bist_pending && !bist_done && quiet;
     end
   end
 
-  assign core_idle = quiet_registered && !cmd_ready;
+  assign core_idle = quiet_closed && bist_hold;
 
   // Checks
   always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(bist_active && cmd_ready));
+    end
     if (!core_reset && !bist_active) begin
       for (int c = 0; c < 3; c++) begin
         assert (!(attr_ren && attr_wen && attr_raddr[6*c +: 6] == attr_waddr));

@@ -21,7 +21,9 @@ module ccv_assembler #(
   input  logic                       core_reset,
 
   input  logic                       head_valid,
-  input  logic [127:0]               head_entry,
+  input  logic [3:0]                 head_bypass,
+  input  logic [127:0]               head_input,
+  input  logic [127:0]               head_queued,
   output logic                       head_done,
 
   input  logic [63:0]                slot_valid,
@@ -58,32 +60,44 @@ module ccv_assembler #(
   logic        fan_held;
   logic [5:0]  anchor_slot;
   logic [5:0]  older_slot;
-  logic [12:0] older_occurrence;
   logic [5:0]  newer_slot;
-  logic [12:0] newer_occurrence;
+  logic [12:0] newer_release;
   logic [12:0] last_occurrence;
   logic [1:0]  offset;
   logic [1:0]  turn;
   logic [CW-1:0] credit [LANES];
 
-  // Head fields
+  // Head fields. The head is the lookup's register while the queue is empty,
+  // else the queue's output. Slot valid bits are looked up for both before
+  // the choice, because that lookup is the long part of the walk.
+  logic [127:0] head_entry;
   logic        is_config;
   logic [3:0]  config_type;
+  logic        config_lanes;
   logic [12:0] base;
+  logic [10:0] base_before;
   logic [5:0]  position_slot [4];
   logic        position_restart [4];
   logic        position_valid [4];
   logic        position_ready [4];
 
   always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      head_entry[32*q +: 32] = head_bypass[q] ? head_input[32*q +: 32] : head_queued[32*q +: 32];
+    end
+  end
+
+  always_comb begin
     is_config   = head_entry[127];
-    config_type = head_entry[99:96];
+    config_type  = head_entry[99:96];
+    config_lanes = head_entry[100];
     base        = head_entry[12:0];
+    base_before = head_entry[55:45];
     for (int j = 0; j < 4; j++) begin
       position_slot[j]    = head_entry[13+8*j +: 6];
       position_restart[j] = head_entry[19+8*j];
       position_valid[j]   = head_valid && !is_config && head_entry[20+8*j];
-      position_ready[j]   = slot_valid[position_slot[j]];
+      position_ready[j]   = head_bypass[j] ? slot_valid[head_input[13+8*j +: 6]] : slot_valid[head_queued[13+8*j +: 6]];
     end
   end
 
@@ -104,10 +118,9 @@ module ccv_assembler #(
   logic [5:0]  walk_anchor_slot;
   logic        walk_anchor_ready;
   logic [5:0]  walk_older_slot;
-  logic [12:0] walk_older_occurrence;
   logic        walk_older_ready;
   logic [5:0]  walk_newer_slot;
-  logic [12:0] walk_newer_occurrence;
+  logic [12:0] walk_newer_release;
   logic        walk_newer_ready;
   logic [12:0] walk_last_occurrence;
   logic        walk_stopped;
@@ -125,6 +138,7 @@ module ccv_assembler #(
   logic        step_present;
   logic [5:0]  step_slot;
   logic [12:0] step_occurrence;
+  logic [12:0] step_before;
   logic        step_ready;
   logic        step_triangle;
   logic        step_mark;
@@ -144,10 +158,9 @@ module ccv_assembler #(
     walk_anchor_slot      = anchor_slot;
     walk_anchor_ready     = slot_valid[anchor_slot];
     walk_older_slot       = older_slot;
-    walk_older_occurrence = older_occurrence;
     walk_older_ready      = slot_valid[older_slot];
     walk_newer_slot       = newer_slot;
-    walk_newer_occurrence = newer_occurrence;
+    walk_newer_release    = newer_release;
     walk_newer_ready      = slot_valid[newer_slot];
     walk_last_occurrence  = last_occurrence;
     walk_stopped          = 1'b0;
@@ -167,7 +180,10 @@ module ccv_assembler #(
       step_position   = 2'(int'(offset) + w);
       step_present    = step_in_range && position_valid[step_position] && !walk_stopped;
       step_slot       = position_slot[step_position];
-      step_occurrence = base + 13'(step_position);
+      // A beat's base is a multiple of four and comes with the base of the
+      // beat before, so occurrences and their predecessors need no adder
+      step_occurrence = {base[12:2], step_position};
+      step_before     = (step_position == 2'd0) ? {base_before, 2'b11} : {base[12:2], step_position - 2'd1};
       step_ready      = position_ready[step_position];
 
       // What this position makes
@@ -189,12 +205,12 @@ module ccv_assembler #(
             end else begin
               step_slots = {step_slot, walk_newer_slot, walk_older_slot};
             end
-            step_mark_value    = walk_newer_occurrence - 13'd1;
+            step_mark_value    = walk_newer_release;
             step_corners_ready = step_ready && walk_older_ready && walk_newer_ready;
           end
           TOPOLOGY_FAN: begin
             step_slots         = {step_slot, walk_newer_slot, walk_anchor_slot};
-            step_mark_value    = step_occurrence - 13'd1;
+            step_mark_value    = step_before;
             step_corners_ready = step_ready && walk_newer_ready && walk_anchor_ready;
           end
           default: begin
@@ -213,12 +229,18 @@ module ccv_assembler #(
         walk_blocked_vertex = step_triangle && !step_corners_ready;
       end
 
+      // The entry's fields are set before it is known to go, and only its
+      // valid bit waits for that, so the deal registers do not hang on the
+      // slot valid lookup
+      if (step_present && (step_triangle || step_mark)) begin
+        entry_kind[step_lane]  = step_triangle ? KIND_TRIANGLE : KIND_MARK;
+        entry_slots[step_lane] = step_slots;
+        entry_tag[step_lane]   = {step_release, walk_anchor_slot[0], step_mark_value};
+      end
+
       if (step_present && !step_block) begin
         if (step_triangle || step_mark) begin
           entry_valid[step_lane] = 1'b1;
-          entry_kind[step_lane]  = step_triangle ? KIND_TRIANGLE : KIND_MARK;
-          entry_slots[step_lane] = step_slots;
-          entry_tag[step_lane]   = {step_release, walk_anchor_slot[0], step_mark_value};
           walk_entries           = walk_entries + 2'd1;
         end
         walk_consumed        = walk_consumed + 3'd1;
@@ -247,10 +269,9 @@ module ccv_assembler #(
             walk_open  = (walk_count != 2'd0);
           end
           walk_older_slot       = walk_newer_slot;
-          walk_older_occurrence = walk_newer_occurrence;
           walk_older_ready      = walk_newer_ready;
           walk_newer_slot       = step_slot;
-          walk_newer_occurrence = step_occurrence;
+          walk_newer_release    = step_before;
           walk_newer_ready      = step_ready;
         end
       end
@@ -282,7 +303,7 @@ module ccv_assembler #(
   logic config_done;
 
   always_comb begin
-    config_broadcast = head_valid && is_config && (config_type == 4'd1 || config_type == 4'd2 || config_type == 4'd3);
+    config_broadcast = head_valid && is_config && config_lanes;
     config_ends      = head_valid && is_config && !config_broadcast;
     config_mark      = config_ends && (open || fan_held);
     config_done      = config_broadcast || (config_ends && (!config_mark || credit_ok[turn]));
@@ -305,12 +326,21 @@ module ccv_assembler #(
     end
   end
 
+  // The lanes read the packet fields only with a configuration entry, so
+  // they load with every packet at the head, before its kind is decoded
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (head_valid && is_config) begin
+        tin_cfg_type[4*l +: 4]     <= config_type;
+        tin_cfg_data[128*l +: 128] <= {32'd0, head_entry[95:0]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (config_broadcast) begin
-        tin_kind[2*l +: 2]         <= KIND_CONFIG;
-        tin_cfg_type[4*l +: 4]     <= config_type;
-        tin_cfg_data[128*l +: 128] <= {32'd0, head_entry[95:0]};
+        tin_kind[2*l +: 2] <= KIND_CONFIG;
       end else if (config_ends) begin
         tin_kind[2*l +: 2]                <= KIND_MARK;
         tin_tag[TAG_WIDTH*l +: TAG_WIDTH] <= {fan_held, anchor_slot[0], last_occurrence};
@@ -369,9 +399,8 @@ module ccv_assembler #(
     end else if (head_valid && !is_config) begin
       anchor_slot      <= walk_anchor_slot;
       older_slot       <= walk_older_slot;
-      older_occurrence <= walk_older_occurrence;
       newer_slot       <= walk_newer_slot;
-      newer_occurrence <= walk_newer_occurrence;
+      newer_release    <= walk_newer_release;
       last_occurrence  <= walk_last_occurrence;
     end
   end
@@ -390,12 +419,15 @@ module ccv_assembler #(
     end
   end
 
+  // The late deal only selects between counts made ready from the registers
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (core_reset) begin
         credit[l] <= CW'(CREDITS);
-      end else begin
-        credit[l] <= credit[l] - CW'(dealt[l]) + CW'(returned[l]);
+      end else if (dealt[l] && !returned[l]) begin
+        credit[l] <= credit[l] - CW'(1);
+      end else if (!dealt[l] && returned[l]) begin
+        credit[l] <= credit[l] + CW'(1);
       end
     end
   end

@@ -14,7 +14,8 @@ module ccv_index_queue (
   output logic         room,
 
   output logic         head_valid,
-  output logic [127:0] head_entry,
+  output logic [3:0]   head_bypass,
+  output logic [127:0] head_queued,
   input  logic         head_done,
 
   output logic         empty,
@@ -29,10 +30,11 @@ module ccv_index_queue (
   output logic [1:0]   bist_fail
 );
 
-  // Output buffer
+  // Output buffer with one-hot read and write pointers, the read pointer in
+  // a copy for each quarter of the head
   logic [127:0] output_entry [4];
-  logic [1:0]   output_read;
-  logic [1:0]   output_write;
+  logic [3:0]   read_copy [4];
+  logic [3:0]   output_write;
   logic [2:0]   output_count;
 
   // Input pair register
@@ -43,25 +45,59 @@ module ccv_index_queue (
   logic [7:0]   write_address;
   logic [7:0]   read_address;
   logic [8:0]   pairs;
+  logic         pairs_zero;
   logic         read_pending;
   logic         last_was_read;
 
+  // Entries held anywhere in the queue, and its empty and room flags
   logic [9:0]   total;
+  logic [9:0]   total_arrived;
+  logic         empty_flag;
+  logic [3:0]   empty_copy;
+  logic         room_flag;
 
-  assign total = 10'(output_count) + {pairs, 1'b0} + {8'd0, read_pending, 1'b0} + 10'(input_count);
-  assign empty = (total == '0);
-  assign room  = total <= 10'd500;
+  assign empty = empty_flag;
+  assign room  = room_flag;
 
-  // Head, from the lookup's register while the queue is empty
-  logic bypass;
+  // Head, from the lookup's register while the queue is empty. The assembler
+  // makes that choice itself, late, after it has looked up both candidates'
+  // slots. Every arriving entry is written, and head_done only moves the read
+  // pointer on, so the late head_done reaches a few registers alone.
   logic pop;
-  logic arrive;
 
-  assign bypass     = empty;
-  assign head_valid = (output_count != '0) || (bypass && in_valid);
-  assign head_entry = (output_count != '0) ? output_entry[output_read] : in_entry;
-  assign pop        = head_done && (output_count != '0);
-  assign arrive     = in_valid && !(bypass && head_done);
+  always_comb begin
+    head_queued = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int q = 0; q < 4; q++) begin
+        head_queued[32*q +: 32] = head_queued[32*q +: 32] | (read_copy[q][i] ? output_entry[i][32*q +: 32] : '0);
+      end
+    end
+  end
+
+  // Copies of the empty flag select a quarter of the head each
+  assign head_bypass = empty_copy;
+  assign head_valid  = empty_flag ? in_valid : (output_count != '0);
+  assign pop        = head_done && head_valid;
+
+  // Both outcomes of head_done are made ready, and it only selects between
+  logic [9:0]   total_popped;
+
+  assign total_arrived = total + 10'(in_valid);
+  assign total_popped  = total_arrived - 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      total      <= '0;
+      empty_flag <= 1'b1;
+      empty_copy <= '1;
+      room_flag  <= 1'b0;
+    end else begin
+      total      <= pop ? total_popped : total_arrived;
+      empty_flag <= pop ? (total_popped == 10'd0) : (total_arrived == 10'd0);
+      empty_copy <= {4{pop ? (total_popped == 10'd0) : (total_arrived == 10'd0)}};
+      room_flag  <= total_arrived <= 10'd500;
+    end
+  end
 
   // Where an arriving entry goes
   logic skip;
@@ -69,10 +105,10 @@ module ccv_index_queue (
   logic to_output;
   logic to_input;
 
-  assign skip      = (pairs == '0) && !read_pending;
+  assign skip      = pairs_zero && !read_pending;
   assign shift_in  = skip && (input_count != '0) && (output_count < 3'd4);
-  assign to_output = arrive && skip && (input_count == '0) && (output_count < 3'd4);
-  assign to_input  = arrive && !to_output;
+  assign to_output = in_valid && skip && (input_count == '0) && (output_count < 3'd4);
+  assign to_input  = in_valid && !to_output;
 
   // SRAM access
   logic         want_write;
@@ -83,7 +119,7 @@ module ccv_index_queue (
   logic [1:0]   fail_bits;
 
   assign want_write = (input_count >= 2'd2) && !shift_in;
-  assign want_read  = (pairs != '0) && (4'(output_count) + {2'b00, read_pending, 1'b0} <= 4'd2);
+  assign want_read  = !pairs_zero && (4'(output_count) + {2'b00, read_pending, 1'b0} <= 4'd2);
   assign do_write   = want_write && !(want_read && !last_was_read);
   assign do_read    = want_read && !do_write;
 
@@ -113,6 +149,7 @@ module ccv_index_queue (
       write_address <= '0;
       read_address  <= '0;
       pairs         <= '0;
+      pairs_zero    <= 1'b1;
       read_pending  <= 1'b0;
       last_was_read <= 1'b0;
     end else begin
@@ -122,7 +159,13 @@ module ccv_index_queue (
       if (do_read) begin
         read_address <= read_address + 8'd1;
       end
-      pairs         <= pairs + 9'(do_write) - 9'(do_read);
+      if (do_write) begin
+        pairs      <= pairs + 9'd1;
+        pairs_zero <= 1'b0;
+      end else if (do_read) begin
+        pairs      <= pairs - 9'd1;
+        pairs_zero <= pairs == 9'd1;
+      end
       read_pending  <= do_read;
       if (do_write || do_read) begin
         last_was_read <= do_read;
@@ -159,36 +202,60 @@ module ccv_index_queue (
 
   // Output buffer
   logic [2:0] output_added;
+  logic [2:0] output_kept;
+  logic [3:0] output_second;
 
-  assign output_added = read_pending ? 3'd2 : 3'(to_output || shift_in);
+  assign output_added  = read_pending ? 3'd2 : 3'(to_output || shift_in);
+  assign output_kept   = output_count + output_added;
+  assign output_second = {output_write[2:0], output_write[3]};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      output_read  <= '0;
-      output_write <= '0;
+      for (int q = 0; q < 4; q++) begin
+        read_copy[q] <= 4'b0001;
+      end
+      output_write <= 4'b0001;
       output_count <= '0;
     end else begin
-      output_read  <= output_read + 2'(pop);
-      output_write <= output_write + output_added[1:0];
-      output_count <= output_count + output_added - 3'(pop);
+      if (pop) begin
+        for (int q = 0; q < 4; q++) begin
+          read_copy[q] <= {read_copy[q][2:0], read_copy[q][3]};
+        end
+      end
+      if (output_added == 3'd2) begin
+        output_write <= {output_write[1:0], output_write[3:2]};
+      end else if (output_added == 3'd1) begin
+        output_write <= output_second;
+      end
+      output_count <= pop ? output_kept - 3'd1 : output_kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      output_entry[output_write]        <= read_data[0];
-      output_entry[output_write + 2'd1] <= read_data[1];
-    end else if (shift_in) begin
-      output_entry[output_write] <= input_entry[0];
-    end else if (to_output) begin
-      output_entry[output_write] <= in_entry;
+    for (int i = 0; i < 4; i++) begin
+      if (read_pending && output_write[i]) begin
+        output_entry[i] <= read_data[0];
+      end else if (read_pending && output_second[i]) begin
+        output_entry[i] <= read_data[1];
+      end else if (shift_in && output_write[i]) begin
+        output_entry[i] <= input_entry[0];
+      end else if (to_output && output_write[i]) begin
+        output_entry[i] <= in_entry;
+      end
     end
   end
 
   // Checks
   always_ff @(posedge clk) begin
     if (!core_reset) begin
-      assert (4'(output_count) + 4'(output_added) <= 4'd4 + 4'(pop));
+      assert (4'(output_count) + 4'(output_added) <= 4'd4);
+      assert (empty_flag == (total == '0));
+      assert (pairs_zero == (pairs == '0));
+      assert (empty_copy == {4{empty_flag}});
+      for (int q = 1; q < 4; q++) begin
+        assert (read_copy[q] == read_copy[0]);
+      end
+      assert (!(empty_flag && head_valid && !to_output));
       assert (!(to_input && input_kept == 2'd3));
       assert (!(do_write && pairs == 9'd256));
       assert (!(read_pending && (to_output || shift_in)));

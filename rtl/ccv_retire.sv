@@ -190,22 +190,11 @@ module ccv_retire #(
     end
   end
 
-  // Release as the group leaves
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      release_valid  <= 1'b0;
-      release_anchor <= '0;
-    end else begin
-      release_valid  <= merge_issue;
-      release_anchor <= merge_issue ? merge_anchor : 2'b00;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (merge_issue) begin
-      release_mark <= merge_mark;
-    end
-  end
+  // Release as the group leaves. The lookup registers these beside its slot
+  // state, at the west edge, so that its mark compare stays local.
+  assign release_valid  = merge_issue;
+  assign release_mark   = merge_mark;
+  assign release_anchor = merge_issue ? merge_anchor : 2'b00;
 
   // Attribute read; the files hold their read data while not enabled
   assign attr_ren   = merge_issue && merge_has_survivor;

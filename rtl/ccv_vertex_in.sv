@@ -9,6 +9,7 @@ module ccv_vertex_in #(
 ) (
   input  logic             clk,
   input  logic             core_reset,
+  input  logic             test_enable,
 
   input  logic             vtx_valid,
   input  logic [5:0]       vtx_slot,
@@ -43,12 +44,21 @@ module ccv_vertex_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vtx_valid) begin
-      vin_slot     <= vtx_slot;
-      vin_position <= vtx_position;
-      vin_handle   <= vtx_handle;
-    end
+  // vtx_valid opens a clock gate rather than 150 load enables, because it
+  // arrives late at the pin
+  logic pin_clk;
+
+  ccv_clock_gate u_pin_gate (
+    .clk        (clk),
+    .enable     (vtx_valid),
+    .test_enable(test_enable),
+    .gated_clk  (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    vin_slot     <= vtx_slot;
+    vin_position <= vtx_position;
+    vin_handle   <= vtx_handle;
   end
 
   // Deal to the lanes in turn
