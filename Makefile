@@ -74,4 +74,5 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 
 # Stages from the clock tree on
 -include flow/backend.mk
+-include tools/checks.mk
 -include ci.mk
