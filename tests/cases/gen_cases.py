@@ -552,7 +552,7 @@ def review_cases():
     case.profile(FULL_RATE)
     R = RESTART
 
-    # issue 5 case 2: a tag match on the slot that the previous beat is replacing
+    # R16: a tag match on the slot that the previous beat is replacing
     screen_viewport(case)
     case.packet(cull_mode(zero=False))
     case.packet(topology(model.LIST))
@@ -593,7 +593,7 @@ def review_cases():
             case.beat([R])
     case.end_segment(DRAIN)
 
-    # issue 5 case 1: one index reused in every beat of a strip
+    # R15: one index reused in every beat of a strip
     h = case.inside(case.fresh_indices(1)[0])
     case.packet(topology(model.STRIP))
     for _ in range(45):
@@ -605,7 +605,7 @@ def review_cases():
         case.beat([hub] + [case.inside(i) for i in case.fresh_indices(2)])
     case.end_segment(DRAIN)
 
-    # issue 5 case 3: an ordinary vertex must not borrow a fan anchor
+    # R17: an ordinary vertex must not borrow a fan anchor
     case.profile(OUT_OF_ORDER)
     case.packet(topology(model.FAN))
     for _ in range(4):
@@ -620,7 +620,7 @@ def review_cases():
         case.beat([d2, d3, d0, R])
     case.end_segment(DRAIN)
 
-    # issue 5 case 4: two restarts in one beat with both anchors in use
+    # R18: two restarts in one beat with both anchors in use
     for _ in range(4):
         a0, a1, a2, a3, b0, c0, c1, c2, c3 = (case.inside(i) for i in case.fresh_indices(9))
         case.beat([a0, a1, a2, a3])
