@@ -130,7 +130,7 @@ truncated quotient floor(2^47 / M) in 98.9% of cases and is one below it in
 the rest. The error is between 0.0002 and 1.035 units of the last place,
 always towards zero, and the relative error is below 2^-22.98.
 
-If Er is 0 or less (w of 2^126 or more) the reciprocal flushes to +0, which
+If Er is 0 or less (w above 2^126) the reciprocal flushes to +0, which
 gives S = 0. Otherwise the reciprocal word is ``{0, Er[7:0], S[22:0]}``. It
 never overflows.
 

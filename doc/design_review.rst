@@ -81,7 +81,8 @@ changes, after the first fixes. No requirement was eased.
      - Every register counted (first triangle 14, fourth 17). The lookup runs
        ahead only while the assembler waits for a vertex, otherwise
        ``cmd_ready`` holds the stream.
-     - latency assertion in every run, ``+test=workload``
+     - latency assertion on every hit triangle of the hit-only segments of
+       ``+test=workload``, ``+test=survivors`` and ``+test=review_cases``
    * - R8
      - 62 slots at one new vertex a clock: a slot lives at least 34 clocks in
        the block, so the rate holds only up to a round trip of 28 clocks. At

@@ -369,8 +369,12 @@ A triangle whose three slots were valid when its last index was looked up
 transfers on ``tri`` at most 18 ``clk`` edges after the edge at which the beat
 holding its last index transferred on ``cmd``. The bound holds while nothing
 earlier in the stream is still waiting, no BIST is pending and ``tri_ready``
-is high from the beat's transfer on. The bench asserts the bound on every
-such triangle.
+is high from the beat's transfer on. "Waiting" is seen at the ports: a hit
+triangle may leave later than 18 edges only if an earlier triangle
+transferred on ``tri`` in every cycle since its bound passed, and never later
+than 64 edges. The block holds ``cmd_ready`` low rather than let hit
+triangles queue behind one another, unless misses are still out. The bench
+asserts the bound on every hit triangle of a segment that starts drained.
 
 .. list-table::
    :header-rows: 1

@@ -176,9 +176,12 @@ arithmetic. The two macro reads on the path rest on a clock-to-output of
 until a slow view exists, and sign-off derates those macros by 10%.
 
 The lookup runs more than one beat ahead of the assembler only while the
-assembler waits for a vertex, so that the index queue hides the fetch
-latency. In every other case ``cmd_ready`` holds the stream, and hit
-triangles never queue behind one another. Lanes never stall. The assembler
+assembler waits for a vertex or misses are still out, so that the index
+queue hides the fetch latency. In every other case ``cmd_ready`` holds the
+stream once about ``4 * LANES`` index positions wait ahead of the assembler,
+and hit triangles do not queue behind one another. We keep the stream open
+while misses are out because, at one lane, closing it whenever the assembler
+was busy held unique indices to 619 new vertices per 1,000 clocks. Lanes never stall. The assembler
 deals a triangle to a lane only when that lane's result FIFO has room for
 everything already in the lane, so back-pressure from ``tri_ready`` stops at
 the assembler.

@@ -231,7 +231,8 @@ module ccv_vertex_unit (
       .B_WIDTH (24),
       .STAGES  (3),
       .CUT1    (4),
-      .CUT2    (7)
+      .CUT2    (7),
+      .ADDEND_LIVE ('0)
     ) u_product (
       .stage_clk (stage_clk[4:2]),
       .a         (significand),
@@ -399,7 +400,8 @@ module ccv_vertex_unit (
     .B_WIDTH (24),
     .STAGES  (3),
     .CUT1    (4),
-    .CUT2    (7)
+    .CUT2    (7),
+    .ADDEND_LIVE ('0)
   ) u_depth_product (
     .stage_clk (stage_clk[13:11]),
     .a         (depth_significand),
@@ -415,7 +417,8 @@ module ccv_vertex_unit (
       .B_WIDTH (24),
       .STAGES  (3),
       .CUT1    (4),
-      .CUT2    (7)
+      .CUT2    (7),
+      .ADDEND_LIVE ('0)
     ) u_product (
       .stage_clk (stage_clk[13:11]),
       .a         (scaled_10[c]),
