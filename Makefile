@@ -76,3 +76,8 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 -include flow/backend.mk
 -include tools/checks.mk
 -include ci.mk
+
+# Protocol models of the slot protocol, outside CI
+.PHONY: model
+model:
+	model/murphi/run.sh

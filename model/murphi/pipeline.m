@@ -88,9 +88,7 @@ var
 
   -- previous allocation
   last_count: 0..BEAT;
-  last_index: array[position_t] of index_t;
   last_slot: array[position_t] of slot_t;
-  last_anchor: array[position_t] of boolean;
   last_allocated: array[position_t] of boolean;
 
   -- slot tables
@@ -449,18 +447,13 @@ begin
   -- remember this allocation for the beat compared in this cycle
   wrote := true;
   last_count := split;
-  undefine last_index;
   undefine last_slot;
-  undefine last_anchor;
   undefine last_allocated;
   for i: position_t do
     if i < split & !stage[i].restart then
-      last_index[i] := stage[i].index;
       last_slot[i] := slot[i];
-      last_anchor[i] := anchored[i];
       last_allocated[i] := miss[i];
     elsif i < split then
-      last_anchor[i] := false;
       last_allocated[i] := false;
     end;
   end;
@@ -505,9 +498,7 @@ begin
   if done & command_count > 0 then
     if !wrote then
       last_count := 0;
-      undefine last_index;
       undefine last_slot;
-      undefine last_anchor;
       undefine last_allocated;
     end;
     stage := next;
@@ -746,7 +737,7 @@ begin
   end;
 end;
 
--- TOPOLOGY 0 to 2 picks list, strip or fan; 3 checks all three
+-- TOPOLOGY 3 checks all three topologies
 ruleset t: 0..2 do
   startstate "reset"
   begin
@@ -763,9 +754,7 @@ ruleset t: 0..2 do
     stage_count := 0;
     undefine stage;
     last_count := 0;
-    undefine last_index;
     undefine last_slot;
-    undefine last_anchor;
     undefine last_allocated;
     pointer := 0;
     next_occ := 1;

@@ -112,7 +112,9 @@ expect_fault message-release "$(variant "$here/message.m" FIX_RELEASE=false)" "d
 expect_fault message-anchor "$(variant "$here/message.m" FIX_ANCHOR=false)" "return to an idle anchor"
 
 echo "pipeline model"
-expect_pass pipeline "$here/pipeline.m" --bound 12
+# The free-running lookup is cut to twelve steps from reset and a two-entry queue to stay
+# under five minutes. The scripted sequences below go deeper.
+expect_pass pipeline "$(variant "$here/pipeline.m" QUEUE=2)" --bound 12 --pack-state off
 
 window="m1 h,m2 h,m3 h,m1 h,m2 h,m3 h,m1 h,m2 h,m3 h,m1 h"
 stale="A b1,b2 b3,b4 b5,B C,A D"
