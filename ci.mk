@@ -1,8 +1,8 @@
 # Continuous integration: the function checks, the flow at full size as far as it reaches,
-# the early constraint run on the placed design, the equivalence proof and the gates
+# through detailed routing, the early constraint run on the placed design, the equivalence proof and the gates
 
 CI_OUT := build/ci
-CI_LAST := place
+CI_LAST := route
 CI_THREADS := 8
 
 .PHONY: ci ci-function ci-layout ci-early ci-gate check-chains
@@ -13,14 +13,14 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
 
 ci-layout:
-	$(MAKE) $(CI_LAST) check cell_mix SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
+	$(MAKE) $(CI_LAST) check cell_mix STAGE=$(CI_LAST) SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 	python3 scripts/flow_gate.py signoff/pending --check scan_chains $(MAKE) check-chains
 
 ci-early: ci-layout
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(CI_LAST)/$(DESIGN).def --out $(CI_OUT)/early
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early
 
 ci-gate: ci-layout
-	python3 scripts/flow_gate.py signoff/pending $(BUILD)/$(CI_LAST)/reports/$(CI_LAST).txt
+	python3 scripts/flow_gate.py signoff/pending $(BUILD)/route/reports/route.txt $(BUILD)/route/reports/route_drc.rpt
 
 # Scan chains of the placed design against their targets
 check-chains: $(BUILD)/place/$(DESIGN).odb

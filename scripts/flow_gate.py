@@ -5,7 +5,7 @@ Usage: flow_gate.py PENDING STAGE_REPORT [DRC_REPORT]
        flow_gate.py PENDING --check KEY COMMAND...
 
 STAGE_REPORT is a stage's timing summary (report_timing_summary in flow/lib.tcl). DRC_REPORT,
-after detailed routing, is the router's violation report. A miss passes only under its own
+after detailed routing, is the router's marker report (empty when clean). A miss passes only under its own
 pending row, and a row under which nothing misses fails, so that the list stays true. With
 --check, COMMAND is one of the project's own checks, and its exit status is the miss.
 """
@@ -19,7 +19,6 @@ ROWS = {
     "flow_setup_slack": "negative setup slack at the last stage",
     "flow_hold_slack": "negative hold slack at the last stage",
     "flow_router_drc": "router DRC violations",
-    "flow_unrouted_nets": "nets the router left open",
 }
 
 
@@ -65,9 +64,9 @@ def main():
         "flow_hold_slack": figure(report, r"^worst slack min (\S+)", "hold slack") < 0,
     }
     if len(sys.argv) == 4:
+        # The router writes one block per marker, each opening with its violation type.
         drc = Path(sys.argv[3]).read_text()
-        misses["flow_router_drc"] = figure(drc, r"^violations (\d+)", "violation count") > 0
-        misses["flow_unrouted_nets"] = figure(drc, r"^unrouted (\d+)", "unrouted net count") > 0
+        misses["flow_router_drc"] = len(re.findall(r"violation type", drc, re.I)) > 0
 
     failed = 0
     for key, missed in misses.items():

@@ -39,3 +39,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Bump feed points on M9 for the drop, as the power-grid stage reports them for the
+# 161.460 x 205.200 um outline (flow/ccv/pdn.tcl writes pdn/reports/power_sources.toml)
+[power]
+mode = "func"
+sources.VDD = [["M9", 28.730, 20.743], ["M9", 28.730, 23.029], ["M9", 28.730, 25.314], ["M9", 28.730, 27.600], ["M9", 28.730, 29.886], ["M9", 28.730, 32.171], ["M9", 28.730, 34.457], ["M9", 28.730, 120.743], ["M9", 28.730, 123.029], ["M9", 28.730, 125.314], ["M9", 28.730, 127.600], ["M9", 28.730, 129.886], ["M9", 28.730, 132.171], ["M9", 28.730, 134.457], ["M9", 78.730, 70.743], ["M9", 78.730, 73.029], ["M9", 78.730, 75.314], ["M9", 78.730, 77.600], ["M9", 78.730, 79.886], ["M9", 78.730, 82.171], ["M9", 78.730, 84.457], ["M9", 78.730, 170.743], ["M9", 78.730, 173.029], ["M9", 78.730, 175.314], ["M9", 78.730, 177.600], ["M9", 78.730, 179.886], ["M9", 78.730, 182.171], ["M9", 78.730, 184.457], ["M9", 128.730, 20.743], ["M9", 128.730, 23.029], ["M9", 128.730, 25.314], ["M9", 128.730, 27.600], ["M9", 128.730, 29.886], ["M9", 128.730, 32.171], ["M9", 128.730, 34.457], ["M9", 128.730, 120.743], ["M9", 128.730, 123.029], ["M9", 128.730, 125.314], ["M9", 128.730, 127.600], ["M9", 128.730, 129.886], ["M9", 128.730, 132.171], ["M9", 128.730, 134.457]]
+sources.VSS = [["M9", 32.730, 70.743], ["M9", 32.730, 73.029], ["M9", 32.730, 75.314], ["M9", 32.730, 77.600], ["M9", 32.730, 79.886], ["M9", 32.730, 82.171], ["M9", 32.730, 84.457], ["M9", 32.730, 170.743], ["M9", 32.730, 173.029], ["M9", 32.730, 175.314], ["M9", 32.730, 177.600], ["M9", 32.730, 179.886], ["M9", 32.730, 182.171], ["M9", 32.730, 184.457], ["M9", 82.730, 20.743], ["M9", 82.730, 23.029], ["M9", 82.730, 25.314], ["M9", 82.730, 27.600], ["M9", 82.730, 29.886], ["M9", 82.730, 32.171], ["M9", 82.730, 34.457], ["M9", 82.730, 120.743], ["M9", 82.730, 123.029], ["M9", 82.730, 125.314], ["M9", 82.730, 127.600], ["M9", 82.730, 129.886], ["M9", 82.730, 132.171], ["M9", 82.730, 134.457], ["M9", 132.730, 70.743], ["M9", 132.730, 73.029], ["M9", 132.730, 75.314], ["M9", 132.730, 77.600], ["M9", 132.730, 79.886], ["M9", 132.730, 82.171], ["M9", 132.730, 84.457], ["M9", 132.730, 170.743], ["M9", 132.730, 173.029], ["M9", 132.730, 175.314], ["M9", 132.730, 177.600], ["M9", 132.730, 179.886], ["M9", 132.730, 182.171], ["M9", 132.730, 184.457]]
