@@ -59,7 +59,12 @@ module ccv #(
     .q  (reset_synced)
   );
 
-  assign core_reset = test_mode ? !rst_n : !reset_synced;
+  ccv_reset_select u_reset_select (
+    .test_mode   (test_mode),
+    .pin_reset   (!rst_n),
+    .synced_reset(!reset_synced),
+    .core_reset  (core_reset)
+  );
 
   // TAP and memory BIST
   logic              bist_request;

@@ -12,7 +12,7 @@ mkdir -p "$out"
 # Design files: the RTL with the clock-gate model, or the netlist with the kit's cell models
 if [ -z "$netlist" ]; then
     design=$(python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
-    design="$design tests/models/ICGx1_ASAP7_75t_R.sv"
+    design="$design tests/models/*.sv"
     label=rtl
 else
     if [ ! -f "$netlist" ]; then
