@@ -6,13 +6,15 @@
 EQUIV_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 EQUIV_SCAN ?=
 EQUIV_THREADS ?= 4
-EQUIV_BUDGET ?= 3600
+EQUIV_BUDGET ?= 600
+EQUIV_WORK ?= build/equiv/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
 
-# Stages of the run that wrote the netlist; without them the proof synthesizes again to get them
+# Stages of the run that wrote the netlist, if it kept them; they only guide the search
 EQUIV_STAGES ?= $(wildcard $(BUILD)/synth/stages)
 
+# One proof for the top and one for each build of a module that synthesis kept
 equiv: $(EQUIV_NETLIST)
-	python3 tools/eqcheck/equiv.py --netlist $(EQUIV_NETLIST) --work build/equiv/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST)))) \
+	python3 tools/eqcheck/equiv.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) \
 	  --parameters '$(PARAMETERS)' --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
 	  $(if $(EQUIV_STAGES),--stages $(EQUIV_STAGES)) $(if $(EQUIV_SCAN),--scan)
 

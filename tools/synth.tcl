@@ -44,6 +44,12 @@ set options {}
 foreach assignment $env(SYNTH_PARAMETERS) {
     lappend options -parameter $assignment
 }
+
+# Modules named in SYNTH_KEEP stay whole with the ports of the text, so that the equivalence
+# proof can take each alone and box it in the top. Empty gives the flat netlist.
+if {[info exists env(SYNTH_KEEP)] && $env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy -in_place $env(SYNTH_KEEP)
+}
 read_rtl -top $env(SYNTH_TOP) {*}$options {*}$env(SYNTH_FILES)
 
 set_reset_inputs {rst_n jtag_trst_n}
