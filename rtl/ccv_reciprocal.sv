@@ -29,7 +29,7 @@ module ccv_reciprocal (
   logic [19:0] y1_6;
   logic [19:0] y1_7;
   logic [19:0] y1_8;
-  logic [27:0] p2;
+  logic [43:0] p2;
   logic [13:0] residual;
   logic [48:0] z;
   logic [9:0]  exact;
@@ -50,8 +50,7 @@ module ccv_reciprocal (
     .A_WIDTH (24),
     .B_WIDTH (10),
     .STAGES  (2),
-    .CUT1    (4),
-    .ADDEND_LIVE ('0)
+    .CUT1    (4)
   ) u_step1_product (
     .stage_clk (stage_clk[2:1]),
     .a         (m1),
@@ -67,8 +66,7 @@ module ccv_reciprocal (
     .A_WIDTH (19),
     .B_WIDTH (10),
     .STAGES  (2),
-    .CUT1    (4),
-    .ADDEND_LIVE ('0)
+    .CUT1    (4)
   ) u_step1_estimate (
     .stage_clk (stage_clk[4:3]),
     .a         (e1),
@@ -79,15 +77,13 @@ module ccv_reciprocal (
 
   assign y1 = t_e1[27:8];
 
-  // second step, P2 = M * Y1, of which only bits 27:14 are used
+  // second step, P2 = M * Y1
   ccv_multiplier #(
     .A_WIDTH (24),
     .B_WIDTH (20),
-    .WIDTH   (28),
     .STAGES  (3),
     .CUT1    (4),
-    .CUT2    (7),
-    .ADDEND_LIVE ('0)
+    .CUT2    (7)
   ) u_step2_product (
     .stage_clk (stage_clk[7:5]),
     .a         (m5),
@@ -104,8 +100,7 @@ module ccv_reciprocal (
     .B_WIDTH (14),
     .WIDTH   (49),
     .STAGES  (2),
-    .CUT1    (5),
-    .ADDEND_LIVE ({{20{1'b1}}, 29'd0})
+    .CUT1    (5)
   ) u_step2_estimate (
     .stage_clk (stage_clk[9:8]),
     .a         (y1_8),

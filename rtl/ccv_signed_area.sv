@@ -35,24 +35,6 @@ module ccv_signed_area (
     return total;
   endfunction
 
-  typedef logic [2*N:0][WIDTH-1:0] plane_t;
-
-  function automatic plane_t live_rows();
-    plane_t live;
-    for (int j = 0; j < 2 * N; j++) begin
-      live[j] = WIDTH'({N{1'b1}}) << (j % N);
-    end
-    live[2*N] = '0;
-    return live;
-  endfunction
-
-  function automatic plane_t constant_rows();
-    plane_t value;
-    value      = '0;
-    value[2*N] = correction();
-    return value;
-  endfunction
-
   logic [2*N:0][WIDTH-1:0] rows;
 
   // rows of a * b, then of c * d
@@ -82,9 +64,7 @@ module ccv_signed_area (
     .WIDTH  (WIDTH),
     .STAGES (3),
     .CUT1   (5),
-    .CUT2   (8),
-    .LIVE     (live_rows()),
-    .CONSTANT (constant_rows())
+    .CUT2   (8)
   ) u_tree (
     .stage_clk (stage_clk),
     .rows      (rows),
