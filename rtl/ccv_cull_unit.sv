@@ -1,7 +1,7 @@
 // Decides whether a triangle survives from its three cull records, in five
 // stages that never stall. Stage 1 forms the outcode tests and the edges,
-// stage 2 the bounding box with the scissor and sample tests, stages 2 to 4
-// the signed area, and stage 5 the decision and flags. Configuration entries
+// stages 2 and 3 the bounding-box tests against the scissor and samples,
+// stages 2 to 4 the signed area, and stage 5 the decision and flags. Configuration entries
 // travel down the same pipeline, and each stage that reads the scissor,
 // sample pattern or cull mode keeps its own copy, loaded as the entry passes.
 module ccv_cull_unit #(
@@ -107,7 +107,36 @@ module ccv_cull_unit #(
   logic signed [24:0] edge_y_1 [3];
 
   // Edges 1 - 0, 2 - 0 and 2 - 1. Their signs order the corners for the
-  // bounding box, and their magnitudes give the small flag.
+  // bounding box, and their magnitudes give the small flag. The record read
+  // data arrives late from the macro, so the subtractors are prefix adders.
+  localparam int FROM [3] = '{1, 2, 2};
+  localparam int TO   [3] = '{0, 0, 1};
+
+  logic signed [24:0] edge_x [3];
+  logic signed [24:0] edge_y [3];
+
+  for (genvar e = 0; e < 3; e++) begin : edges
+    ccv_prefix_adder #(.WIDTH(25)) u_x (
+      .a        (25'(x[FROM[e]])),
+      .b        (~25'(x[TO[e]])),
+      .carry_in (1'b1),
+      .sum      (edge_x[e])
+    );
+    ccv_prefix_adder #(.WIDTH(25)) u_y (
+      .a        (25'(y[FROM[e]])),
+      .b        (~25'(y[TO[e]])),
+      .carry_in (1'b1),
+      .sum      (edge_y[e])
+    );
+  end
+
+  // The area multiplier (two copies) and the corner order take their own
+  // copies of the edges, to split the fan-out of every edge bit.
+  logic [1:0][24:0]   area_edge_x_1 [2];
+  logic [1:0][24:0]   area_edge_y_1 [2];
+  logic [2:0]         order_x_1;
+  logic [2:0]         order_y_1;
+
   always_ff @(posedge stage_clk[1]) begin
     nan_1        <= record[0][60] || record[1][60] || record[2][60];
     reject_1     <= |(outcode[0][5:0] & outcode[1][5:0] & outcode[2][5:0]);
@@ -115,12 +144,16 @@ module ccv_cull_unit #(
                     || (|outcode[0][5:4]) || (|outcode[1][5:4]) || (|outcode[2][5:4]);
     x_1          <= x;
     y_1          <= y;
-    edge_x_1[0]  <= 25'(x[1]) - 25'(x[0]);
-    edge_x_1[1]  <= 25'(x[2]) - 25'(x[0]);
-    edge_x_1[2]  <= 25'(x[2]) - 25'(x[1]);
-    edge_y_1[0]  <= 25'(y[1]) - 25'(y[0]);
-    edge_y_1[1]  <= 25'(y[2]) - 25'(y[0]);
-    edge_y_1[2]  <= 25'(y[2]) - 25'(y[1]);
+    edge_x_1     <= edge_x;
+    edge_y_1     <= edge_y;
+    for (int e = 0; e < 3; e++) begin
+      order_x_1[e] <= edge_x[e][24];
+      order_y_1[e] <= edge_y[e][24];
+    end
+    for (int e = 0; e < 2; e++) begin
+      area_edge_x_1[e] <= {2{edge_x[e]}};
+      area_edge_y_1[e] <= {2{edge_y[e]}};
+    end
   end
 
   // configuration payload, loaded only by configuration entries
@@ -205,58 +238,79 @@ module ccv_cull_unit #(
     end
   end
 
-  // bounding box from the edge signs
-  logic signed [23:0] box_x_min;
-  logic signed [23:0] box_x_max;
-  logic signed [23:0] box_y_min;
-  logic signed [23:0] box_y_max;
-
-  function automatic logic [23:0] minimum(logic [23:0] v0, logic [23:0] v1, logic [23:0] v2,
-                                          logic v1_below_v0, logic v2_below_v0,
-                                          logic v2_below_v1);
+  // Box tests per corner. The box maximum is below a bound exactly when every
+  // corner is, so only the sample fractions need the corner order.
+  function automatic logic minimum_bit(logic [2:0] value, logic v1_below_v0, logic v2_below_v0,
+                                       logic v2_below_v1);
     if (!v1_below_v0 && !v2_below_v0) begin
-      return v0;
+      return value[0];
     end else if (v1_below_v0 && !v2_below_v1) begin
-      return v1;
+      return value[1];
     end else begin
-      return v2;
+      return value[2];
     end
   endfunction
 
-  function automatic logic [23:0] maximum(logic [23:0] v0, logic [23:0] v1, logic [23:0] v2,
-                                          logic v1_below_v0, logic v2_below_v0,
-                                          logic v2_below_v1);
+  function automatic logic maximum_bit(logic [2:0] value, logic v1_below_v0, logic v2_below_v0,
+                                       logic v2_below_v1);
     if (v1_below_v0 && v2_below_v0) begin
-      return v0;
+      return value[0];
     end else if (!v1_below_v0 && v2_below_v1) begin
-      return v1;
+      return value[1];
     end else begin
-      return v2;
+      return value[2];
     end
   endfunction
 
-  assign box_x_min = minimum(x_1[0], x_1[1], x_1[2], edge_x_1[0][24], edge_x_1[1][24], edge_x_1[2][24]);
-  assign box_x_max = maximum(x_1[0], x_1[1], x_1[2], edge_x_1[0][24], edge_x_1[1][24], edge_x_1[2][24]);
-  assign box_y_min = minimum(y_1[0], y_1[1], y_1[2], edge_y_1[0][24], edge_y_1[1][24], edge_y_1[2][24]);
-  assign box_y_max = maximum(y_1[0], y_1[1], y_1[2], edge_y_1[0][24], edge_y_1[1][24], edge_y_1[2][24]);
+  // a = b + 1 in 16 bits without overflow, from a + ~b = 0 carry by carry
+  function automatic logic successor(logic [15:0] a, logic [15:0] b);
+    logic [15:0] inverse;
+    inverse = ~b;
+    return ((a ^ inverse) == {a[14:0] | inverse[14:0], 1'b0}) && b != 16'h7fff;
+  endfunction
 
-  // scissor on whole pixels, since its bounds have no fraction
-  logic signed [15:0] pixel_x_min;
-  logic signed [15:0] pixel_x_max;
-  logic signed [15:0] pixel_y_min;
-  logic signed [15:0] pixel_y_max;
-  logic               scissor_outside;
-  logic               scissor_inside;
+  // pixel span of three corners is 0 when all are equal and 1 when they take
+  // two neighbouring values
+  function automatic logic [1:0] span_flags(logic [15:0] p0, logic [15:0] p1, logic [15:0] p2);
+    logic equal01;
+    logic equal02;
+    logic equal12;
+    logic one;
+    equal01 = p0 == p1;
+    equal02 = p0 == p2;
+    equal12 = p1 == p2;
+    one     = (successor(p1, p0) && (equal02 || equal12)) || (successor(p0, p1) && (equal02 || equal12))
+              || (successor(p2, p0) && (equal01 || equal12)) || (successor(p0, p2) && (equal01 || equal12))
+              || (successor(p2, p1) && (equal01 || equal02)) || (successor(p1, p2) && (equal01 || equal02));
+    return {one, equal01 && equal12};
+  endfunction
 
-  assign pixel_x_min = box_x_min[23:8];
-  assign pixel_x_max = box_x_max[23:8];
-  assign pixel_y_min = box_y_min[23:8];
-  assign pixel_y_max = box_y_max[23:8];
+  logic signed [15:0] pixel_x [3];
+  logic signed [15:0] pixel_y [3];
+  logic [2:0]         below_x_min;
+  logic [2:0]         below_y_min;
+  logic [2:0]         below_x_max;
+  logic [2:0]         below_y_max;
+  logic [3:0][2:0]    fraction_x_above;
+  logic [3:0][2:0]    fraction_x_below;
+  logic [3:0][2:0]    fraction_y_above;
+  logic [3:0][2:0]    fraction_y_below;
 
-  assign scissor_outside = pixel_x_max < scissor_x_min || pixel_x_min >= scissor_x_max
-                           || pixel_y_max < scissor_y_min || pixel_y_min >= scissor_y_max;
-  assign scissor_inside  = pixel_x_min >= scissor_x_min && pixel_x_max < scissor_x_max
-                           && pixel_y_min >= scissor_y_min && pixel_y_max < scissor_y_max;
+  for (genvar c = 0; c < 3; c++) begin : box_corner
+    assign pixel_x[c]     = x_1[c][23:8];
+    assign pixel_y[c]     = y_1[c][23:8];
+    assign below_x_min[c] = pixel_x[c] < scissor_x_min;
+    assign below_y_min[c] = pixel_y[c] < scissor_y_min;
+    assign below_x_max[c] = pixel_x[c] < scissor_x_max;
+    assign below_y_max[c] = pixel_y[c] < scissor_y_max;
+    for (genvar s = 0; s < 4; s++) begin : fraction
+      assign fraction_x_above[s][c] = x_1[c][7:0] > sample_offsets[16*s+:8];
+      assign fraction_x_below[s][c] = x_1[c][7:0] < sample_offsets[16*s+:8];
+      assign fraction_y_above[s][c] = y_1[c][7:0] > sample_offsets[16*s+8+:8];
+      assign fraction_y_below[s][c] = y_1[c][7:0] < sample_offsets[16*s+8+:8];
+    end
+  end
+
 
   // A box edge spans a sample column unless the fractions leave it short
   function automatic logic small_edge(logic [24:0] difference);
@@ -266,11 +320,11 @@ module ccv_cull_unit #(
   logic               nan_2;
   logic               reject_2;
   logic               needs_clip_2;
-  logic               scissor_cull_2;
-  logic               scissor_partial_2;
+  logic               scissor_enable_2;
+  logic [3:0][2:0]    scissor_below_2;
   logic               small_2;
-  logic [15:0]        span_x_2;
-  logic [15:0]        span_y_2;
+  logic [1:0]         span_x_2;
+  logic [1:0]         span_y_2;
   logic [3:0]         sample_active_2;
   logic [3:0]         sample_x_low_2;
   logic [3:0]         sample_x_high_2;
@@ -281,18 +335,18 @@ module ccv_cull_unit #(
     nan_2             <= nan_1;
     reject_2          <= reject_1;
     needs_clip_2      <= needs_clip_1;
-    scissor_cull_2    <= scissor_enable && scissor_outside;
-    scissor_partial_2 <= scissor_enable && !scissor_inside;
+    scissor_enable_2  <= scissor_enable;
+    scissor_below_2   <= {below_y_max, below_y_min, below_x_max, below_x_min};
     small_2           <= small_edge(edge_x_1[0]) && small_edge(edge_x_1[1]) && small_edge(edge_x_1[2])
                          && small_edge(edge_y_1[0]) && small_edge(edge_y_1[1]) && small_edge(edge_y_1[2]);
-    span_x_2          <= pixel_x_max - pixel_x_min;
-    span_y_2          <= pixel_y_max - pixel_y_min;
+    span_x_2          <= span_flags(pixel_x[0], pixel_x[1], pixel_x[2]);
+    span_y_2          <= span_flags(pixel_y[0], pixel_y[1], pixel_y[2]);
     for (int s = 0; s < 4; s++) begin
       sample_active_2[s] <= s <= int'(sample_last);
-      sample_x_low_2[s]  <= box_x_min[7:0] > sample_offsets[16*s+:8];
-      sample_x_high_2[s] <= box_x_max[7:0] < sample_offsets[16*s+:8];
-      sample_y_low_2[s]  <= box_y_min[7:0] > sample_offsets[16*s+8+:8];
-      sample_y_high_2[s] <= box_y_max[7:0] < sample_offsets[16*s+8+:8];
+      sample_x_low_2[s]  <= minimum_bit(fraction_x_above[s], order_x_1[0], order_x_1[1], order_x_1[2]);
+      sample_x_high_2[s] <= maximum_bit(fraction_x_below[s], order_x_1[0], order_x_1[1], order_x_1[2]);
+      sample_y_low_2[s]  <= minimum_bit(fraction_y_above[s], order_y_1[0], order_y_1[1], order_y_1[2]);
+      sample_y_high_2[s] <= maximum_bit(fraction_y_below[s], order_y_1[0], order_y_1[1], order_y_1[2]);
     end
   end
 
@@ -301,10 +355,10 @@ module ccv_cull_unit #(
 
   ccv_signed_area u_area (
     .stage_clk (stage_clk[4:2]),
-    .a         (edge_x_1[0]),
-    .b         (edge_y_1[1]),
-    .c         (edge_x_1[1]),
-    .d         (edge_y_1[0]),
+    .a         (area_edge_x_1[0]),
+    .b         (area_edge_y_1[1]),
+    .c         (area_edge_x_1[1]),
+    .d         (area_edge_y_1[0]),
     .area      (area_4)
   );
 
@@ -325,15 +379,26 @@ module ccv_cull_unit #(
   // stage 3
   // With the box spanning s pixel columns, the sample column at offset o is
   // reached unless s = 1 and both fractions miss it, or s = 0 and either does.
-  function automatic logic sample_reached(logic [15:0] span, logic low, logic high);
-    if (span == 16'd0) begin
+  // Span bit 0 stands for s = 0 and bit 1 for s = 1.
+  function automatic logic sample_reached(logic [1:0] span, logic low, logic high);
+    if (span[0]) begin
       return !low && !high;
-    end else if (span == 16'd1) begin
+    end else if (span[1]) begin
       return !(low && high);
     end else begin
       return 1'b1;
     end
   endfunction
+
+  // The scissor compares of every corner are registered in stage 2 and
+  // reduced here, each with the scissor that the entry saw in stage 2.
+  logic       scissor_outside;
+  logic       scissor_inside;
+
+  assign scissor_outside = (&scissor_below_2[0]) || !(|scissor_below_2[1])
+                           || (&scissor_below_2[2]) || !(|scissor_below_2[3]);
+  assign scissor_inside  = !(|scissor_below_2[0]) && (&scissor_below_2[1])
+                           && !(|scissor_below_2[2]) && (&scissor_below_2[3]);
 
   logic [3:0] sample_inside;
   logic       nan_3;
@@ -354,8 +419,8 @@ module ccv_cull_unit #(
     nan_3             <= nan_2;
     reject_3          <= reject_2;
     needs_clip_3      <= needs_clip_2;
-    scissor_cull_3    <= scissor_cull_2;
-    scissor_partial_3 <= scissor_partial_2;
+    scissor_cull_3    <= scissor_enable_2 && scissor_outside;
+    scissor_partial_3 <= scissor_enable_2 && !scissor_inside;
     small_3           <= small_2;
     sample_miss_3     <= !(|sample_inside);
   end

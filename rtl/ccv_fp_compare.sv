@@ -15,15 +15,31 @@ module ccv_fp_compare #(
   output logic             greater_equal
 );
 
-  logic ordered;
+  logic [WIDTH:0] difference;
+  logic           below;
+  logic           equal;
+  logic           ordered;
+
+  // a below b from the sign of a - b, with a prefix carry
+  ccv_prefix_adder #(
+    .WIDTH (WIDTH + 1)
+  ) u_difference (
+    .a        ({1'b0, a_magnitude}),
+    .b        (~{1'b0, b_magnitude}),
+    .carry_in (1'b1),
+    .sum      (difference)
+  );
+
+  assign below = difference[WIDTH];
+  assign equal = a_magnitude == b_magnitude;
 
   always_comb begin
     if (a_sign != b_sign) begin
       ordered = b_sign;
     end else if (a_sign) begin
-      ordered = a_magnitude <= b_magnitude;
+      ordered = below || equal;
     end else begin
-      ordered = a_magnitude >= b_magnitude;
+      ordered = !below;
     end
   end
 

@@ -29,7 +29,7 @@ module ccv_reciprocal (
   logic [19:0] y1_6;
   logic [19:0] y1_7;
   logic [19:0] y1_8;
-  logic [43:0] p2;
+  logic [27:0] p2;
   logic [13:0] residual;
   logic [48:0] z;
   logic [9:0]  exact;
@@ -50,7 +50,8 @@ module ccv_reciprocal (
     .A_WIDTH (24),
     .B_WIDTH (10),
     .STAGES  (2),
-    .CUT1    (4)
+    .CUT1    (4),
+    .ADDEND_LIVE ('0)
   ) u_step1_product (
     .stage_clk (stage_clk[2:1]),
     .a         (m1),
@@ -66,7 +67,8 @@ module ccv_reciprocal (
     .A_WIDTH (19),
     .B_WIDTH (10),
     .STAGES  (2),
-    .CUT1    (4)
+    .CUT1    (4),
+    .ADDEND_LIVE ('0)
   ) u_step1_estimate (
     .stage_clk (stage_clk[4:3]),
     .a         (e1),
@@ -77,13 +79,15 @@ module ccv_reciprocal (
 
   assign y1 = t_e1[27:8];
 
-  // second step, P2 = M * Y1
+  // second step, P2 = M * Y1, of which only bits 27:14 are used
   ccv_multiplier #(
     .A_WIDTH (24),
     .B_WIDTH (20),
+    .WIDTH   (28),
     .STAGES  (3),
-    .CUT1    (4),
-    .CUT2    (7)
+    .CUT1    (3),
+    .CUT2    (7),
+    .ADDEND_LIVE ('0)
   ) u_step2_product (
     .stage_clk (stage_clk[7:5]),
     .a         (m5),
@@ -100,7 +104,8 @@ module ccv_reciprocal (
     .B_WIDTH (14),
     .WIDTH   (49),
     .STAGES  (2),
-    .CUT1    (5)
+    .CUT1    (4),
+    .ADDEND_LIVE ({{20{1'b1}}, 29'd0})
   ) u_step2_estimate (
     .stage_clk (stage_clk[9:8]),
     .a         (y1_8),

@@ -2,14 +2,16 @@
 // 50 bits, in three pipeline stages. Both products go into one carry-save
 // tree. Every partial-product bit of negative weight (the sign rows and
 // columns of a * b, every other bit of c * d) enters inverted, and one
-// constant row collects the -2^k that each inversion leaves.
+// constant row collects the -2^k that each inversion leaves. Every operand
+// comes in two equal copies, the first for the lower half of the bit products
+// and the second for the upper half, which halves the fan-out of each bit.
 module ccv_signed_area (
-  input  logic [2:0]  stage_clk,
-  input  logic [24:0] a,
-  input  logic [24:0] b,
-  input  logic [24:0] c,
-  input  logic [24:0] d,
-  output logic [49:0] area
+  input  logic [2:0]       stage_clk,
+  input  logic [1:0][24:0] a,
+  input  logic [1:0][24:0] b,
+  input  logic [1:0][24:0] c,
+  input  logic [1:0][24:0] d,
+  output logic [49:0]      area
 );
 
   localparam int N = 25;
@@ -35,6 +37,24 @@ module ccv_signed_area (
     return total;
   endfunction
 
+  typedef logic [2*N:0][WIDTH-1:0] plane_t;
+
+  function automatic plane_t live_rows();
+    plane_t live;
+    for (int j = 0; j < 2 * N; j++) begin
+      live[j] = WIDTH'({N{1'b1}}) << (j % N);
+    end
+    live[2*N] = '0;
+    return live;
+  endfunction
+
+  function automatic plane_t constant_rows();
+    plane_t value;
+    value      = '0;
+    value[2*N] = correction();
+    return value;
+  endfunction
+
   logic [2*N:0][WIDTH-1:0] rows;
 
   // rows of a * b, then of c * d
@@ -42,15 +62,17 @@ module ccv_signed_area (
     logic [N-1:0] first;
     logic [N-1:0] second;
     for (genvar i = 0; i < N; i++) begin : bit_product
+      localparam int ROW_COPY = j >= N / 2;
+      localparam int BIT_COPY = i >= N / 2;
       if (negative_weight(i, j, 1'b0)) begin : first_inverted
-        assign first[i] = !(a[i] && b[j]);
+        assign first[i] = !(a[ROW_COPY][i] && b[BIT_COPY][j]);
       end else begin : first_plain
-        assign first[i] = a[i] && b[j];
+        assign first[i] = a[ROW_COPY][i] && b[BIT_COPY][j];
       end
       if (negative_weight(i, j, 1'b1)) begin : second_inverted
-        assign second[i] = !(c[i] && d[j]);
+        assign second[i] = !(c[ROW_COPY][i] && d[BIT_COPY][j]);
       end else begin : second_plain
-        assign second[i] = c[i] && d[j];
+        assign second[i] = c[ROW_COPY][i] && d[BIT_COPY][j];
       end
     end
     assign rows[j]     = WIDTH'(first) << j;
@@ -63,8 +85,10 @@ module ccv_signed_area (
     .ROWS   (2 * N + 1),
     .WIDTH  (WIDTH),
     .STAGES (3),
-    .CUT1   (5),
-    .CUT2   (8)
+    .CUT1   (4),
+    .CUT2   (8),
+    .LIVE     (live_rows()),
+    .CONSTANT (constant_rows())
   ) u_tree (
     .stage_clk (stage_clk),
     .rows      (rows),

@@ -77,15 +77,19 @@ module ccv_vertex_unit (
     end
   end
 
-  // viewport scale magnitudes
+  // viewport scale magnitudes and offsets
   // These load every cycle, one cycle behind the viewport inputs. That is
   // safe because a viewport change waits for every vertex in flight, and the
   // next vertex needs a fetch round trip to arrive.
   logic [23:0] scale_magnitude [2];
 
+  logic [23:0] offset [2];
+
   always_ff @(posedge clk) begin
     scale_magnitude[X] <= vp_scale_x[23] ? 24'(-vp_scale_x) : vp_scale_x;
     scale_magnitude[Y] <= vp_scale_y[23] ? 24'(-vp_scale_y) : vp_scale_y;
+    offset[X]          <= vp_offset_x;
+    offset[Y]          <= vp_offset_y;
   end
 
   // stage 1
@@ -230,7 +234,7 @@ module ccv_vertex_unit (
       .A_WIDTH (24),
       .B_WIDTH (24),
       .STAGES  (3),
-      .CUT1    (4),
+      .CUT1    (3),
       .CUT2    (7),
       .ADDEND_LIVE ('0)
     ) u_product (
@@ -282,8 +286,13 @@ module ccv_vertex_unit (
     return count;
   endfunction
 
+  // The leading-zero count drives the normalizing shifter and the shift sum.
+  // It is held in three equal registers, one for each half of the shifter and
+  // one for the sum, to split its fan-out.
   logic [46:0] product_5 [2];
   logic [5:0]  leading_zeros_5 [2];
+  logic [5:0]  shift_low_5 [2];
+  logic [5:0]  shift_high_5 [2];
   logic [1:0]  product_zero_5;
   logic [9:0]  shift_base_4 [2];
 
@@ -291,13 +300,16 @@ module ccv_vertex_unit (
     shift_base_4 <= shift_base_3;
   end
 
-  always_ff @(posedge stage_clk[5]) begin
-    product_5[X]       <= scaled[X].product_4[46:0];
-    product_5[Y]       <= scaled[Y].product_4[46:0];
-    leading_zeros_5[X] <= leading_zeros(scaled[X].product_4[46:0]);
-    leading_zeros_5[Y] <= leading_zeros(scaled[Y].product_4[46:0]);
-    product_zero_5[X]  <= scaled[X].product_4 == '0;
-    product_zero_5[Y]  <= scaled[Y].product_4 == '0;
+  for (genvar c = 0; c < 2; c++) begin : count
+    logic [5:0] zeros;
+    assign zeros = leading_zeros(scaled[c].product_4[46:0]);
+    always_ff @(posedge stage_clk[5]) begin
+      product_5[c]       <= scaled[c].product_4[46:0];
+      leading_zeros_5[c] <= zeros;
+      shift_low_5[c]     <= zeros;
+      shift_high_5[c]    <= zeros;
+      product_zero_5[c]  <= scaled[c].product_4 == '0;
+    end
   end
 
   // stage 6
@@ -314,8 +326,17 @@ module ccv_vertex_unit (
   end
 
   for (genvar c = 0; c < 2; c++) begin : normalize
-    assign normalized[c] = product_5[c] << leading_zeros_5[c];
-    assign shift_sum[c]  = shift_base_5[c] + 10'(leading_zeros_5[c]);
+    logic [46:0] shifted_low;
+    logic [46:0] shifted_high;
+    assign shifted_low   = product_5[c] << shift_low_5[c];
+    assign shifted_high  = product_5[c] << shift_high_5[c];
+    assign normalized[c] = {shifted_high[46:34], shifted_low[33:0]};
+    ccv_prefix_adder #(.WIDTH(10)) u_shift_sum (
+      .a        (shift_base_5[c]),
+      .b        (10'(leading_zeros_5[c])),
+      .carry_in (1'b0),
+      .sum      (shift_sum[c])
+    );
   end
 
   // A right shift of 28 or more leaves nothing of the 28 bits kept
@@ -399,7 +420,7 @@ module ccv_vertex_unit (
     .A_WIDTH (24),
     .B_WIDTH (24),
     .STAGES  (3),
-    .CUT1    (4),
+    .CUT1    (3),
     .CUT2    (7),
     .ADDEND_LIVE ('0)
   ) u_depth_product (
@@ -416,7 +437,7 @@ module ccv_vertex_unit (
       .A_WIDTH (26),
       .B_WIDTH (24),
       .STAGES  (3),
-      .CUT1    (4),
+      .CUT1    (3),
       .CUT2    (7),
       .ADDEND_LIVE ('0)
     ) u_product (
@@ -500,13 +521,14 @@ module ccv_vertex_unit (
   end
 
   // stage 15
+  // The sum fits the 24-bit coordinate when its top six bits agree
   function automatic logic [23:0] saturate(logic [28:0] value);
-    if ($signed(value) > 29'sd8388607) begin
-      return 24'h7fffff;
-    end else if ($signed(value) < -29'sd8388608) begin
+    if (value[28:23] == '0 || value[28:23] == '1) begin
+      return value[23:0];
+    end else if (value[28]) begin
       return 24'h800000;
     end else begin
-      return value[23:0];
+      return 24'h7fffff;
     end
   endfunction
 
@@ -518,9 +540,16 @@ module ccv_vertex_unit (
   logic [31:0] depth_15;
   logic        mapped_14;
 
-  assign mapped_14     = flags_14[3];
-  assign screen_sum[X] = 29'($signed(vp_offset_x)) + screen_term_14[X] + 29'(screen_carry_14[X]);
-  assign screen_sum[Y] = 29'($signed(vp_offset_y)) + screen_term_14[Y] + 29'(screen_carry_14[Y]);
+  assign mapped_14 = flags_14[3];
+
+  for (genvar c = 0; c < 2; c++) begin : offset_add
+    ccv_prefix_adder #(.WIDTH(29)) u_sum (
+      .a        (29'($signed(offset[c]))),
+      .b        (screen_term_14[c]),
+      .carry_in (screen_carry_14[c]),
+      .sum      (screen_sum[c])
+    );
+  end
 
   always_ff @(posedge stage_clk[15]) begin
     screen_15[X]  <= mapped_14 ? saturate(screen_sum[X]) : 24'd0;
