@@ -1,0 +1,69 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - first synthesis, LANES 1, 2, 3
+     - df77072
+     - synthesis
+     - -295 / -369 / -381 (estimate)
+     - not recorded
+     - not recorded
+     - none
+     - none
+     - 18,451 / 24,637 / 30,521
+   * - placement, LANES 2
+     - df77072
+     - placement
+     - -140.1
+     - -331,161
+     - 28.6
+     - not run
+     - not run
+     - 27,776 (with macros)
+   * - placement, LANES 1
+     - 53e7dc3 and later control edits
+     - placement
+     - -10.6
+     - -208.8
+     - 27.0
+     - not run
+     - not run
+     - not recorded
+   * - first full flow
+     - 0d6624d (working tree)
+     - GDS
+     - 5.9
+     - 0
+     - 4.3 (FF)
+     - none left
+     - 0
+     - 21,839 (with macros)
+   * - full sign-off run
+     - 0d6624d layout
+     - sign-off
+     - slack passed
+     - 0
+     - passed
+     - none
+     - drc, lvs passed
+     - not recorded
+   * - flow at the lane rebalance
+     - 8413db1
+     - detailed route
+     - 10.1
+     - 0
+     - 3.2 (FF)
+     - none left
+     - 0
+     - not recorded
