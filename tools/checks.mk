@@ -1,6 +1,6 @@
 # Equivalence proof by eqcheck and four-state reset check by poppy, for the Makefile
 
-.PHONY: equiv xcheck
+.PHONY: equiv
 
 # Netlist under proof; a netlist with stitched chains needs EQUIV_SCAN=1
 EQUIV_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
@@ -17,8 +17,3 @@ equiv: $(EQUIV_NETLIST)
 	python3 tools/eqcheck/equiv.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) \
 	  --parameters '$(PARAMETERS)' --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
 	  $(if $(EQUIV_STAGES),--stages $(EQUIV_STAGES)) $(if $(EQUIV_SCAN),--scan)
-
-XCHECK_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
-
-xcheck: $(XCHECK_NETLIST)
-	python3 tools/xcheck/xcheck.py --flow-home $(FLOW_HOME) --out build/equiv/xcheck $(XCHECK_NETLIST)

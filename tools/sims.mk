@@ -1,0 +1,63 @@
+# Netlist simulations by poppy, for the Makefile: scan shift, memory BIST and the four-state reset check
+
+.PHONY: scan-shift bist-netlist xcheck
+
+# The netlist is no prerequisite, because its rule would rerun the layout: a missing netlist
+# fails the run instead. Each run writes to its own folder under SIMS_OUT.
+SIMS_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+SIMS_OUT ?= build/sims
+SIMS_THREADS ?= 4
+SIMS_TIMEOUT ?= 600
+SIMS_SEED ?= 1
+
+# $(call sim_run,BENCH,TOP,NETLIST,FOLDER,PREFIX,VERDICT,PLUSARGS)
+sim_run = python3 tools/sims/run.py --netlist $(3) --bench $(1) --top $(2) --out $(4) \
+	--prefix '$(5)' --verdict '$(6)' --flow-home $(FLOW_HOME) --seed $(SIMS_SEED) \
+	--threads $(SIMS_THREADS) --timeout $(SIMS_TIMEOUT) $(7)
+
+# Chain order view from placement; empty takes the chains from the netlist alone
+SCAN_NETLIST ?= $(SIMS_NETLIST)
+SCAN_CHAIN_DIR ?= $(BUILD)/place/scan
+SCAN_OUT ?= $(SIMS_OUT)/scan_shift
+
+# The shift runs even when the view and the netlist differ, so that both verdicts are seen
+scan-shift:
+	@rm -rf $(SCAN_OUT); status=0; \
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --view '$(SCAN_CHAIN_DIR)' --out $(SCAN_OUT) || status=1; \
+	if [ -f $(SCAN_OUT)/chains.txt ]; then \
+	  $(call sim_run,scripts/scan_shift.sv,scan_shift,$(SCAN_NETLIST),$(SCAN_OUT),scan_shift:,scan_shift: PASS,+chains=$(abspath $(SCAN_OUT))/chains.txt) || status=1; \
+	else status=1; fi; \
+	[ $$status -eq 0 ] && echo "scan-shift: pass" || echo "scan-shift: FAIL"; exit $$status
+
+BIST_NETLIST ?= $(SIMS_NETLIST)
+BIST_OUT ?= $(SIMS_OUT)/bist_netlist
+
+bist-netlist:
+	@rm -rf $(BIST_OUT)
+	@$(call sim_run,scripts/bist_netlist.sv,bist_netlist_tb,$(BIST_NETLIST),$(BIST_OUT),bist_netlist:,bist_netlist: PASS)
+
+XCHECK_NETLIST ?= $(SIMS_NETLIST)
+XCHECK_OUT ?= $(SIMS_OUT)/xcheck
+
+xcheck:
+	@rm -rf $(XCHECK_OUT)
+	@$(call sim_run,scripts/xcheck_tb.sv,xcheck_tb,$(XCHECK_NETLIST),$(XCHECK_OUT),xcheck:,xcheck: pass)
+
+# Each check must fail on its own bad copy of the netlist
+FAULTS_OUT ?= $(SIMS_OUT)/faults
+FAULT_RUNS := scan-shift:scan_swap scan-shift:scan_break bist-netlist:bist_stuck xcheck:xcheck_unreset
+
+.PHONY: sims-faults
+sims-faults:
+	python3 tests/netlist_faults/make_faults.py --netlist $(SIMS_NETLIST) --out $(FAULTS_OUT)
+	@status=0; for run in $(FAULT_RUNS); do \
+	  target=$${run%%:*}; fault=$${run##*:}; log=$(FAULTS_OUT)/$$fault.log; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target SCAN_CHAIN_DIR= \
+	    SCAN_NETLIST=$(FAULTS_OUT)/$$fault.v BIST_NETLIST=$(FAULTS_OUT)/$$fault.v XCHECK_NETLIST=$(FAULTS_OUT)/$$fault.v \
+	    SCAN_OUT=$(FAULTS_OUT)/$$fault BIST_OUT=$(FAULTS_OUT)/$$fault XCHECK_OUT=$(FAULTS_OUT)/$$fault > $$log 2>&1; \
+	  result=$$?; missing=0; \
+	  while read -r line; do grep -q -F -- "$$line" $$log || missing=1; done < $(FAULTS_OUT)/$$fault.expect; \
+	  if [ $$result -eq 0 ]; then echo "sims-faults: $$target passed on $$fault.v, which it must not"; status=1; \
+	  elif [ $$missing -ne 0 ]; then echo "sims-faults: $$target failed on $$fault.v, but not for its fault ($$log)"; status=1; \
+	  else echo "sims-faults: $$target failed on $$fault.v as it must"; grep -F -f $(FAULTS_OUT)/$$fault.expect $$log | head -3 | sed 's/^/  /'; fi; \
+	done; exit $$status
