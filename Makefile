@@ -75,6 +75,7 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 # Stages from the clock tree on
 -include flow/backend.mk
 -include tools/checks.mk
+include tools/sims.mk
 -include ci.mk
 
 # Protocol models of the slot protocol, outside CI

@@ -1,5 +1,56 @@
 // Memory BIST of the whole block through its TAP, for the RTL or a netlist
 `timescale 1ns/100fs
+
+// Reads and writes of every macro while the BIST request is high, by instance
+package bist_activity;
+  int  reads [string];
+  int  writes [string];
+  int  words [string];
+  bit  counting;
+endpackage
+
+module bist_macro_activity #(
+  parameter int WORDS = 64
+) (
+  input wire read_clock,
+  input wire read_enable,
+  input wire write_clock,
+  input wire write_enable
+);
+
+  string name;
+
+  initial begin
+    name = $sformatf("%m");
+    bist_activity::reads[name] = 0;
+    bist_activity::writes[name] = 0;
+    bist_activity::words[name] = WORDS;
+  end
+
+  always @(posedge read_clock)
+    if (bist_activity::counting && read_enable === 1'b1)
+      bist_activity::reads[name]++;
+
+  always @(posedge write_clock)
+    if (bist_activity::counting && write_enable === 1'b1)
+      bist_activity::writes[name]++;
+
+endmodule
+
+bind fakeregfile_64x64 bist_macro_activity #(.WORDS(64)) activity (
+  .read_clock  (rclk),
+  .read_enable (ren_in),
+  .write_clock (wclk),
+  .write_enable(wen_in)
+);
+
+bind fakeram_256x128 bist_macro_activity #(.WORDS(256)) activity (
+  .read_clock  (clk),
+  .read_enable (ce_in && !we_in),
+  .write_clock (clk),
+  .write_enable(ce_in && we_in)
+);
+
 module bist_netlist_tb;
 
   localparam logic [3:0]  IR_BIST   = 4'h9;
@@ -98,11 +149,33 @@ module bist_netlist_tb;
     tap_move(1'b0);
   endtask
 
+  // BIST number of a macro from its instance name, as the plan's Memories table gives it
+  function automatic int after(string name, string key);
+    for (int i = 0; i + key.len() < name.len(); i++)
+      if (name.substr(i, i + key.len() - 1) == key)
+        return name.substr(i + key.len(), name.len() - 1).atoi();
+    return -1;
+  endfunction
+
+  function automatic int macro_number(string name, int lanes);
+    if (after(name, "u_record") >= 0 || after(name, "g_lane[") >= 0)
+      return 3 * after(name, "g_lane[") + after(name, "corner[");
+    if (after(name, "g_word[") >= 0)
+      return 3 * lanes + 4 * after(name, "g_corner[") + after(name, "g_word[");
+    return 3 * lanes + 12 + after(name, "g_sram[");
+  endfunction
+
   // Test sequence
   logic [31:0] captured;
   int          polls;
+  realtime     requested;
+  realtime     finished;
 
   initial begin
+    int    lanes;
+    int    idle;
+    string names [int];
+
     // Both resets together, then the core's synchronizer and credit return
     #5;
     rst_n = 1'b0;
@@ -117,39 +190,64 @@ module bist_netlist_tb;
     // IDCODE is the instruction after reset
     tap_data(32, 32'd0, captured);
     if (captured !== IDCODE)
-      $fatal(1, "BIST NETLIST FAIL: IDCODE %h, expected %h", captured, IDCODE);
+      $fatal(1, "bist_netlist: FAIL, IDCODE %h, expected %h", captured, IDCODE);
 
     // Request and poll until done
     tap_instruction(IR_BIST);
+    bist_activity::counting = 1'b1;
+    requested = $realtime;
     tap_data(8, 32'h01, captured);
     polls = 0;
     do begin
       tap_data(8, 32'h01, captured);
       polls++;
     end while (captured[1] !== 1'b1 && polls < MAX_POLLS);
+    finished = $realtime;
+    bist_activity::counting = 1'b0;
 
-    $display("BIST status %h after %0d polls: done %b pass %b first fail %0d",
-             captured[7:0], polls, captured[1], captured[2], captured[7:3]);
+    // Every macro must have seen the whole March on its ports
+    lanes = (bist_activity::words.num() - 2 - 12) / 3;
+    idle = 0;
+    foreach (bist_activity::words[name]) begin
+      int number;
+      number = macro_number(name, lanes);
+      names[number] = name;
+      if (bist_activity::reads[name] < 5 * bist_activity::words[name] ||
+          bist_activity::writes[name] < 5 * bist_activity::words[name])
+        idle++;
+    end
+    foreach (names[number])
+      $display("bist_netlist: macro %2d  %4d reads  %4d writes  %s", number,
+               bist_activity::reads[names[number]], bist_activity::writes[names[number]], names[number]);
+    $display("bist_netlist: %0d macros at %0d lanes, done after %0d polls, %0d clk cycles from request to done seen",
+             bist_activity::words.num(), lanes, polls, int'((finished - requested) / 0.709));
+    $display("bist_netlist: status %h, done %b pass %b first failing macro %0d",
+             captured[7:0], captured[1], captured[2], captured[7:3]);
+    if (names.num() != bist_activity::words.num() || bist_activity::words.num() != 3 * lanes + 14)
+      $fatal(1, "bist_netlist: FAIL, %0d macros do not map to the BIST numbers", bist_activity::words.num());
+    if (idle > 0)
+      $fatal(1, "bist_netlist: FAIL, %0d macros saw fewer than five reads and five writes a word", idle);
     if (captured[1] !== 1'b1)
-      $fatal(1, "BIST NETLIST FAIL: done not seen");
+      $fatal(1, "bist_netlist: FAIL, done not seen");
     if (captured[2] !== 1'b1 || captured[7:3] !== 5'd31)
-      $fatal(1, "BIST NETLIST FAIL: macro %0d failed", captured[7:3]);
+      $fatal(1, "bist_netlist: FAIL, macro %0d failed (%s)", captured[7:3],
+             names.exists(int'(captured[7:3])) ? names[int'(captured[7:3])] : "no such macro");
 
     // Done falls with the request
     tap_data(8, 32'h00, captured);
     repeat (10) tap_move(1'b0);
     tap_data(8, 32'h00, captured);
     if (captured[7:0] !== 8'hF8)
-      $fatal(1, "BIST NETLIST FAIL: status %h after the request fell", captured[7:0]);
+      $fatal(1, "bist_netlist: FAIL, status %h after the request fell", captured[7:0]);
 
-    $display("BIST NETLIST PASS");
+    $display("bist_netlist: PASS");
     $finish;
   end
 
   // Watchdog
   initial begin
     #200000;
-    $fatal(1, "BIST NETLIST FAIL: watchdog");
+    $fatal(1, "bist_netlist: FAIL, watchdog");
   end
 
 endmodule

@@ -4,7 +4,6 @@
 module scan_shift;
 
   localparam int CHAINS = 16;
-  localparam int MARGIN = 100;
   localparam realtime SHIFT_PERIOD = 4.0;
   localparam realtime TCK_PERIOD = 20.0;
   localparam logic [31:0] IDCODE = 32'h1C5C_0001;
@@ -20,53 +19,78 @@ module scan_shift;
   logic [CHAINS-1:0] scan_in = '0;
   wire jtag_tdo;
   wire [CHAINS-1:0] scan_out;
+  wire cmd_ready;
+  wire miss_valid;
+  wire [31:0] miss_index;
+  wire [5:0] miss_slot;
+  wire vtx_credit;
+  wire tri_valid;
+  wire [767:0] tri_data;
+  wire [3:0] tri_flags;
 
+  // Function inputs are held at 0 through the shift
   ccv dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .jtag_tck   (jtag_tck),
-    .jtag_tms   (jtag_tms),
-    .jtag_tdi   (jtag_tdi),
-    .jtag_tdo   (jtag_tdo),
-    .jtag_trst_n(jtag_trst_n),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cmd_valid   (1'b0),
+    .cmd_ready   (cmd_ready),
+    .cmd_config  (1'b0),
+    .cmd_count   (3'd0),
+    .cmd_data    (128'd0),
+    .miss_valid  (miss_valid),
+    .miss_ready  (1'b0),
+    .miss_index  (miss_index),
+    .miss_slot   (miss_slot),
+    .vtx_valid   (1'b0),
+    .vtx_slot    (6'd0),
+    .vtx_position(128'd0),
+    .vtx_handle  (16'd0),
+    .vtx_credit  (vtx_credit),
+    .tri_valid   (tri_valid),
+    .tri_ready   (1'b0),
+    .tri_data    (tri_data),
+    .tri_flags   (tri_flags),
+    .jtag_tck    (jtag_tck),
+    .jtag_tms    (jtag_tms),
+    .jtag_tdi    (jtag_tdi),
+    .jtag_tdo    (jtag_tdo),
+    .jtag_trst_n (jtag_trst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
   );
 
   int length [CHAINS];
   bit inverted [CHAINS];
   int failures = 0;
 
-  // Chain order view: one line a cell, scan input first. Every scan flop
-  // holds the complement on QN, so a chain inverts once per flop; lockup
-  // latches do not.
+  // Expected chains, one line each: chain, flip-flops, 1 if the chain inverts
   task automatic read_chains();
-    string folder;
-    if (!$value$plusargs("chains=%s", folder))
-      $fatal(1, "scan_shift: no +chains=FOLDER");
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      string path;
-      string line;
-      string name;
-      string master;
-      int file;
-      path = $sformatf("%s/chain_%02d.txt", folder, chain);
-      file = $fopen(path, "r");
-      if (file == 0)
-        $fatal(1, "scan_shift: cannot read %s", path);
-      length[chain] = 0;
-      while ($fgets(line, file) > 0) begin
-        if (line.len() == 0 || line[0] == "#")
-          continue;
-        if ($sscanf(line, "%s %s", name, master) == 2 && master.substr(0, 2) == "SDF")
-          length[chain]++;
+    string path;
+    string line;
+    int file;
+    int chain;
+    int flops;
+    int inverts;
+    if (!$value$plusargs("chains=%s", path))
+      $fatal(1, "scan_shift: no +chains=FILE");
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "scan_shift: cannot read %s", path);
+    foreach (length[index])
+      length[index] = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%d %d %d", chain, flops, inverts) == 3 && chain >= 0 && chain < CHAINS) begin
+        length[chain] = flops;
+        inverted[chain] = inverts[0];
       end
-      $fclose(file);
-      if (length[chain] == 0)
-        $fatal(1, "scan_shift: %s lists no flip-flop", path);
-      inverted[chain] = length[chain] % 2;
     end
+    $fclose(file);
+    foreach (length[index])
+      if (length[index] == 0)
+        $fatal(1, "scan_shift: %s gives no length for chain %0d", path, index);
   endtask
 
   // one TCK cycle: TMS and TDI are taken on the rising edge, TDO is read there
@@ -113,7 +137,7 @@ module scan_shift;
     longest = 0;
     foreach (length[chain])
       longest = (length[chain] > longest) ? length[chain] : longest;
-    cycles = longest + MARGIN;
+    cycles = 2 * longest;
 
     // TAP reset, then IDCODE and the SCAN instruction
     #(5 * TCK_PERIOD);
@@ -170,11 +194,19 @@ module scan_shift;
       end
     end
 
+    $display("scan_shift: %0d chains, longest %0d flip-flops, %0d shift cycles at %0.1f ns",
+             CHAINS, longest, cycles, SHIFT_PERIOD);
     if (failures == 0)
       $display("scan_shift: PASS");
     else
       $error("scan_shift: FAIL (%0d faults)", failures);
     $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1ms;
+    $fatal(1, "scan_shift: FAIL, watchdog");
   end
 
 endmodule
