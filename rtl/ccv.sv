@@ -243,6 +243,7 @@ module ccv #(
 
   ccv_index_queue u_index_queue (
     .clk        (clk),
+    .test_enable(scan_en),
     .core_reset (core_reset),
     .in_valid   (lookup_valid),
     .in_entry   (lookup_entry),
@@ -425,6 +426,7 @@ module ccv #(
     for (genvar w = 0; w < 4; w++) begin : g_word
       ccv_rf_64x64 u_attr (
         .clk         (clk),
+        .test_enable (scan_en),
         .rd_en       (attr_ren),
         .rd_addr     (attr_raddr[6*c +: 6]),
         .rd_data     (attr_rdata[256*c+64*w +: 64]),

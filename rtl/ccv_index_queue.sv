@@ -7,6 +7,7 @@
 // the lookup's register is the head.
 module ccv_index_queue (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         core_reset,
 
   input  logic         in_valid,
@@ -126,6 +127,7 @@ module ccv_index_queue (
   for (genvar q = 0; q < 2; q++) begin : g_sram
     ccv_sram_256x128 u_sram (
       .clk        (clk),
+      .test_enable(test_enable),
       .en         (do_write || do_read),
       .we         (do_write),
       .addr       (do_write ? write_address : read_address),

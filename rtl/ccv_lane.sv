@@ -172,6 +172,7 @@ module ccv_lane #(
   for (genvar c = 0; c < 3; c++) begin : corner
     ccv_rf_64x64 u_record (
       .clk          (clk),
+      .test_enable  (test_enable),
       .rd_en        (read_enable),
       .rd_addr      (address_slots[6*c+5 -: 6]),
       .rd_data      (record[c]),

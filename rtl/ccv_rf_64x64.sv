@@ -1,6 +1,7 @@
 // 64x64 1R1W register file with its BIST port
 module ccv_rf_64x64 (
   input  logic        clk,
+  input  logic        test_enable,
 
   input  logic        rd_en,
   input  logic [5:0]  rd_addr,
@@ -33,12 +34,31 @@ module ccv_rf_64x64 (
   assign macro_waddr = bist_en ? bist_wr_addr : wr_addr;
   assign macro_wdata = bist_en ? {64{bist_data}} : wr_data;
 
+  // The macro's clock pins draw their full internal power on every edge, so each port's clock
+  // runs only in cycles that use the port.
+  logic read_clk;
+  logic write_clk;
+
+  ccv_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (macro_ren),
+    .test_enable(test_enable),
+    .gated_clk  (read_clk)
+  );
+
+  ccv_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (macro_wen),
+    .test_enable(test_enable),
+    .gated_clk  (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (rd_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),

@@ -1,6 +1,7 @@
 // 256x128 single-port SRAM with its BIST port
 module ccv_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
 
   input  logic         en,
   input  logic         we,
@@ -29,8 +30,18 @@ module ccv_sram_256x128 (
   assign macro_addr  = bist_en ? bist_addr : addr;
   assign macro_wdata = bist_en ? {128{bist_data}} : wr_data;
 
+  // The macro's clock pin draws its full internal power on every edge
+  logic macro_clk;
+
+  ccv_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (macro_ce),
+    .test_enable(test_enable),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (macro_ce),
     .we_in  (macro_we),
     .addr_in(macro_addr),
