@@ -5,6 +5,9 @@ CI_OUT := build/ci
 CI_LAST := route
 CI_THREADS := 8
 
+# The thread count is one of each stage's inputs, so every make call here names the same one
+CI_SETTINGS := SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
+
 .PHONY: ci ci-function ci-layout ci-early ci-gate check-chains
 
 ci: ci-function ci-layout ci-early ci-gate equiv
@@ -13,8 +16,8 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
 
 ci-layout:
-	$(MAKE) $(CI_LAST) check cell_mix STAGE=$(CI_LAST) SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
-	python3 scripts/flow_gate.py signoff/pending --check scan_chains $(MAKE) check-chains
+	$(MAKE) $(CI_LAST) check cell_mix STAGE=$(CI_LAST) $(CI_SETTINGS)
+	python3 scripts/flow_gate.py signoff/pending --check scan_chains $(MAKE) check-chains $(CI_SETTINGS)
 
 ci-early: ci-layout
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early

@@ -41,11 +41,11 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 # Bump feed points on M9 for the drop, as the power-grid stage reports them for the
-# 161.460 x 205.200 um outline (flow/ccv/pdn.tcl writes pdn/reports/power_sources.toml)
+# 161.892 x 205.740 um outline (flow/ccv/pdn.tcl writes pdn/reports/power_sources.toml)
 [power]
 mode = "func"
-sources.VDD = [["M9", 28.730, 20.743], ["M9", 28.730, 23.029], ["M9", 28.730, 25.314], ["M9", 28.730, 27.600], ["M9", 28.730, 29.886], ["M9", 28.730, 32.171], ["M9", 28.730, 34.457], ["M9", 28.730, 120.743], ["M9", 28.730, 123.029], ["M9", 28.730, 125.314], ["M9", 28.730, 127.600], ["M9", 28.730, 129.886], ["M9", 28.730, 132.171], ["M9", 28.730, 134.457], ["M9", 78.730, 70.743], ["M9", 78.730, 73.029], ["M9", 78.730, 75.314], ["M9", 78.730, 77.600], ["M9", 78.730, 79.886], ["M9", 78.730, 82.171], ["M9", 78.730, 84.457], ["M9", 78.730, 170.743], ["M9", 78.730, 173.029], ["M9", 78.730, 175.314], ["M9", 78.730, 177.600], ["M9", 78.730, 179.886], ["M9", 78.730, 182.171], ["M9", 78.730, 184.457], ["M9", 128.730, 20.743], ["M9", 128.730, 23.029], ["M9", 128.730, 25.314], ["M9", 128.730, 27.600], ["M9", 128.730, 29.886], ["M9", 128.730, 32.171], ["M9", 128.730, 34.457], ["M9", 128.730, 120.743], ["M9", 128.730, 123.029], ["M9", 128.730, 125.314], ["M9", 128.730, 127.600], ["M9", 128.730, 129.886], ["M9", 128.730, 132.171], ["M9", 128.730, 134.457]]
-sources.VSS = [["M9", 32.730, 70.743], ["M9", 32.730, 73.029], ["M9", 32.730, 75.314], ["M9", 32.730, 77.600], ["M9", 32.730, 79.886], ["M9", 32.730, 82.171], ["M9", 32.730, 84.457], ["M9", 32.730, 170.743], ["M9", 32.730, 173.029], ["M9", 32.730, 175.314], ["M9", 32.730, 177.600], ["M9", 32.730, 179.886], ["M9", 32.730, 182.171], ["M9", 32.730, 184.457], ["M9", 82.730, 20.743], ["M9", 82.730, 23.029], ["M9", 82.730, 25.314], ["M9", 82.730, 27.600], ["M9", 82.730, 29.886], ["M9", 82.730, 32.171], ["M9", 82.730, 34.457], ["M9", 82.730, 120.743], ["M9", 82.730, 123.029], ["M9", 82.730, 125.314], ["M9", 82.730, 127.600], ["M9", 82.730, 129.886], ["M9", 82.730, 132.171], ["M9", 82.730, 134.457], ["M9", 132.730, 70.743], ["M9", 132.730, 73.029], ["M9", 132.730, 75.314], ["M9", 132.730, 77.600], ["M9", 132.730, 79.886], ["M9", 132.730, 82.171], ["M9", 132.730, 84.457], ["M9", 132.730, 170.743], ["M9", 132.730, 173.029], ["M9", 132.730, 175.314], ["M9", 132.730, 177.600], ["M9", 132.730, 179.886], ["M9", 132.730, 182.171], ["M9", 132.730, 184.457]]
+sources.VDD = [["M9", 29.383, 21.013], ["M9", 29.383, 23.299], ["M9", 29.383, 25.584], ["M9", 29.383, 27.870], ["M9", 29.383, 30.156], ["M9", 29.383, 32.441], ["M9", 29.383, 34.727], ["M9", 35.633, 21.013], ["M9", 35.633, 23.299], ["M9", 35.633, 25.584], ["M9", 35.633, 27.870], ["M9", 35.633, 30.156], ["M9", 35.633, 32.441], ["M9", 35.633, 34.727], ["M9", 29.383, 121.013], ["M9", 29.383, 123.299], ["M9", 29.383, 125.584], ["M9", 29.383, 127.870], ["M9", 29.383, 130.156], ["M9", 29.383, 132.441], ["M9", 29.383, 134.727], ["M9", 35.633, 121.013], ["M9", 35.633, 123.299], ["M9", 35.633, 125.584], ["M9", 35.633, 127.870], ["M9", 35.633, 130.156], ["M9", 35.633, 132.441], ["M9", 35.633, 134.727], ["M9", 79.383, 71.013], ["M9", 79.383, 73.299], ["M9", 79.383, 75.584], ["M9", 79.383, 77.870], ["M9", 79.383, 80.156], ["M9", 79.383, 82.441], ["M9", 79.383, 84.727], ["M9", 85.633, 71.013], ["M9", 85.633, 73.299], ["M9", 85.633, 75.584], ["M9", 85.633, 77.870], ["M9", 85.633, 80.156], ["M9", 85.633, 82.441], ["M9", 85.633, 84.727], ["M9", 79.383, 171.013], ["M9", 79.383, 173.299], ["M9", 79.383, 175.584], ["M9", 79.383, 177.870], ["M9", 79.383, 180.156], ["M9", 79.383, 182.441], ["M9", 79.383, 184.727], ["M9", 85.633, 171.013], ["M9", 85.633, 173.299], ["M9", 85.633, 175.584], ["M9", 85.633, 177.870], ["M9", 85.633, 180.156], ["M9", 85.633, 182.441], ["M9", 85.633, 184.727], ["M9", 129.383, 21.013], ["M9", 129.383, 23.299], ["M9", 129.383, 25.584], ["M9", 129.383, 27.870], ["M9", 129.383, 30.156], ["M9", 129.383, 32.441], ["M9", 129.383, 34.727], ["M9", 135.633, 21.013], ["M9", 135.633, 23.299], ["M9", 135.633, 25.584], ["M9", 135.633, 27.870], ["M9", 135.633, 30.156], ["M9", 135.633, 32.441], ["M9", 135.633, 34.727], ["M9", 129.383, 121.013], ["M9", 129.383, 123.299], ["M9", 129.383, 125.584], ["M9", 129.383, 127.870], ["M9", 129.383, 130.156], ["M9", 129.383, 132.441], ["M9", 129.383, 134.727], ["M9", 135.633, 121.013], ["M9", 135.633, 123.299], ["M9", 135.633, 125.584], ["M9", 135.633, 127.870], ["M9", 135.633, 130.156], ["M9", 135.633, 132.441], ["M9", 135.633, 134.727]]
+sources.VSS = [["M9", 26.258, 71.013], ["M9", 26.258, 73.299], ["M9", 26.258, 75.584], ["M9", 26.258, 77.870], ["M9", 26.258, 80.156], ["M9", 26.258, 82.441], ["M9", 26.258, 84.727], ["M9", 32.508, 71.013], ["M9", 32.508, 73.299], ["M9", 32.508, 75.584], ["M9", 32.508, 77.870], ["M9", 32.508, 80.156], ["M9", 32.508, 82.441], ["M9", 32.508, 84.727], ["M9", 26.258, 171.013], ["M9", 26.258, 173.299], ["M9", 26.258, 175.584], ["M9", 26.258, 177.870], ["M9", 26.258, 180.156], ["M9", 26.258, 182.441], ["M9", 26.258, 184.727], ["M9", 32.508, 171.013], ["M9", 32.508, 173.299], ["M9", 32.508, 175.584], ["M9", 32.508, 177.870], ["M9", 32.508, 180.156], ["M9", 32.508, 182.441], ["M9", 32.508, 184.727], ["M9", 76.258, 21.013], ["M9", 76.258, 23.299], ["M9", 76.258, 25.584], ["M9", 76.258, 27.870], ["M9", 76.258, 30.156], ["M9", 76.258, 32.441], ["M9", 76.258, 34.727], ["M9", 82.508, 21.013], ["M9", 82.508, 23.299], ["M9", 82.508, 25.584], ["M9", 82.508, 27.870], ["M9", 82.508, 30.156], ["M9", 82.508, 32.441], ["M9", 82.508, 34.727], ["M9", 76.258, 121.013], ["M9", 76.258, 123.299], ["M9", 76.258, 125.584], ["M9", 76.258, 127.870], ["M9", 76.258, 130.156], ["M9", 76.258, 132.441], ["M9", 76.258, 134.727], ["M9", 82.508, 121.013], ["M9", 82.508, 123.299], ["M9", 82.508, 125.584], ["M9", 82.508, 127.870], ["M9", 82.508, 130.156], ["M9", 82.508, 132.441], ["M9", 82.508, 134.727], ["M9", 126.258, 71.013], ["M9", 126.258, 73.299], ["M9", 126.258, 75.584], ["M9", 126.258, 77.870], ["M9", 126.258, 80.156], ["M9", 126.258, 82.441], ["M9", 126.258, 84.727], ["M9", 132.508, 71.013], ["M9", 132.508, 73.299], ["M9", 132.508, 75.584], ["M9", 132.508, 77.870], ["M9", 132.508, 80.156], ["M9", 132.508, 82.441], ["M9", 132.508, 84.727], ["M9", 126.258, 171.013], ["M9", 126.258, 173.299], ["M9", 126.258, 175.584], ["M9", 126.258, 177.870], ["M9", 126.258, 180.156], ["M9", 126.258, 182.441], ["M9", 126.258, 184.727], ["M9", 132.508, 171.013], ["M9", 132.508, 173.299], ["M9", 132.508, 175.584], ["M9", 132.508, 177.870], ["M9", 132.508, 180.156], ["M9", 132.508, 182.441], ["M9", 132.508, 184.727]]
 
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]

@@ -12,7 +12,23 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_dont_use $layout_dont_use
 set_wire_rc -clock -layer M5
 
-# Clock gates at the centre of their registers
+# A point 2 um outside the macro, level with its pin
+proc macro_pin_side {iterm} {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro_box [[$iterm getInst] getBBox]
+    set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    set offset [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$side < 0} {
+        set pin_x [expr {[$macro_box xMin] - $offset}]
+    } else {
+        set pin_x [expr {[$macro_box xMax] + $offset}]
+    }
+    list $pin_x $pin_y
+}
+
+# Clock gates at the centre of their registers, and a macro's gates beside its clock pins
 set gate_places {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -22,7 +38,11 @@ foreach gate [$block getInsts] {
     set x 0
     set y 0
     foreach sink $sinks {
-        lassign [[$sink getInst] getLocation] sink_x sink_y
+        if {[[$sink getInst] isBlock]} {
+            lassign [macro_pin_side $sink] sink_x sink_y
+        } else {
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+        }
         set x [expr {$x + $sink_x}]
         set y [expr {$y + $sink_y}]
     }
@@ -39,6 +59,8 @@ close $gate_report
 
 # The macros' clock pins leave the clock net while the tree is built. Otherwise the tree builder
 # gives them a shallow tree of their own, which clocks them well ahead of their registers.
+# A macro's port clocks come through clock gates of their own, which leave the clock net likewise
+# and later take the place of the macro's buffer.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -46,6 +68,13 @@ foreach iterm [$clock_net getITerms] {
     if {[[$inst getMaster] isBlock]} {
         dict lappend macro_clock_pins [$inst getName] $iterm
         $iterm disconnect
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm GCLK]
+        set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+        if {[llength $loads] && [llength [lsearch -all -inline -not [lmap load $loads {[[$load getInst] isBlock]}] 1]] == 0} {
+            dict lappend macro_clock_pins [$inst getName] $iterm
+            $iterm disconnect
+        }
     }
 }
 
@@ -178,6 +207,11 @@ dict for {name iterms} $macro_clock_pins {
     foreach iterm $iterms {
         $iterm connect $parent
         lappend load_pins [get_pins "$name/[[$iterm getMTerm] getName]"]
+    }
+    if {![[[$block findInst $name] getMaster] isBlock]} {
+        puts $macro_buffers [format "%s gates a macro clock on %s, %.1f um from leaf %s, whose clock arrives at %.1f ps" \
+            $name [$parent getName] [um $distance] [$chosen getName] $earliest]
+        continue
     }
     set macro_box [[$block findInst $name] getBBox]
     set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]

@@ -4,30 +4,47 @@ source flow/lib.tcl
 open_stage $::env(FLOW_INPUT)
 set block [ord::get_db_block]
 
-# The platform gives M8 and M9 no resistance. These are the values that sign-off takes.
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+# The kit's sheet resistance of each layer and resistance of each cut, in ohms. The platform's
+# layer RC is for signal wires and gives M8 and M9 none.
+set tech [ord::get_db_tech]
+dict for {layer ohms} {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+} {
+    [$tech findLayer $layer] setResistance $ohms
+}
 
-# Peak load at TT: 1.5 mW for each 64x64 register file and 2.0 mW for each 256x128 SRAM,
-# and the rest of the 58 mW spread over the standard cells by area.
+# Peak load at TT. A macro's clock pins take 1.345 pJ an edge each in Liberty, so a port clocked
+# in every cycle costs 3.8 mW at 709 ps. With the port clocks gated, the workload's read duty (43%
+# at the attribute files, 86% at the cull records) and its rare writes leave about 1.7 and 3.3 mW,
+# and the index SRAMs almost nothing. The logic's 61 mW is the first power run's, less its macros.
 set supply 0.70
-set total_mw 58.0
-set macro_mw {fakeregfile_64x64 1.5 fakeram_256x128 2.0}
+set cell_mw 61.0
+proc macro_power {inst} {
+    switch -glob -- [[$inst getMaster] getName]/[$inst getName] {
+        fakeregfile_64x64/*u_record* { return 3.3 }
+        fakeregfile_64x64/*          { return 1.7 }
+        fakeram_256x128/*            { return 0.2 }
+    }
+    return ""
+}
 set macro_total 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[dict exists $macro_mw [$master getName]]} {
-        set macro_total [expr {$macro_total + [dict get $macro_mw [$master getName]]}]
+    set power [macro_power $inst]
+    if {$power ne ""} {
+        set macro_total [expr {$macro_total + $power}]
     } elseif {![$master isFiller]} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
-set cell_mw [expr {$total_mw - $macro_total}]
+set total_mw [expr {$cell_mw + $macro_total}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[dict exists $macro_mw [$master getName]]} {
-        set power [expr {[dict get $macro_mw [$master getName]] * 1e-3}]
+    set power [macro_power $inst]
+    if {$power ne ""} {
+        set power [expr {$power * 1e-3}]
     } else {
         set power [expr {$cell_mw * 1e-3 * [um [$master getWidth]] * [um [$master getHeight]] / $cell_area}]
     }

@@ -68,9 +68,9 @@ add_pdn_connect -layers {M6 M7} -cut_pitch {0.34 0.08}
 # between them at the same pitch.
 set bump_pitch 50.0
 set pad 16.0
-set mesh_pitch [expr {$bump_pitch / 6}]
-set mesh_width 1.8
-set mesh_spacing 2.2
+set mesh_pitch [expr {$bump_pitch / 8}]
+set mesh_width 2.0
+set mesh_spacing 1.125
 proc bump_centres {length} {
     set count [expr {int(($length - $::pad) / $::bump_pitch) + 1}]
     set first [expr {($length - ($count - 1) * $::bump_pitch) / 2}]
@@ -90,26 +90,34 @@ add_pdn_stripe -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_
 add_pdn_connect -layers {M7 M8}
 add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: their M4 supply pins meet the M5 straps
+# Macros: their M4 supply rails, 1.5 um apart, meet M5 straps at a pitch of 1.62 um. The core's
+# 5.4 um pitch gave each rail of a register file only one or two cuts, and the macros' clock pins
+# draw most of the block's current.
 define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeram_256x128} -halo {1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.69 -pitch 1.62 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Bumps alternate VDD and VSS. Each bump feeds the M9 strap of its net that runs under it, and
-# the sources are points along that strap across the pad.
+# Bumps alternate VDD and VSS. Each bump feeds every M9 strap of its net that lies wholly under
+# its pad, and the sources are points along those straps across the pad.
 set bumps [open $reports/bumps.txt w]
 set points {VDD {} VSS {}}
 foreach x $bump_x column [lsearch -all $bump_x *] {
     foreach y $bump_y row [lsearch -all $bump_y *] {
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        set strap [expr {$net eq "VDD" ? $x - ($mesh_spacing + $mesh_width) / 2 : $x + ($mesh_spacing + $mesh_width) / 2}]
-        foreach step {-3 -2 -1 0 1 2 3} {
-            set point [list $strap [expr {$y + $step * $pad / 7}]]
-            puts $bumps [format "%s %.3f %.3f" $net {*}$point]
-            dict lappend points $net [format {["M9", %.3f, %.3f]} {*}$point]
+        set centre [expr {$net eq "VDD" ? $x - ($mesh_spacing + $mesh_width) / 2 : $x + ($mesh_spacing + $mesh_width) / 2}]
+        foreach shift {-2 -1 0 1 2} {
+            set strap [expr {$centre + $shift * $mesh_pitch}]
+            if {abs($strap - $x) + $mesh_width / 2 > $pad / 2} continue
+            foreach step {-3 -2 -1 0 1 2 3} {
+                set point [list $strap [expr {$y + $step * $pad / 7}]]
+                puts $bumps [format "%s %.3f %.3f" $net {*}$point]
+                dict lappend points $net [format {["M9", %.3f, %.3f]} {*}$point]
+            }
         }
     }
 }
