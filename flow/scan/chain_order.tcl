@@ -8,9 +8,10 @@
 # nearest to it. The boundaries between chains are then evened out one
 # element at a time for equal counts. A chain climbs its west half and comes
 # back down its east half, and stitches over untangle are shortened by
-# reversing a stretch where that helps. The result is a list of names a
-# chain, west to east.
-proc scan_order_chains {elements blocks chains band_height gap_width untangle} {
+# reversing a stretch where that helps. Stitches still over longest, where a
+# strip runs past a macro or a pocket, are then repaired between chains. The
+# result is a list of names a chain, west to east.
+proc scan_order_chains {elements blocks chains band_height gap_width untangle longest} {
   set halves [expr {2 * $chains}]
   set positions {}
   foreach element $elements {
@@ -78,7 +79,9 @@ proc scan_order_chains {elements blocks chains band_height gap_width untangle} {
 
   # Shares of each band between the blocks' boundaries. A gap in x that is
   # no block goes to the free boundary nearest to it, so no slice reaches
-  # across it.
+  # across it. A gap that a neighbouring boundary holds already is left
+  # alone, because taking it too would empty a slice and make its chain
+  # jump over the band.
   foreach band $bands {
     set anchors [list [list 0 0] [list $halves $size($band)]]
     for {set j 0} {$j <= $halves} {incr j} {
@@ -116,7 +119,7 @@ proc scan_order_chains {elements blocks chains band_height gap_width untangle} {
       if {![info exists taken($band,$nearest)] || $gap > $taken($band,$nearest)} {
         set below $cut($band,[expr {$nearest - 1}])
         set above $cut($band,[expr {$nearest + 1}])
-        if {$index >= $below && $index <= $above} {
+        if {$index > $below && $index < $above} {
           set cut($band,$nearest) $index
           set taken($band,$nearest) $gap
         }
@@ -181,6 +184,7 @@ proc scan_order_chains {elements blocks chains band_height gap_width untangle} {
     }
     lappend result [scan_order_untangle $order $positions $untangle]
   }
+  set result [scan_order_repair $result $positions $longest 100 8]
   if {[llength [concat {*}$result]] != $total} {
     error "scan order: the chains hold [llength [concat {*}$result]] of $total elements"
   }
@@ -374,4 +378,389 @@ proc scan_order_rows {slice up from} {
     set flip [expr {!$flip}]
   }
   return $names
+}
+
+# Stitches over longest, left after the strips, are repaired one at a time,
+# the longest first. A stitch is shortened either by pulling a run of up to
+# pull elements of another chain into it, or by handing the run of up to
+# push elements next to it over to another chain, whichever leaves the
+# shortest new stitch. The chain that gains pays back as many single
+# elements to the other one, with no stitch over longest or over the new
+# one, so the counts stay as the boundaries set them. A move that cannot be
+# paid back is undone, unless the counts stay close. The ends of every chain
+# stay where they are.
+proc scan_order_repair {chains positions longest push pull} {
+  set cell 5.0
+  set state(journal) {}
+  foreach chain_elements $chains {
+    set chain [llength [array names head]]
+    set head($chain) [lindex $chain_elements 0]
+    set tail($chain) [lindex $chain_elements end]
+    set state(count,$chain) [llength $chain_elements]
+    set original($chain) $state(count,$chain)
+    set previous ""
+    foreach name $chain_elements {
+      lassign [dict get $positions $name] px($name) py($name)
+      lappend grid([expr {int($px($name) / $cell)}],[expr {int($py($name) / $cell)}]) $name
+      set state(owner,$name) $chain
+      set state(prev,$name) $previous
+      set state(next,$name) ""
+      if {$previous ne ""} {
+        set state(next,$previous) $name
+      }
+      set previous $name
+    }
+  }
+
+  # long stitches by their first element
+  foreach name [array names px] {
+    set next $state(next,$name)
+    if {$next ne "" && abs($px($name) - $px($next)) + abs($py($name) - $py($next)) > $longest} {
+      set long($name) 1
+    }
+  }
+
+  while {1} {
+    set worst 0.0
+    set a ""
+    foreach name [array names long] {
+      set b $state(next,$name)
+      set length [expr {abs($px($name) - $px($b)) + abs($py($name) - $py($b))}]
+      if {$length > $worst && ![info exists given_up($name,$b)]} {
+        set worst $length
+        set a $name
+      }
+    }
+    if {$a eq ""} {
+      break
+    }
+    set b $state(next,$a)
+    set best [scan_order_repair_move state px py grid $cell head tail $a $b $worst $push $pull]
+    if {$best eq ""} {
+      set given_up($a,$b) 1
+      continue
+    }
+    lassign $best score segment from to slot_first slot_second
+    scan_order_repair_shift state $segment $from $to $slot_first $slot_second
+    set paid [scan_order_repair_give state px py grid $cell head tail $to $from $segment [llength $segment] \
+      [expr {max($longest, $score)}] [list $px($a) $px($b)] [list $py($a) $py($b)]]
+
+    # Where the two chains touch nowhere else, as for a flop left far from
+    # its strip, a chain may end up to two elements off its count, which
+    # keeps the spread well inside a percent.
+    if {!$paid} {
+      set paid 1
+      foreach chain [array names original] {
+        if {abs($state(count,$chain) - $original($chain)) > 2} {
+          set paid 0
+        }
+      }
+    }
+    set touched {}
+    foreach entry [lreverse $state(journal)] {
+      lassign $entry key old
+      if {!$paid} {
+        set state($key) $old
+      }
+      if {[regexp {^(next|prev),(.*)$} $key -> link name]} {
+        lappend touched $name
+        if {$old ne ""} {
+          lappend touched $old
+        }
+      }
+    }
+    set state(journal) {}
+    if {!$paid} {
+      set given_up($a,$b) 1
+      continue
+    }
+    foreach name $touched {
+      foreach source [list $name $state(prev,$name)] {
+        if {$source eq ""} {
+          continue
+        }
+        set next $state(next,$source)
+        if {$next ne "" && abs($px($source) - $px($next)) + abs($py($source) - $py($next)) > $longest} {
+          set long($source) 1
+        } else {
+          unset -nocomplain long($source)
+        }
+      }
+    }
+  }
+
+  set result {}
+  foreach chain [lsort -integer [array names head]] {
+    set order {}
+    for {set name $head($chain)} {$name ne ""} {set name $state(next,$name)} {
+      lappend order $name
+    }
+    lappend result $order
+  }
+  return $result
+}
+
+# The best move for the stitch from a to b of length worst, as {score
+# segment from to first second}, where segment goes between first and
+# second, or an empty list
+proc scan_order_repair_move {stateName pxName pyName gridName cell headName tailName a b worst push pull} {
+  upvar 1 $stateName state $pxName px $pyName py $gridName grid $headName head $tailName tail
+  set chain $state(owner,$a)
+  set best ""
+  set best_score $worst
+  set best_added 0.0
+
+  # runs of other chains near the stitch, pulled in
+  foreach candidate [scan_order_repair_near grid $cell [list $px($a) $px($b)] [list $py($a) $py($b)] 0] {
+    set owner $state(owner,$candidate)
+    if {$owner == $chain || $candidate eq $head($owner) || $candidate eq $tail($owner)} {
+      continue
+    }
+    set segment {}
+    set before $state(prev,$candidate)
+    set end $candidate
+    for {set k 0} {$k < $pull && $end ne $tail($owner)} {incr k} {
+      lappend segment $end
+      set end $state(next,$end)
+      set joined [expr {abs($px($before) - $px($end)) + abs($py($before) - $py($end))}]
+      if {$joined >= $best_score} {
+        continue
+      }
+      foreach ordered [list $segment [lreverse $segment]] {
+        set s [lindex $ordered 0]
+        set t [lindex $ordered end]
+        set in [expr {abs($px($a) - $px($s)) + abs($py($a) - $py($s))}]
+        set out [expr {abs($px($t) - $px($b)) + abs($py($t) - $py($b))}]
+        set score [expr {max($joined, $in, $out)}]
+        set added [expr {$in + $out + $joined - $worst \
+          - abs($px($before) - $px($candidate)) - abs($py($before) - $py($candidate)) \
+          - abs($px([lindex $segment end]) - $px($end)) - abs($py([lindex $segment end]) - $py($end))}]
+        if {$score < $best_score || ($score == $best_score && $best ne "" && $added < $best_added)} {
+          set best [list $score $ordered $owner $chain $a $b]
+          set best_score $score
+          set best_added $added
+        }
+      }
+    }
+  }
+
+  # runs of this chain on either side of the stitch, handed over
+  foreach direction {next prev} {
+    set segment {}
+    set end [expr {$direction eq "next" ? $b : $a}]
+    for {set k 0} {$k < $push} {incr k} {
+      if {$end eq $head($chain) || $end eq $tail($chain)} {
+        break
+      }
+      lappend segment $end
+      set beyond $state($direction,$end)
+      set stay [expr {$direction eq "next" ? $a : $b}]
+      set joined [expr {abs($px($stay) - $px($beyond)) + abs($py($stay) - $py($beyond))}]
+      set end $beyond
+      if {$joined >= $best_score} {
+        continue
+      }
+      set removed [expr {$worst - $joined \
+        + abs($px([lindex $segment end]) - $px($beyond)) + abs($py([lindex $segment end]) - $py($beyond))}]
+      set first [lindex $segment 0]
+      set last [lindex $segment end]
+      foreach candidate [concat [scan_order_repair_near grid $cell $px($first) $py($first) 1] \
+          [scan_order_repair_near grid $cell $px($last) $py($last) 1]] {
+        set owner $state(owner,$candidate)
+        if {$owner == $chain} {
+          continue
+        }
+        foreach slot [list [list $state(prev,$candidate) $candidate] [list $candidate $state(next,$candidate)]] {
+          lassign $slot u w
+          if {$u eq "" || $w eq ""} {
+            continue
+          }
+          set base [expr {abs($px($u) - $px($w)) + abs($py($u) - $py($w))}]
+          foreach ordered [list $segment [lreverse $segment]] {
+            set s [lindex $ordered 0]
+            set t [lindex $ordered end]
+            set in [expr {abs($px($u) - $px($s)) + abs($py($u) - $py($s))}]
+            set out [expr {abs($px($t) - $px($w)) + abs($py($t) - $py($w))}]
+            set score [expr {max($joined, $in, $out)}]
+            set added [expr {$in + $out - $base - $removed}]
+            if {$score < $best_score || ($score == $best_score && $best ne "" && $added < $best_added)} {
+              set best [list $score $ordered $chain $owner $u $w]
+              set best_score $score
+              set best_added $added
+            }
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Elements on the grid in the box around the given xs and ys, widened by
+# margin cells
+proc scan_order_repair_near {gridName cell xs ys margin} {
+  upvar 1 $gridName grid
+  set i0 [expr {int([::tcl::mathfunc::min {*}$xs] / $cell) - $margin}]
+  set i1 [expr {int([::tcl::mathfunc::max {*}$xs] / $cell) + $margin}]
+  set j0 [expr {int([::tcl::mathfunc::min {*}$ys] / $cell) - $margin}]
+  set j1 [expr {int([::tcl::mathfunc::max {*}$ys] / $cell) + $margin}]
+  set found {}
+  for {set i $i0} {$i <= $i1} {incr i} {
+    for {set j $j0} {$j <= $j1} {incr j} {
+      if {[info exists grid($i,$j)]} {
+        lappend found {*}$grid($i,$j)
+      }
+    }
+  }
+  return $found
+}
+
+# Move an ordered run of elements from one chain between two elements of
+# another, recording every change for an undo
+proc scan_order_repair_shift {stateName segment from to first second} {
+  upvar 1 $stateName state
+  foreach name $segment {
+    if {[lsearch -exact $segment $state(prev,$name)] < 0} {
+      set outer_prev $state(prev,$name)
+    }
+    if {[lsearch -exact $segment $state(next,$name)] < 0} {
+      set outer_next $state(next,$name)
+    }
+  }
+  set changes [list [list next,$outer_prev $outer_next] [list prev,$outer_next $outer_prev]]
+  set previous $first
+  foreach name $segment {
+    lappend changes [list next,$previous $name] [list prev,$name $previous] [list owner,$name $to]
+    set previous $name
+  }
+  lappend changes [list next,$previous $second] [list prev,$second $previous]
+  lappend changes [list count,$from [expr {$state(count,$from) - [llength $segment]}]]
+  lappend changes [list count,$to [expr {$state(count,$to) + [llength $segment]}]]
+  foreach change $changes {
+    lassign $change key value
+    lappend state(journal) [list $key $state($key)]
+    set state($key) $value
+  }
+}
+
+# Hand count single elements of one chain to another, the cheapest first,
+# none of them in keep and no new stitch over longest. The search starts
+# near the given xs and ys and widens when it finds nothing more. Returns
+# whether all were found.
+proc scan_order_repair_give {stateName pxName pyName gridName cell headName tailName from to keep count longest xs ys} {
+  upvar 1 $stateName state $pxName px $pyName py $gridName grid $headName head $tailName tail
+  set margins {3 10 1000}
+  while {$count > 0} {
+    set margin [lindex $margins 0]
+    set offers {}
+    foreach name [scan_order_repair_near grid $cell $xs $ys $margin] {
+      if {$state(owner,$name) != $from || $name eq $head($from) || $name eq $tail($from) || $name in $keep} {
+        continue
+      }
+      set before $state(prev,$name)
+      set after $state(next,$name)
+      set joined [expr {abs($px($before) - $px($after)) + abs($py($before) - $py($after))}]
+      if {$joined > $longest} {
+        continue
+      }
+      set removed [expr {abs($px($before) - $px($name)) + abs($py($before) - $py($name)) \
+        + abs($px($name) - $px($after)) + abs($py($name) - $py($after)) - $joined}]
+      set i [expr {int($px($name) / $cell)}]
+      set j [expr {int($py($name) / $cell)}]
+      foreach key [list [expr {$i - 1}],[expr {$j - 1}] $i,[expr {$j - 1}] [expr {$i + 1}],[expr {$j - 1}] \
+          [expr {$i - 1}],$j $i,$j [expr {$i + 1}],$j \
+          [expr {$i - 1}],[expr {$j + 1}] $i,[expr {$j + 1}] [expr {$i + 1}],[expr {$j + 1}]] {
+        if {![info exists grid($key)]} {
+          continue
+        }
+        foreach candidate $grid($key) {
+          if {$state(owner,$candidate) != $to} {
+            continue
+          }
+          foreach u [list $state(prev,$candidate) $candidate] w [list $candidate $state(next,$candidate)] {
+            if {$u eq "" || $w eq ""} {
+              continue
+            }
+            set in [expr {abs($px($u) - $px($name)) + abs($py($u) - $py($name))}]
+            set out [expr {abs($px($name) - $px($w)) + abs($py($name) - $py($w))}]
+            if {$in <= $longest && $out <= $longest} {
+              set added [expr {$in + $out - abs($px($u) - $px($w)) - abs($py($u) - $py($w)) - $removed}]
+              lappend offers [list $added $name $u $w]
+            }
+          }
+        }
+      }
+    }
+
+    # Chosen elements are never neighbours, and take one slot each, so
+    # every offer still holds when the others are made.
+    set chosen {}
+    set used {}
+    foreach offer [lsort -real -index 0 $offers] {
+      lassign $offer added name u w
+      if {[dict exists $used $name] || [dict exists $used $state(prev,$name)] || [dict exists $used $state(next,$name)]
+          || [dict exists $used slot,$u]} {
+        continue
+      }
+      dict set used $name 1
+      dict set used slot,$u 1
+      lappend chosen [list $name $u $w]
+      if {[llength $chosen] == $count} {
+        break
+      }
+    }
+    if {[llength $chosen] == 0} {
+      set margins [lrange $margins 1 end]
+      if {[llength $margins] == 0} {
+        return 0
+      }
+      continue
+    }
+    foreach move $chosen {
+      lassign $move name u w
+      scan_order_repair_shift state [list $name] $from $to $u $w
+    }
+    incr count [expr {-[llength $chosen]}]
+  }
+  return 1
+}
+
+# Where legal placement will put a cell that global placement left on a
+# macro's keep-out: out along x or y, whichever is shorter, past every box
+# {x0 y0 x1 y1} in the way
+proc scan_order_clear {x y boxes} {
+  set inside 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    return [list $x $y]
+  }
+  set best_move ""
+  foreach {step_x step_y} {-1 0 1 0 0 -1 0 1} {
+    set px $x
+    set py $y
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+          set px [expr {$step_x < 0 ? $x0 : ($step_x > 0 ? $x1 : $px)}]
+          set py [expr {$step_y < 0 ? $y0 : ($step_y > 0 ? $y1 : $py)}]
+          set moved 1
+        }
+      }
+    }
+    set move [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_move eq "" || $move < $best_move} {
+      set best [list $px $py]
+      set best_move $move
+    }
+  }
+  return $best
 }

@@ -66,18 +66,9 @@ foreach name [dict keys $flops] {
     dict set paired $second 1
   }
 }
-dict for {name flop} $flops {
-  if {[dict exists $paired $name]} {
-    continue
-  }
-  if {![dict exists $members $name]} {
-    dict set members $name [list $name]
-  }
-  lappend elements [list $name [lindex $flop 2] [lindex $flop 3]]
-}
 
-# Strips are numbered west to east. Where the scan ports are placed already,
-# chain i takes the strip whose place matches that of scan_in[i].
+# Flops that global placement left on a macro's keep-out are ordered where
+# legal placement will put them, up to 10 um away.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -86,11 +77,26 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] / $micron + 1.0}] [expr {[$box yMax] / $micron + 1.0}]]
   }
 }
+dict for {name flop} $flops {
+  if {[dict exists $paired $name]} {
+    continue
+  }
+  if {![dict exists $members $name]} {
+    dict set members $name [list $name]
+  }
+  lappend elements [list $name {*}[scan_order_clear [lindex $flop 2] [lindex $flop 3] $macros]]
+}
+
+# strips
 set blocks [scan_order_blocks [concat $macros [scan_order_holes $elements 5.0 10.0]] 5.0]
 set band_height 10.0
 set gap_width 3.0
 set untangle 12.0
-set strips [scan_order_chains $elements $blocks $chains $band_height $gap_width $untangle]
+set longest 15.0
+set strips [scan_order_chains $elements $blocks $chains $band_height $gap_width $untangle $longest]
+
+# Strips are numbered west to east. Where the scan ports are placed already,
+# chain i takes the strip whose place matches that of scan_in[i].
 set ports {}
 for {set i 0} {$i < $chains} {incr i} {
   set bterm [$block findBTerm "scan_in\[$i\]"]
