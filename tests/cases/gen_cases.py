@@ -864,6 +864,19 @@ def special_values():
     for plane in range(6):
         case.beats(outside[3 * plane:3 * plane + 3])
         case.beats(outside[3 * plane:3 * plane + 2] + [rng.choice(normal)])
+
+    # y times scale y where the carry out of bit 9 of the product's final
+    # adder runs on into the kept bits: scale y, y and w as raw bits
+    case.packet(cull_mode(zero=False))
+    for scale_y, y_bits, w_bits in ((0x2AF7D9, 0x43C41869, 0x4325CF9C),
+                                    (0x56FE77, 0x4348157F, 0x433392D2),
+                                    (0x02874F, 0x44680C85, 0x437FF6FA)):
+        w = model.f32_value(w_bits)
+        vertices = [case.vertex(next(fresh), 0.25 * w, y_bits | sign, 0.5 * w, w_bits) for sign in (0, 1 << 31)]
+        for scale in (scale_y, -scale_y):
+            case.packet(viewport_bits(fixed(480.0), scale, 0, 0))
+            for vertex in vertices:
+                case.beats([vertex] + rng.sample(normal, 2))
     case.end_segment(DRAIN)
     return case
 
