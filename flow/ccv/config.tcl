@@ -27,8 +27,9 @@ set floorplan_utilization 0.62
 set floorplan_aspect 1.275
 set floorplan_max_aspect 1.3
 
-# Outline {width height} in um once frozen; empty while it follows the synthesized area
-set floorplan_die {}
+# Outline {width height} in um, frozen with the RTL. The synthesized area at freeze gave it at a
+# starting utilization of 62%.
+set floorplan_die {161.892 205.740}
 
 # Pin sides by port pattern
 set pin_sides {
