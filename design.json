@@ -24,7 +24,9 @@
       "+test=special_values",
       "+test=resets",
       "+test=tap_bist",
-      "+test=crossings"
+      "+test=crossings",
+      "+test=bist_fault +macro_fault=sram",
+      "+test=bist_fault +macro_fault=rf"
     ]
   },
   "macros": ["fakeregfile_64x64", "fakeram_256x128"],

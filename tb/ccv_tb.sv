@@ -18,6 +18,9 @@ module ccv_tb;
   localparam logic [3:0] IR_BIST = 4'h9;
   localparam logic [3:0] IR_BYPASS = 4'hF;
   localparam logic [4:0] NO_FAILING_MACRO = 5'd31;
+  localparam int LANES = 1;
+  localparam logic [4:0] FIRST_CULL_RECORD = 5'd0;
+  localparam logic [4:0] FIRST_QUEUE_MACRO = 5'(3 * LANES + 12);
 
   // Bench limits
   localparam int COMMANDS = 16384;
@@ -808,7 +811,7 @@ module ccv_tb;
 
   bit check_bist_length = 1;
 
-  task automatic bist_wait(output bit held_port);
+  task automatic bist_wait(output bit held_port, input logic [4:0] expected_macro = NO_FAILING_MACRO);
     logic [7:0] status;
     int polls;
     longint start;
@@ -833,8 +836,10 @@ module ccv_tb;
       last_progress = cycle;
       polls++;
     end
-    if (!status[2] || status[7:3] != NO_FAILING_MACRO)
-      fail($sformatf("BIST status %b: pass %b, failing macro %0d", status, status[2], status[7:3]));
+    if (status[2] != (expected_macro == NO_FAILING_MACRO) || status[7:3] != expected_macro)
+      fail($sformatf("BIST status %b: pass %b, failing macro %0d, where macro %0d was expected", status,
+                     status[2], status[7:3], expected_macro));
+    $display("BIST pass %b, failing macro %0d", status[2], status[7:3]);
     bist_status(0, status);
     tap_idle(8);
     bist_status(0, status);
@@ -852,10 +857,10 @@ module ccv_tb;
     end
   endtask
 
-  task automatic run_bist();
+  task automatic run_bist(input logic [4:0] expected_macro = NO_FAILING_MACRO);
     bit held_port;
     bist_request();
-    bist_wait(held_port);
+    bist_wait(held_port, expected_macro);
     if (!held_port)
       fail("cmd_ready stayed high while BIST ran");
   endtask
@@ -1204,6 +1209,26 @@ module ccv_tb;
     background_stopped = 1;
   endtask
 
+  // Planted macro fault
+  // The macro models stick one read bit in every instance of the model that
+  // +macro_fault names. All of those instances fail in the same cycle, so the
+  // lowest BIST number among them must be reported, before and after a core reset.
+  task automatic bist_fault();
+    string model;
+    logic [4:0] expected_macro;
+    void'($value$plusargs("macro_fault=%s", model));
+    if (model == "rf")
+      expected_macro = FIRST_CULL_RECORD;
+    else if (model == "sram")
+      expected_macro = FIRST_QUEUE_MACRO;
+    else
+      fail($sformatf("macro_fault is '%s', not rf or sram", model));
+    run_bist(expected_macro);
+    core_reset_pulse(RESET_CYCLES, 0);
+    wait_credits();
+    run_bist(expected_macro);
+  endtask
+
   // Random start state
   task automatic random_start();
     rst_n = 1;
@@ -1268,11 +1293,13 @@ module ccv_tb;
       clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
     end
     base = {"tests/cases/", test_name};
-    $readmemh({base, ".cmd"}, command_memory);
-    $readmemh({base, ".vtx"}, vertex_memory);
-    $readmemh({base, ".exp"}, expected_memory);
-    if (command_memory[0][135:132] == OP_END)
-      fail($sformatf("no commands read for test %s", test_name));
+    if (test_name != "bist_fault") begin
+      $readmemh({base, ".cmd"}, command_memory);
+      $readmemh({base, ".vtx"}, vertex_memory);
+      $readmemh({base, ".exp"}, expected_memory);
+      if (command_memory[0][135:132] == OP_END)
+        fail($sformatf("no commands read for test %s", test_name));
+    end
     $display("test %s, clk %0d ps, TCK 20 ns", test_name, clk_high_ps + clk_low_ps);
 
     // both resets at their minimum length, from a random state in the resets run
@@ -1303,7 +1330,10 @@ module ccv_tb;
         tap_background();
       join_none
 
-    run_segments();
+    if (test_name == "bist_fault")
+      bist_fault();
+    else
+      run_segments();
     segments_done = 1;
     wait (background_stopped);
 
