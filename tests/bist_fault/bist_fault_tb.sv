@@ -98,6 +98,7 @@ module bist_fault_tb;
     logic [63:0] rd_data;
 
     ccv_rf_64x64 u_rf (
+      .test_enable (1'b0),
       .clk         (clk),
       .rd_en       (1'b0),
       .rd_addr     (6'd0),
@@ -141,6 +142,7 @@ module bist_fault_tb;
     logic [127:0] rd_data;
 
     ccv_sram_256x128 u_sram (
+      .test_enable (1'b0),
       .clk        (clk),
       .en         (1'b0),
       .we         (1'b0),
