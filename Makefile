@@ -82,3 +82,25 @@ include tools/sims.mk
 .PHONY: model
 model:
 	model/murphi/run.sh
+
+# Hand-off set beside the views: GDS, scan-inserted netlist, parasitics, constraints, chain order
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff signoff
+handoff: gds views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/scan
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(VIEWS) $(SPEF) $(HANDOFF)/
+	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
+	cp $(BUILD)/place/scan/*.txt $(BUILD)/place/scan/chains.rpt $(HANDOFF)/scan/
+
+# Whole sign-off from a clean checkout: the level to GDS with its views, the project's own
+# checks, each held to signoff/pending under its own key, and the sign-off command
+SIGNOFF_THREADS ?= 4
+OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
+	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults equivalence:equiv
+signoff: handoff
+	status=0; for entry in $(OWN_CHECKS); do \
+	    python3 scripts/flow_gate.py signoff/pending --check $${entry%%:*} $(MAKE) $${entry##*:} STAGE=final \
+	        EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v EQUIV_SCAN=1 || status=1; \
+	done; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) || status=1; \
+	exit $$status

@@ -1,19 +1,19 @@
-# Continuous integration: the function checks, the flow at full size as far as it reaches,
-# through detailed routing, the early constraint run on the placed design, the equivalence proof and the gates
+# Continuous integration: the function checks with coverage, the flow at full size through
+# detailed routing and the ECO stage, the early constraint run on the placed design, the equivalence proof and the gates
 
 CI_OUT := build/ci
-CI_LAST := route
+CI_LAST := final
 CI_THREADS := 8
 
 # The thread count is one of each stage's inputs, so every make call here names the same one
 CI_SETTINGS := SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 
-.PHONY: ci ci-function ci-layout ci-early ci-gate check-chains
+.PHONY: ci ci-function ci-layout ci-early ci-gate ci-equiv check-chains
 
-ci: ci-function ci-layout ci-early ci-gate equiv
+ci: ci-function ci-layout ci-early ci-gate ci-equiv
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
 
 ci-layout:
 	$(MAKE) $(CI_LAST) check cell_mix STAGE=$(CI_LAST) $(CI_SETTINGS)
@@ -22,8 +22,14 @@ ci-layout:
 ci-early: ci-layout
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early
 
+# The final netlist, scan chains included, against the RTL
+ci-equiv: ci-layout
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/$(CI_LAST)/$(DESIGN).v EQUIV_SCAN=1 $(CI_SETTINGS)
+
+# Timing after the ECO stage, and the router's markers of its own detailed route where it ran one
 ci-gate: ci-layout
-	python3 scripts/flow_gate.py signoff/pending $(BUILD)/route/reports/route.txt $(BUILD)/route/reports/route_drc.rpt
+	drc=$(BUILD)/eco/reports/eco_drc.rpt; [ -f $$drc ] || drc=$(BUILD)/route/reports/route_drc.rpt; \
+	python3 scripts/flow_gate.py signoff/pending $(BUILD)/eco/reports/eco.txt $$drc
 
 # Scan chains of the placed design against their targets
 check-chains: $(BUILD)/place/$(DESIGN).odb

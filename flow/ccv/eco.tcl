@@ -2,6 +2,9 @@
 source flow/lib.tcl
 source flow/backend.tcl
 
+# A marker report stands only for a detailed route of this run
+file delete -force $reports/eco_drc.rpt
+
 open_corners $::env(FLOW_INPUT)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_tree_constraints
