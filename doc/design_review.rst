@@ -97,8 +97,11 @@ changes, after the first fixes. No requirement was eased.
        mesh, against 2.4%.
      - serious
      - M8 and M9 straps sized from the estimate, denser M5 to M7 over the
-       east column, each pad a set of source points.
-     - IR run on the first floorplan, sign-off ``ir``
+       east column, each pad a set of source points. The first sign-off run
+       measured 185 mW and 7.3%, since every macro clock pin toggled in every
+       cycle. The macro port clocks are now gated, M5 is denser over the
+       macros and the mesh is at the layer's maximum width: 94 mW and 2.34%.
+     - ``make ir`` on the floorplan, sign-off ``ir`` (runs 002 and 003)
    * - R10
      - Choosing ``LANES`` by nearest cell count picks one lane if two lanes
        come above about 106,000 cells, and one lane cannot reach the strip
@@ -119,7 +122,8 @@ changes, after the first fixes. No requirement was eased.
      - minor
      - Write one cycle after the read, with a one-cycle gap at each change
        of direction.
-     - ``+test=tap_bist``, BIST simulation on the final netlist
+     - ``+test=tap_bist``, ``+test=bist_fault`` (a stuck bit planted in the
+       macro models), ``make bist-netlist`` on the final netlist
    * - R13
      - A chain ordered by placement alone ends on a synchronizer's first
        stage beside the south pins.

@@ -122,6 +122,14 @@ straight out of the twelve macros. The two queue macros act as one 256-bit
 memory that is written and read on alternate cycles, which gives one entry in
 and one out each clock.
 
+Each macro port's clock runs through a clock gate of its own, enabled by that
+port's enable at the macro pins (the BIST select included), with ``scan_en``
+on the test enable. The macros' Liberty charges 1.345 pJ on each edge of each
+clock pin whatever the enables do, so a port clocked in every cycle costs
+3.8 mW at 709 ps. Ungated, the 17 macros took 124 of the workload's 185 mW and
+the static drop reached 7.3% (run 003 in runs/). A gated port holds its read
+data exactly as an idle one does, so the function is unchanged.
+
 Pipeline and the 18-cycle bound
 -------------------------------
 
@@ -566,7 +574,9 @@ Outline
 
 The outline is a rectangle sized from the cell count for 62% starting
 utilization, cells and macros over the core, and no more than 1.3 times as
-tall as it is wide. It is fixed at RTL freeze. The sizes below assume 85,000
+tall as it is wide. It was fixed at RTL freeze (commit c0e8afe, the macro
+port clock gates) at a die of 161.892 x 205.740 um and a core of
+159.732 x 203.580 um, 1.27:1, from the synthesized area of that commit. The sizes below assume 85,000
 cells and are refined with the count of the first synthesis.
 
 .. list-table::
@@ -715,7 +725,7 @@ source points across its footprint.
    * - M5
      - vertical
      - 0.12 um
-     - 5.4 um, 2.7 um over the east column
+     - 5.4 um, 2.7 um over the east column, 1.62 um over each macro
    * - M6
      - horizontal
      - 0.288 um
@@ -727,17 +737,28 @@ source points across its footprint.
    * - M8
      - horizontal
      - 2.0 um (the layer's maximum)
-     - 8 um, VDD and VSS 4 um apart
+     - 6.25 um, VDD and VSS 3.125 um apart
    * - M9
      - vertical
      - 2.0 um
-     - 8 um, VDD and VSS 4 um apart
+     - 6.25 um, VDD and VSS 3.125 um apart
+
+The M8 and M9 pitch divides the bump pitch by eight, so a strap pair is
+centred under every bump and two straps of the pad's rail lie wholly under
+each 16-um pad. Both carry source points, seven along each strap. Over a
+macro, M5 straps at 1.62 um give each of its M4 supply rails five or six cuts,
+where the core's 5.4-um pitch gave one or two.
 
 Power estimate
 ~~~~~~~~~~~~~~
 
 Peak load is full-rate strips with half the triangles culled, which is the
-workload run. We estimate at least 58 mW at TT for it. The macros take 31 mW
+workload run. The first power run on the routed design measured 185 mW at TT,
+124 mW of it at the macros' clock pins (section Memories). With the port
+clocks gated it measured 94 mW: 30 mW in the macros (1.8 mW for each
+attribute file at a read duty of 22%, 3.5 mW for each cull record at 86%, and
+little in the SRAMs) and the rest in the logic. The first estimate, below, was
+at least 58 mW at TT. The macros take 31 mW
 (18 x 1.5 mW for the 64x64 and 2 x 2.0 mW for the 256x128), and the logic at
 least 27 mW. That is about 2.2 W/mm2 over the core. The twelve attribute
 macros put 18 mW into the east column, 6.4 W/mm2 over their own area. These
@@ -775,7 +796,17 @@ We share the 2.4% as 1.0% for M8 and M9, 0.8% for M5 to M7 and their vias, and
 0.6% for the rails and cell pins. The estimate of about 0.7% leaves margin for
 the power figure, which is a lower bound, and for the sheet model. The drop
 is run on the first floorplan at the estimated peak and recorded with the
-runs. The pad size and the array's offset are assumptions until the chip
+runs. The sheet model proved optimistic for the macros, whose current entered
+through one or two cuts a rail, and the power estimate low by a factor of
+three. The grid stage's own drop analysis now takes the kit's sheet and cut
+resistances and the measured load. On the layout of run 002, loaded with the
+158 mW of sign-off's instance table (of its 185 mW), it read 50.4 mV where
+sign-off read 51.2 mV. On the floorplan of the gated design it read 1.58%, well
+under sign-off's figure on the routed design, since the rough placement spreads
+the cells more evenly than the placer does, so it serves to compare grids and
+not as a margin. Sign-off's drop on the gated design is 2.10% on VDD and
+2.34% on VSS (run 003), worst at the south-east attribute macros, where the
+nearest VSS bumps stand 50 um away. The pad size and the array's offset are assumptions until the chip
 gives them (Hillock-CCV integration notes).
 
 Clock tree
@@ -784,7 +815,9 @@ Clock tree
 ``clk`` enters at the middle of the south edge and climbs a trunk on M5 up
 the middle of the die, with branches on M6 across the columns. The macros'
 clock pins hang on the register tree, not a macro tree of their own, so each
-macro is clocked with the flops beside it. Each lane has its own clock gates
+macro is clocked with the flops beside it. A macro's port clock gates take
+the place of its clock buffer: they leave the clock net while the tree is
+built and are then driven from the net above a nearby leaf. Each lane has its own clock gates
 (``ccv_clock_gate``) per pipeline group, placed with their registers. The
 registers on all four edges' ports must stay within the sign-off's window
 around the mean arrival (on ASAP7, 5% of the period or 30 ps). We expect an
