@@ -756,7 +756,7 @@ Peak load is full-rate strips with half the triangles culled, which is the
 workload run. The first power run on the routed design measured 185 mW at TT,
 124 mW of it at the macros' clock pins (section Memories). With the port
 clocks gated it measured 94 mW: 30 mW in the macros (1.8 mW for each
-attribute file at a read duty of 22%, 3.5 mW for each cull record at 86%, and
+attribute file at a read duty of 43%, 3.5 mW for each cull record at 86%, and
 little in the SRAMs) and the rest in the logic. The first estimate, below, was
 at least 58 mW at TT. The macros take 31 mW
 (18 x 1.5 mW for the 64x64 and 2 x 2.0 mW for the 256x128), and the logic at
