@@ -61,3 +61,32 @@ sims-faults:
 	  elif [ $$missing -ne 0 ]; then echo "sims-faults: $$target failed on $$fault.v, but not for its fault ($$log)"; status=1; \
 	  else echo "sims-faults: $$target failed on $$fault.v as it must"; grep -F -f $(FAULTS_OUT)/$$fault.expect $$log | head -3 | sed 's/^/  /'; fi; \
 	done; exit $$status
+
+# Each review rule's bench run on the RTL by poppy, which must pass, then on its bad copy of
+# the RTL, which must fail with the lines that the fault expects
+REVIEW_OUT ?= $(SIMS_OUT)/review_faults
+
+# $(call bench_run,RTL,FOLDER,NAME,PLUSARGS)
+bench_run = python3 tools/sims/bench.py --rtl $(1) --out $(2) --name $(3) --flow-home '$(FLOW_HOME)' \
+	--seed $(SIMS_SEED) --threads $(SIMS_THREADS) --timeout $(SIMS_TIMEOUT) $(4)
+
+.PHONY: review-faults
+review-faults:
+	@rm -rf $(REVIEW_OUT)
+	python3 tests/review_faults/make_faults.py --out $(REVIEW_OUT)
+	@status=0; \
+	while read -r run; do \
+	  name=rtl_$$(echo "$$run" | tr -d '+' | tr -c 'a-z0-9\n' '_'); \
+	  if $(call bench_run,rtl,$(REVIEW_OUT)/rtl,$$name,$$run) > /dev/null; then echo "review-faults: $$run passes on the RTL"; \
+	  else echo "review-faults: $$run fails on the RTL ($(REVIEW_OUT)/rtl/$$name.log)"; status=1; fi; \
+	done < $(REVIEW_OUT)/runs; \
+	while read -r fault; do \
+	  folder=$(REVIEW_OUT)/$$fault; log=$$folder/$$fault.log; run=$$(cat $$folder/run); \
+	  $(call bench_run,$$folder/rtl,$$folder,$$fault,$$run) > /dev/null; \
+	  result=$$?; missing=0; \
+	  while read -r line; do grep -q -F -- "$$line" $$log || missing=1; done < $$folder/expect; \
+	  if [ $$result -eq 0 ]; then echo "review-faults: $$run passed on $$fault, which it must not"; status=1; \
+	  elif [ $$missing -ne 0 ]; then echo "review-faults: $$run failed on $$fault, but not for its fault ($$log)"; status=1; \
+	  else echo "review-faults: $$run failed on $$fault as it must"; grep -F -f $$folder/expect $$log | head -2 | sed 's/^/  /'; fi; \
+	done < $(REVIEW_OUT)/faults; \
+	[ $$status -eq 0 ] && echo "review-faults: pass" || echo "review-faults: FAIL"; exit $$status
