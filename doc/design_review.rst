@@ -188,3 +188,11 @@ changes, after the first fixes. No requirement was eased.
      - BIST starts only with no primitive open and every slot free. A
        viewport packet ends the open primitive, as a restart does.
      - ``+test=tap_bist``, ``+test=configs``
+
+Each fix of R15 to R20 is also held against the RTL. A copy of the RTL with
+the rule taken out must fail the run that covers it, with the failure that the
+case predicts, and the RTL itself must pass that run (``make review-faults``).
+R17 and R20 have two such copies, one for each half of the fix. Taking out
+only one condition of the BIST start (no primitive open, or every slot free)
+is not shown by any run, because in the RTL either condition alone keeps BIST
+waiting in those cases.

@@ -616,6 +616,11 @@ def review_cases():
         case.beat([b0, a0, b2, R])
         case.beat([c0, c1, c2, R])
         d0, d1, d2, d3 = (case.inside(i) for i in case.fresh_indices(4))
+        # The pause frees both anchors, so the beat is not split and the
+        # second d0 meets its fan start in the merge. The slow d2 keeps the
+        # triangles on d0 waiting while the next fan takes d0's anchor.
+        case.latency[d2 & 0xFFF] = 400
+        case.pause(600)
         case.beat([d0, R, d1, d0])
         case.beat([d2, d3, d0, R])
     case.end_segment(DRAIN)
