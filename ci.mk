@@ -1,5 +1,6 @@
-# Continuous integration: the function checks with coverage, the flow at full size through
-# detailed routing and the ECO stage, the early constraint run on the placed design, the equivalence proof and the gates
+# Continuous integration: the function checks with coverage, the review rules against bad copies
+# of the RTL, the flow at full size through detailed routing and the ECO stage, the early
+# constraint run on the placed design, the equivalence proofs and the gates
 
 CI_OUT := build/ci
 CI_LAST := final
@@ -8,12 +9,15 @@ CI_THREADS := 8
 # The thread count is one of each stage's inputs, so every make call here names the same one
 CI_SETTINGS := SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 
-.PHONY: ci ci-function ci-layout ci-early ci-gate ci-equiv check-chains
+.PHONY: ci ci-function ci-review ci-layout ci-early ci-gate ci-equiv check-chains
 
-ci: ci-function ci-layout ci-early ci-gate ci-equiv
+ci: ci-function ci-review ci-layout ci-early ci-gate ci-equiv
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
+
+ci-review:
+	$(MAKE) review-faults SIMS_THREADS=$(CI_THREADS)
 
 ci-layout:
 	$(MAKE) $(CI_LAST) check cell_mix STAGE=$(CI_LAST) $(CI_SETTINGS)
