@@ -93,14 +93,16 @@ handoff: gds views
 	cp $(BUILD)/place/scan/*.txt $(BUILD)/place/scan/chains.rpt $(HANDOFF)/scan/
 
 # Whole sign-off from a clean checkout: the level to GDS with its views, the project's own
-# checks, each held to signoff/pending under its own key, and the sign-off command
+# checks, each held to signoff/pending under its own key, and the sign-off command, which
+# writes its figures to runs/signoff.csv
 SIGNOFF_THREADS ?= 4
 OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
-	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults equivalence:equiv
+	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
+	review_faults:review-faults equivalence:equiv
 signoff: handoff
 	status=0; for entry in $(OWN_CHECKS); do \
 	    python3 scripts/flow_gate.py signoff/pending --check $${entry%%:*} $(MAKE) $${entry##*:} STAGE=final \
 	        EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v EQUIV_SCAN=1 || status=1; \
 	done; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	exit $$status
