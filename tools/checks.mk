@@ -2,8 +2,10 @@
 
 .PHONY: equiv
 
-# Netlist under proof; a netlist with stitched chains needs EQUIV_SCAN=1
+# Netlist under proof; a netlist with stitched chains needs EQUIV_SCAN=1. EQUIV_AGAINST names a
+# netlist to prove it against, register by register, in place of the RTL.
 EQUIV_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+EQUIV_AGAINST ?=
 EQUIV_SCAN ?=
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 600
@@ -16,4 +18,12 @@ EQUIV_STAGES ?= $(wildcard $(BUILD)/synth/stages)
 equiv: $(EQUIV_NETLIST)
 	python3 tools/eqcheck/equiv.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) \
 	  --parameters '$(PARAMETERS)' --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
-	  $(if $(EQUIV_STAGES),--stages $(EQUIV_STAGES)) $(if $(EQUIV_SCAN),--scan)
+	  $(if $(EQUIV_STAGES),--stages $(EQUIV_STAGES)) $(if $(EQUIV_SCAN),--scan) \
+	  $(if $(EQUIV_AGAINST),--against $(EQUIV_AGAINST))
+
+# The final netlist in two proofs: the synthesized netlist against the RTL, then the final
+# netlist, chains stitched and scan_en held low, against the synthesized one
+.PHONY: equiv-final
+equiv-final:
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/synth/$(DESIGN).v EQUIV_AGAINST= EQUIV_SCAN=
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v EQUIV_AGAINST=$(BUILD)/synth/$(DESIGN).v EQUIV_SCAN=1

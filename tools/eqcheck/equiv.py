@@ -132,7 +132,8 @@ class Proof:
             return "dont_care"
         return "free"
 
-    def job(self, folder, golden_top, netlist_top, golden_x, clocks, resets, constants, hints):
+    def job(self, folder, golden_top, netlist_top, golden_x, clocks, resets, constants, hints,
+            template="job.yaml.in"):
         fields = {
             "GOLDEN_TOP": golden_top,
             "NETLIST_TOP": netlist_top,
@@ -145,7 +146,7 @@ class Proof:
             "THREADS": self.args.threads,
             "BUDGET": self.args.budget,
         }
-        job = (HERE / "job.yaml.in").read_text()
+        job = (HERE / template).read_text()
         for key, value in fields.items():
             job = job.replace(f"@{key}@", str(value))
         (folder / "job.yaml").write_text(re.sub(r"\n\n+", "\n", job))
@@ -168,6 +169,37 @@ class Proof:
         return status
 
 
+def against(proof, args, netlist, work, top):
+    # A laid-out netlist against the netlist it was built from, register by register: the
+    # layout keeps every register's name, and only buffers, resized cells and chains differ.
+    golden = pathlib.Path(os.path.realpath(args.against))
+    if not golden.is_file():
+        sys.exit(f"equiv: no netlist {golden}")
+    folder = work / top
+    inputs = folder / "inputs"
+    inputs.mkdir(parents=True)
+    remove = ["scan_out"] if args.scan else []
+    for source, name in ((golden, "golden.v"), (netlist, "net.v")):
+        modules = {match.group(1): match.group(0) for match in MODULE.finditer(source.read_text())}
+        if set(modules) != {top}:
+            sys.exit(f"equiv: {source} holds {sorted(modules)}; a paired proof takes one flat module {top}")
+        text = modules[top]
+        if remove:
+            text = drop_outputs(text, remove)
+        (inputs / name).write_text(text)
+    clocks = [clock["port"] for clock in proof.design["clocks"]]
+    proof.job(folder, top, top, "", clocks, "", "scan_en: 0" if args.scan else "", None,
+              template="job_paired.yaml.in")
+    start = time.monotonic()
+    status = proof.check(folder, f"{top} against {golden.name}, register by register")
+    seconds = time.monotonic() - start
+    if status != 0:
+        print(f"equiv: FAIL: the netlist does not prove equal to {golden} ({seconds:.0f} s, reports in {folder})")
+        return 1
+    print(f"equiv: pass: the netlist equals {golden} register by register ({seconds:.0f} s)")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -175,6 +207,7 @@ def main():
     parser.add_argument("--stages", help="stages of the synthesis run that wrote the netlist, as hints for the top")
     parser.add_argument("--parameters", default="", help="top parameters, such as LANES=1")
     parser.add_argument("--scan", action="store_true", help="the netlist holds stitched scan chains")
+    parser.add_argument("--against", help="a netlist to prove against, register by register, in place of the RTL")
     parser.add_argument("--sources", nargs="+", help="RTL files in place of those of design.json")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--budget", default="3600", help="wall-clock seconds of each proof")
@@ -190,6 +223,8 @@ def main():
     top = proof.design["top"]
     for stale in [top, "units"]:
         shutil.rmtree(work / stale, ignore_errors=True)
+    if args.against:
+        return against(proof, args, netlist, work, top)
     start = time.monotonic()
 
     # Modules of the netlist: the top, and those that synthesis kept
