@@ -98,11 +98,10 @@ handoff: gds views
 SIGNOFF_THREADS ?= 4
 OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
-	review_faults:review-faults equivalence:equiv
+	review_faults:review-faults equivalence:equiv-final
 signoff: handoff
 	status=0; for entry in $(OWN_CHECKS); do \
-	    python3 scripts/flow_gate.py signoff/pending --check $${entry%%:*} $(MAKE) $${entry##*:} STAGE=final \
-	        EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v EQUIV_SCAN=1 || status=1; \
+	    python3 scripts/flow_gate.py signoff/pending --check $${entry%%:*} $(MAKE) $${entry##*:} STAGE=final || status=1; \
 	done; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	exit $$status

@@ -26,11 +26,9 @@ ci-layout:
 ci-early: ci-layout
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early
 
-# The synthesized netlist against the RTL, then the final netlist with its scan chains
+# The synthesized netlist against the RTL, then the final netlist with its chains against it
 ci-equiv: ci-layout
-	$(MAKE) equiv $(CI_SETTINGS)
-	python3 scripts/flow_gate.py signoff/pending --check equivalence \
-	    $(MAKE) equiv EQUIV_NETLIST=$(BUILD)/$(CI_LAST)/$(DESIGN).v EQUIV_SCAN=1 $(CI_SETTINGS)
+	$(MAKE) equiv-final $(CI_SETTINGS)
 
 # Timing after the ECO stage, and the router's markers of its own detailed route where it ran one
 ci-gate: ci-layout
