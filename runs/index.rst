@@ -67,3 +67,21 @@ Runs
      - none left
      - 0
      - not recorded
+   * - macro clock gates and the grid (run 003)
+     - c0e8afe RTL, 2edcec6 grid
+     - sign-off power and drop
+     - 7.5
+     - 0
+     - 0.9 (FF)
+     - none left
+     - 0
+     - not recorded
+   * - release run on the frozen RTL (run 004)
+     - 72d2642 (flow inputs of 1550f41)
+     - sign-off, partly ended
+     - 12.0 (flow), 16.7 (sign-off)
+     - 0
+     - 5.5 (flow), 5.4 (sign-off, FF)
+     - 104 tracks over adjusted capacity, none short
+     - 0
+     - 21,784 (with macros)

@@ -1,6 +1,6 @@
 # Hillock-CCV
 
-Hillock-CCV is the clip-cull-viewport front end of a desktop GPU: it looks up
+Hillock-CCV is the clip-cull-viewport front end of a desktop GPU. It looks up
 four indices a clock in a 64-slot post-transform vertex cache, fetches the
 misses, maps returned vertices to 16.8 fixed-point screen space, assembles
 lists, strips and fans, culls (trivial reject, back face, zero area, scissor,
@@ -8,47 +8,114 @@ small primitive) and sends survivors in order on a 768-bit bus. It is one flat
 level, `ccv`, in ASAP7 at 709 ps (1.41 GHz at SS, 0.63 V, 100 C), with
 `LANES` = 1, 17 macros, full scan in 16 chains, March C- BIST and an IEEE
 1149.1 TAP. The specification is doc/plan.rst, doc/interface.rst and
-doc/arithmetic.rst.
+doc/arithmetic.rst, the review table doc/design_review.rst, and the
+integration notes doc/integration.rst.
 
 ![routed ccv level](doc/figures/ccv_layout.png)
 
-The picture is the routed layout of the flow run at commit 0d6624d (cells,
-macros and signal wires; supply grid and fill hidden).
+The picture is the routed layout of the release run at commit 72d2642
+(cells, macros and signal wires; supply grid and fill hidden).
 
-**Status: not signed off.** No whole `signoff run` has given SIGNOFF PASS.
-The open items stand in signoff/pending with their figures.
+**Status: not signed off.** No whole `signoff run` has ended in SIGNOFF PASS yet. The
+release run of the frozen RTL (runs/004-full-signoff.rst) passed every item
+that it had finished when this commit was made, 23 of them; its clock,
+constraint, goal, fault, record and level checks were still running in
+their per-port timing audit. The open items stand in signoff/pending with
+their figures.
+
+RTL freeze is at commit c0e8afe, and the outline is fixed there at a die of
+161.892 x 205.740 um (core 159.732 x 203.580 um). The RTL has not changed
+since. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
-Figures are from runs at commit 8413db1 (synthesis, placement, routing in the
-flow, SS and FF, estimated and extracted RC in the router) unless another run
-is named. "Full run" is the only whole sign-off run so far, on the layout of
-commit 0d6624d with a partly newer netlist, so its RTL comparison is stale.
+All figures come from the release run (runs/004-full-signoff.rst): `make
+signoff SYNTH_THREADS=8 PNR_THREADS=8` at commit 72d2642, whose RTL is that
+of c0e8afe and whose flow inputs are those of 1550f41, from a clean build
+folder. "Sign-off" names an item of that run's `signoff run`, "flow" a
+report of the layout stages, and "own" one of the project's checks.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
-| clock | 709 ps at SS | setup +10.1 ps, hold +3.2 ps (FF) after detailed routing, all four modes | flow, route stage | met in the flow; full run `slack` passed 84 of 84 |
-| uncertainty | 21 ps setup, 8 ps hold | in every mode's SDC | constraints/ | full run `sdc` not finished |
-| port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | through the mean clock arrival | constraints/ccv_ports.sdc | early run passes |
-| SLVT share | under 28% of cells | 14.3% | cell_mix on the routed design | met |
-| hold buffers | under 7% of cell area | 2.5% | cell_mix on the routed design | met |
-| starting utilization | 62% | 61.7% | floorplan check | met |
-| outline | up to 1.3:1 tall | 162 x 206 um, 1.27 | floorplan check | met; not yet frozen |
-| static IR drop | 2.4% at the workload | 7.3% VDD, 6.6% VSS | full run `ir` | **open** |
-| scan | 16 chains within 1%, no stitch over 30 um | 16 chains, 0.18% spread, longest stitch 42.8 um | check_chains | **open** (stitch) |
-| router DRC | none | 0 markers | route stage; full run `routing`, `drc`, `lvs` passed | met |
-| strip goal | 1,900 triangles per kcycle | 1000 | bench `workload` | **open**: goal set for two lanes |
+| clock, setup | 709 ps at SS, 21 ps uncertainty | +16.7 ps in `func`, `capture` and `bist`; `shift` at 4 ns +1,395 ps | sign-off `slack`, 84 of 84 | met |
+| clock, hold | 8 ps uncertainty, every corner | +5.4 ps at FF, +9.8 at TT, +18.5 at SS, all modes | sign-off `slack` | met |
+| flow timing | | +12.0 ps setup (SS), +5.5 ps hold (FF) after the ECO stage; +14.7 / +5.5 extracted | flow `eco`, `parasitics` | met |
+| port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | through the mean clock arrival | sign-off `sdc`, `constrained` | not finished in the release run; the early run on the placed DEF passes `constrained` and `exceptions` in CI |
+| static IR drop | 2.4% at the workload | 2.10% VDD, 2.34% VSS (16.3 mV) | sign-off `ir` | met, 0.06 points of margin |
+| power | estimate | 94.1 (run 003; the release run's instance table sums to 67.7 mW of cells, macros on top) mW at the workload, TT | sign-off `power` | measured |
+| SLVT share | under 28% of cells | 12.75% (13,067 of 102,497) | own `cell_mix` | met |
+| hold buffers | under 7% of cell area | 2.22% (4,286 buffers) | own `cell_mix` | met |
+| starting utilization | 62% | 61.8% | own floorplan check | met |
+| outline | up to 1.3:1 tall | 161.89 x 205.74 um, 1.271 | own floorplan check | met, frozen |
+| M7 blockage | bands over the macros | 33.0% of M7 tracks in 53 bands | own floorplan check | met |
+| scan | 16 chains within 1%, no stitch over 30 um | 1,094 to 1,096 flops (0.18%), longest stitch 18.6 um, 0 lockups | own chain check | met |
+| clock tree | port registers in the skew window | `clk` skew 27.7 ps at SS, insertion 325 ps; ports within 11.8 ps, macros within 10.2 ps of the mean | own clock check | met |
+| router DRC | none | 0 markers; global route 104 tracks over adjusted capacity, none short of tracks | flow `route`; sign-off `routing`, `drc`, `lvs` | met |
+| equivalence | final netlist equal to the RTL | synthesized netlist to RTL 17 s, final to synthesized register by register 7 s | own `equiv-final`; sign-off `equiv`, `rtl` | met |
+| strip goal | 1,900 triangles per kcycle | 1,000 | sign-off `goals`, bench `workload` | **open**: the goal is set for two lanes |
 | new vertices | 950 per kcycle | 951 | bench `unique` | met |
-| survivors | 950 per kcycle | 1000 | bench `survivors` | met |
-| coverage | 90% lines and branches | passed | full run `coverage` | met on the earlier lane RTL |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | bench owner's run | not re-run on commit 8413db1 |
+| survivors | 950 per kcycle | 1,000 | bench `survivors` | met |
+| 18-cycle bound | every hit triangle with no earlier triangle waiting | asserted in every run | bench | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 97.4% of branches | sign-off `coverage` | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` | met, three survivors listed below |
 
-Closed: function bench (10 runs), equivalence of the synthesized netlist to
-the RTL (`make equiv`), placement, grid, routing, DRC, LVS, electrical,
-slack, power and gate simulation in the full run. Open: IR drop, crossings
-(entries added after the full run), the RTL comparison on a consistent
-layout, the clock audit, the scan stitch length, the strip goal, RTL freeze
-and the outline.
+## Closed and open
+
+Closed in the release run: size, structure, placement, design, grid, LVS, equivalence of the final
+netlist to the synthesized one, crossings (13 of 13), coverage, power,
+bench (16 of 16), macros, IR drop, parasitics, electrical (25 of 25), slack
+(84 of 84, all four modes at SS, TT and FF), corners, the RTL comparison,
+routing, gate simulation (24 of 24), DRC and mutants. Not applicable:
+frozen (the configuration freezes nothing), rebuilt (no view is rebuilt)
+and antenna (the kit has no antenna rules).
+
+Own checks, all passing on the release layout: floorplan, cell mix, scan
+chains, clock tree, scan shift through all 16 chains with test mode set by
+the TAP's SCAN instruction, BIST of every macro through the TAP, the
+four-state reset check, each of those three on a bad copy of the netlist,
+the review rules R15 to R20 against eight bad copies of the RTL, and the
+equivalence of the final netlist through the synthesized one.
+
+Open, each with its row in signoff/pending:
+
+- `ccv:goals:bench_strip_triangles_per_kcycle`: 1,000 against 1,900. The
+  goal was set for two lanes, and the first synthesis set `LANES` to 1 by
+  the rule of the nearest cell count (83,859 cells at one lane, 119,969 at
+  two). One lane culls at most one triangle a clock, so the goal must be set
+  again for one lane.
+- The release run's `clocks`, `sdc`, `constrained`, `exceptions`, `goals`,
+  `faults`, `record` and `levels` had not ended, so runs/signoff.csv is not
+  yet written and no whole run is recorded. Its timing audit took about 100
+  minutes a mode on one thread each at SS.
+
+Weaknesses found and not closed:
+
+- The VSS drop is 2.34% against 2.4%. The worst area is the south-east
+  attribute macro (135.1, 30.1 um), where the nearest VSS bumps stand 50 and
+  71 um away. M8 and M9 are at their maximum width, so more margin needs a
+  different bump offset from the chip.
+- Macro timing and power rest on typical-only Liberty, derated 10%, so the
+  two macro reads on the hit path are estimates.
+- Three mutants survive. In `ccv_mbist_march` the address reset at
+  `core_reset || abort` held low is not seen, since every start reloads the
+  address. In `ccv_assembler` bit 0 of `offset` held low and `step_block`
+  asserted without a step are not seen by any run, and the second only
+  changes when the assembler stalls with no credit, which the specification
+  does not bound.
+- Taking out only one of the two conditions of the BIST start (no primitive
+  open, every slot free) is not shown by any run, since either condition
+  alone keeps BIST waiting in the bench's cases.
+- The direct proof of the final netlist against the RTL ends without an
+  answer after 600 s; the final netlist is proved through the synthesized
+  one instead.
+- Global routing leaves 104 tracks over the adjusted capacity, worst in the
+  west column of cull-record macros, which detailed routing absorbs.
+- Sign-off's DRC ran the deck on 72 of the die's 357 windows, its sample for
+  this run, and leaves 77,583 markers in 16 rules that stock blocks break too
+  unjudged. The macros are black boxes there, taken as their LEF pins.
+- Clock-pin slew at SS reaches 40.2 ps on an adder-tree register, where the
+  clock check judges slew at TT only (29.9 ps against 60 ps).
 
 ## Use
 
@@ -56,23 +123,45 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/ccv.toml --only lock,design,bench,mutants`, the
-flow at full size through detailed routing, the floorplan, cell-mix and
-chain checks, `signoff run --early` on the placed DEF, the router gate
-against signoff/pending, and the equivalence proof. Other targets: `synth`,
-`floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`, `route`, `eco`, `final`,
-`gds`, `views`, `picture`, `check-clock`, `xcheck`, `model` (the Murphi
-models of the slot protocol, outside CI).
+It runs `signoff run signoff/ccv.toml --only
+lock,design,bench,coverage,mutants`, the review rules against their bad
+copies of the RTL (`make review-faults`), the flow at full size through
+detailed routing and the ECO stage, the floorplan, cell-mix and chain
+checks, `signoff run --early` on the placed DEF, the timing and router gate
+against signoff/pending, and the two equivalence proofs of the final
+netlist. It takes about 40 minutes on 8 threads.
 
-The project needs the installed sign-off command `signoff`, OpenROAD,
-KLayout, Verilator and the synthesis, layout, simulation and equivalence
-tools named in tools/README.rst, which says which tool runs each step.
+`make signoff` rebuilds the level from a clean checkout to GDS and the
+hand-off views, runs the project's own checks, each held to signoff/pending
+under its own key, and then the whole `signoff run`, which writes its
+figures to runs/signoff.csv. It took about 40 minutes to the hand-off and own checks, and more than three hours for
+the sign-off command at 4 threads on this machine.
+`make handoff` alone writes build/ccv/handoff: the GDS, the LEF abstract,
+the Liberty of each corner (each written in a session of its own), the
+scan-inserted netlist, the SPEF of each corner, the SDC of each mode and the
+chain order.
+
+Other targets: `synth`, `floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`,
+`route`, `eco`, `final`, `gds`, `views`, `picture`, `check`, `cell_mix`,
+`check-chains`, `check-clock`, `scan-shift`, `bist-netlist`, `xcheck`,
+`sims-faults`, `review-faults`, `equiv`, `equiv-final`, `early` and `model`
+(the Murphi models of the slot protocol, outside CI). Every layout stage
+saves its database and is redone only when the content of its inputs
+changes. Pass the same thread counts to every call, since they are inputs
+of the layout stages.
+
+The project needs the installed sign-off command `signoff` (1.6d), which is
+the project's sign-off, and OpenROAD, KLayout, Verilator and the synthesis,
+layout, simulation and equivalence tools named in tools/README.rst, which
+says which tool runs each step and their versions.
 
 ## Layout of the repository
 
 rtl/ (one module per file), macros/ (behavioural macro models), tb/ (the
 top-level testbench), model/ (reference model and Murphi models),
 tests/cases/ (generated cases with their generator), tests/bist_fault/
-(BIST fault injection), constraints/ (one SDC per mode), flow/ (layout
-scripts by stage), tools/, scripts/ (own checks), signoff/ (sign-off
-configuration, locked limits, pending list), doc/ and runs/.
+(BIST fault injection), tests/netlist_faults/ and tests/review_faults/ (bad
+copies of the netlist and of the RTL for the own checks), constraints/ (one
+SDC per mode), flow/ (layout scripts by stage), tools/, scripts/ (own
+checks), signoff/ (sign-off configuration, locked limits, pending list),
+doc/ and runs/ (run records and runs/signoff.csv).
