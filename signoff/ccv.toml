@@ -1,6 +1,6 @@
 include = "signoff/ccv.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6    # the per-port timing audit of the routed design takes up to two hours a mode at SS
 
 [files]
 synth = "build/ccv/synth/ccv.v"
