@@ -85,3 +85,17 @@ Runs
      - 104 tracks over adjusted capacity, none short
      - 0
      - 21,784 (with macros)
+   * - whole sign-off recorded (run 005)
+     - 5b6adaa (flow inputs of 1550f41)
+     - sign-off, every check ended: SIGNOFF OPEN, goals open
+     - 12.0 (flow), 16.7 (sign-off)
+     - 0
+     - 5.5 (flow), 5.4 (sign-off, FF)
+     - 104 tracks over adjusted capacity, none short
+     - 0
+     - 21,784 (with macros)
+
+runs/signoff.csv is generated: the sign-off command writes it with
+``--record``, which ``make signoff`` passes, and it was committed unedited
+from run 005. A later whole run compares its main figures with it (within
+2%).

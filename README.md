@@ -13,15 +13,16 @@ integration notes doc/integration.rst.
 
 ![routed ccv level](doc/figures/ccv_layout.png)
 
-The picture is the routed layout of the release run at commit 72d2642
-(cells, macros and signal wires; supply grid and fill hidden).
+The picture is the routed layout of run 004 at commit 72d2642 (cells,
+macros and signal wires; supply grid and fill hidden). Run 005 at 5b6adaa
+rebuilt the layout from the same inputs and drew the same picture, byte for
+byte.
 
-**Status: not signed off.** No whole `signoff run` has ended in SIGNOFF PASS yet. The
-release run of the frozen RTL (runs/004-full-signoff.rst) passed every item
-that it had finished when this commit was made, 23 of them; its clock,
-constraint, goal, fault, record and level checks were still running in
-their per-port timing audit. The open items stand in signoff/pending with
-their figures.
+**Status: not signed off.** The whole sign-off of the frozen RTL
+(runs/005-whole-signoff.rst, `make signoff` at commit 5b6adaa) ended in
+**SIGNOFF OPEN**: 27 checks passed in all four modes at SS, TT and FF, six
+had nothing to judge, and one, `goals`, is open on the strip figure, which
+signoff/pending lists. Its figures are recorded in runs/signoff.csv.
 
 RTL freeze is at commit c0e8afe, and the outline is fixed there at a die of
 161.892 x 205.740 um (core 159.732 x 203.580 um). The RTL has not changed
@@ -30,10 +31,11 @@ test.
 
 ## Targets and results
 
-All figures come from the release run (runs/004-full-signoff.rst): `make
-signoff SYNTH_THREADS=8 PNR_THREADS=8` at commit 72d2642, whose RTL is that
-of c0e8afe and whose flow inputs are those of 1550f41, from a clean build
-folder. "Sign-off" names an item of that run's `signoff run`, "flow" a
+All figures come from run 005 (runs/005-whole-signoff.rst): `make signoff
+SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8` at commit 5b6adaa, whose
+RTL is that of c0e8afe and whose flow inputs are those of 1550f41, from an
+empty build folder. Its flow and its finished sign-off items gave the same
+figures as run 004 at 72d2642. "Sign-off" names an item of that run's `signoff run`, "flow" a
 report of the layout stages, and "own" one of the project's checks.
 
 | target | limit | result | source | state |
@@ -41,9 +43,11 @@ report of the layout stages, and "own" one of the project's checks.
 | clock, setup | 709 ps at SS, 21 ps uncertainty | +16.7 ps in `func`, `capture` and `bist`; `shift` at 4 ns +1,395 ps | sign-off `slack`, 84 of 84 | met |
 | clock, hold | 8 ps uncertainty, every corner | +5.4 ps at FF, +9.8 at TT, +18.5 at SS, all modes | sign-off `slack` | met |
 | flow timing | | +12.0 ps setup (SS), +5.5 ps hold (FF) after the ECO stage; +14.7 / +5.5 extracted | flow `eco`, `parasitics` | met |
-| port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | through the mean clock arrival | sign-off `sdc`, `constrained` | not finished in the release run; the early run on the placed DEF passes `constrained` and `exceptions` in CI |
+| port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | through the mean clock arrival; output setup +83.8 ps at SS, output hold +45.9 ps at FF | sign-off `sdc` 39 of 39, `constrained` 33 of 33, `slack` | met |
+| constraints | nothing unconstrained, every exception with a reason | 0 unconstrained endpoints in any mode; 18 exceptions, each with a reason and real paths | sign-off `constrained`, `exceptions` | met |
+| clock at the ports | port registers within the skew window | 11.4 ps from the mean at SS (limit 35.45), clock-pin slew 29.3 ps at TT (limit 60) | sign-off `clocks`, 32 of 32 | met |
 | static IR drop | 2.4% at the workload | 2.10% VDD, 2.34% VSS (16.3 mV) | sign-off `ir` | met, 0.06 points of margin |
-| power | estimate | 94.1 (run 003; the release run's instance table sums to 67.7 mW of cells, macros on top) mW at the workload, TT | sign-off `power` | measured |
+| power | estimate | 94.15 mW at the workload, `func`, TT | sign-off `power` | measured |
 | SLVT share | under 28% of cells | 12.75% (13,067 of 102,497) | own `cell_mix` | met |
 | hold buffers | under 7% of cell area | 2.22% (4,286 buffers) | own `cell_mix` | met |
 | starting utilization | 62% | 61.8% | own floorplan check | met |
@@ -52,8 +56,8 @@ report of the layout stages, and "own" one of the project's checks.
 | scan | 16 chains within 1%, no stitch over 30 um | 1,094 to 1,096 flops (0.18%), longest stitch 18.6 um, 0 lockups | own chain check | met |
 | clock tree | port registers in the skew window | `clk` skew 27.7 ps at SS, insertion 325 ps; ports within 11.8 ps, macros within 10.2 ps of the mean | own clock check | met |
 | router DRC | none | 0 markers; global route 104 tracks over adjusted capacity, none short of tracks | flow `route`; sign-off `routing`, `drc`, `lvs` | met |
-| equivalence | final netlist equal to the RTL | synthesized netlist to RTL 17 s, final to synthesized register by register 7 s | own `equiv-final`; sign-off `equiv`, `rtl` | met |
-| strip goal | 1,900 triangles per kcycle | 1,000 | sign-off `goals`, bench `workload` | **open**: the goal is set for two lanes |
+| equivalence | final netlist equal to the RTL | synthesized netlist to RTL 11 s, final to synthesized register by register 6 s | own `equiv-final`; sign-off `equiv`, `rtl` | met |
+| strip goal | 1,900 triangles per kcycle | 1,000 | sign-off `goals`, bench `workload` | **open**: the goal is set for two lanes, pending row |
 | new vertices | 950 per kcycle | 951 | bench `unique` | met |
 | survivors | 950 per kcycle | 1,000 | bench `survivors` | met |
 | 18-cycle bound | every hit triangle with no earlier triangle waiting | asserted in every run | bench | met |
@@ -62,15 +66,18 @@ report of the layout stages, and "own" one of the project's checks.
 
 ## Closed and open
 
-Closed in the release run: size, structure, placement, design, grid, LVS, equivalence of the final
-netlist to the synthesized one, crossings (13 of 13), coverage, power,
-bench (16 of 16), macros, IR drop, parasitics, electrical (25 of 25), slack
-(84 of 84, all four modes at SS, TT and FF), corners, the RTL comparison,
-routing, gate simulation (24 of 24), DRC and mutants. Not applicable:
-frozen (the configuration freezes nothing), rebuilt (no view is rebuilt)
-and antenna (the kit has no antenna rules).
+Closed in run 005: lock, size, structure, placement, design, grid, LVS,
+equivalence, crossings (13 of 13), coverage, power, bench (16 of 16),
+macros, IR drop, parasitics, electrical (25 of 25), slack (84 of 84, all
+four modes at SS, TT and FF), corners, the RTL comparison, routing, gate
+simulation (24 of 24), DRC, mutants, exceptions (3 of 3), clocks (32 of
+32), constrained (33 of 33) and sdc (39 of 39). Not applicable: frozen (the
+configuration freezes nothing), rebuilt (no view is rebuilt), antenna (the
+kit has no antenna rules), levels (no hardened block), faults (none listed)
+and record (run 005 wrote runs/signoff.csv, so it had nothing to compare
+with; the next whole run compares with it).
 
-Own checks, all passing on the release layout: floorplan, cell mix, scan
+Own checks, all passing on the layout of run 005: floorplan, cell mix, scan
 chains, clock tree, scan shift through all 16 chains with test mode set by
 the TAP's SCAN instruction, BIST of every macro through the TAP, the
 four-state reset check, each of those three on a bad copy of the netlist,
@@ -84,10 +91,6 @@ Open, each with its row in signoff/pending:
   the rule of the nearest cell count (83,859 cells at one lane, 119,969 at
   two). One lane culls at most one triangle a clock, so the goal must be set
   again for one lane.
-- The release run's `clocks`, `sdc`, `constrained`, `exceptions`, `goals`,
-  `faults`, `record` and `levels` had not ended, so runs/signoff.csv is not
-  yet written and no whole run is recorded. Its timing audit took about 100
-  minutes a mode on one thread each at SS.
 
 Weaknesses found and not closed:
 
@@ -99,10 +102,13 @@ Weaknesses found and not closed:
   two macro reads on the hit path are estimates.
 - Three mutants survive. In `ccv_mbist_march` the address reset at
   `core_reset || abort` held low is not seen, since every start reloads the
-  address. In `ccv_assembler` bit 0 of `offset` held low and `step_block`
-  asserted without a step are not seen by any run, and the second only
-  changes when the assembler stalls with no credit, which the specification
-  does not bound.
+  address. In `ccv_assembler`, bit 0 of `offset` held low on the hold path
+  of its register is not seen by any run: by a reading of the RTL (no proof
+  was run) that path is taken only with `offset` at zero, since the head
+  beat stays valid until its last position is consumed and `offset` returns
+  to zero then. `step_block` asserted on a position that makes no entry only
+  delays the assembler while a lane has no credit, which the specification
+  does not bound, so no run can tell it apart.
 - Taking out only one of the two conditions of the BIST start (no primitive
   open, every slot free) is not shown by any run, since either condition
   alone keeps BIST waiting in the bench's cases.
@@ -129,13 +135,15 @@ copies of the RTL (`make review-faults`), the flow at full size through
 detailed routing and the ECO stage, the floorplan, cell-mix and chain
 checks, `signoff run --early` on the placed DEF, the timing and router gate
 against signoff/pending, and the two equivalence proofs of the final
-netlist. It takes about 40 minutes on 8 threads.
+netlist. It took about 20 minutes on 8 threads for a clean checkout of 5b6adaa.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the project's own checks, each held to signoff/pending
 under its own key, and then the whole `signoff run`, which writes its
-figures to runs/signoff.csv. It took about 40 minutes to the hand-off and own checks, and more than three hours for
-the sign-off command at 4 threads on this machine.
+figures to runs/signoff.csv. In run 005 it took 11 minutes to the
+hand-off, 2 minutes for the own checks and 2 hours 34 minutes for the
+sign-off command at 8 threads on this machine, most of it in the per-port
+timing audit (one thread a mode, up to 1 hour 42 minutes for `bist`).
 `make handoff` alone writes build/ccv/handoff: the GDS, the LEF abstract,
 the Liberty of each corner (each written in a session of its own), the
 scan-inserted netlist, the SPEF of each corner, the SDC of each mode and the
@@ -145,7 +153,8 @@ Other targets: `synth`, `floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`, `views`, `picture`, `check`, `cell_mix`,
 `check-chains`, `check-clock`, `scan-shift`, `bist-netlist`, `xcheck`,
 `sims-faults`, `review-faults`, `equiv`, `equiv-final`, `early` and `model`
-(the Murphi models of the slot protocol, outside CI). Every layout stage
+(the Murphi models of the slot protocol, outside CI; they need the
+Debian package `rumur`, which the machine may lack). Every layout stage
 saves its database and is redone only when the content of its inputs
 changes. Pass the same thread counts to every call, since they are inputs
 of the layout stages.
