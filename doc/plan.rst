@@ -525,7 +525,7 @@ stage. Every clock gate takes ``scan_en`` on its test enable. Note that
 ASAP7's scan flop has only an inverted output, so a chain may invert between
 flops, and the chain order view gives each stitch's polarity.
 
-The BIST runs March C- on all twenty macros in parallel, through the
+The BIST runs March C- on all 3 x LANES + 14 macros (17 at one lane) in parallel, through the
 wrappers' BIST ports. Each 1R1W is written through its write port and read
 through its read port. A write follows its read by one cycle, with a
 one-cycle gap at each change of direction, so no 1R1W is read and written at
