@@ -121,7 +121,7 @@ Weaknesses found and not closed:
   this run, and leaves 77,583 markers in 16 rules that stock blocks break too
   unjudged. The macros are black boxes there, taken as their LEF pins.
 - Clock-pin slew at SS reaches 40.2 ps on an adder-tree register, where the
-  clock check judges slew at TT only (29.9 ps against 60 ps).
+  clock check judges slew at TT only (29.3 ps against 60 ps).
 
 ## Use
 
