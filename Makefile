@@ -98,10 +98,40 @@ handoff: gds views
 SIGNOFF_THREADS ?= 4
 OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
-	review_faults:review-faults equivalence:equiv-final
+	review_faults:review-faults equivalence:equiv-final check_faults:check-faults
 signoff: handoff
 	status=0; for entry in $(OWN_CHECKS); do \
 	    python3 scripts/flow_gate.py signoff/pending --check $${entry%%:*} $(MAKE) $${entry##*:} STAGE=final || status=1; \
 	done; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	exit $$status
+
+# The own layout checks and the flow gate on bad copies of their inputs: each must fail, with the
+# failure that its copy plants (tests/check_faults)
+FAULTS := $(BUILD)/check_faults
+.PHONY: check-faults
+check-faults: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb $(SPEF)
+	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+	for entry in floorplan:place:odb cell_mix:final:odb clock:final:odb chains:place:def; do \
+	    set -- $$(echo $$entry | tr : ' '); \
+	    FAULT_KIND=$$1 FAULT_IN=$(BUILD)/$$2/$(DESIGN).odb FAULT_OUT=$(FAULTS)/$$1.$$3 \
+	    $(call run_stage,tests/check_faults/make_bad.tcl,$(FAULTS)/make_$$1.log) || exit 1; \
+	done
+	CHECK_DB=$(FAULTS)/floorplan.odb CHECK_NETLIST=$(BUILD)/synth/$(DESIGN).v \
+	$(call run_stage,scripts/check_floorplan.tcl,$(FAULTS)/floorplan.txt); echo $$? > $(FAULTS)/floorplan.status
+	CHECK_DB=$(FAULTS)/cell_mix.odb \
+	$(call run_stage,scripts/check_cell_mix.tcl,$(FAULTS)/cell_mix.txt); echo $$? > $(FAULTS)/cell_mix.status
+	CHECK_DB=$(FAULTS)/clock.odb CHECK_CORNER=SS CHECK_SPEF=$(BUILD)/parasitics/$(DESIGN)_SS.spef \
+	$(call run_stage,scripts/check_clock.tcl,$(FAULTS)/clock.txt); echo $$? > $(FAULTS)/clock.status
+	CHAINS_DEF=$(FAULTS)/chains.def CHAINS_DIR=$(BUILD)/place/scan \
+	openroad -no_init -exit scripts/check_chains.tcl > $(FAULTS)/chains.txt 2>&1; echo $$? > $(FAULTS)/chains.status
+	printf 'worst slack max -3.0\nworst slack min 5.0\n' > $(FAULTS)/setup.rpt
+	printf 'worst slack max 3.0\nworst slack min -1.0\n' > $(FAULTS)/hold.rpt
+	printf 'worst slack max 3.0\nworst slack min 5.0\n' > $(FAULTS)/clean.rpt
+	printf 'violation type: Short\n' > $(FAULTS)/markers.rpt
+	: > $(FAULTS)/empty.pending
+	python3 scripts/flow_gate.py $(FAULTS)/empty.pending $(FAULTS)/setup.rpt > $(FAULTS)/gate_setup.txt 2>&1; echo $$? > $(FAULTS)/gate_setup.status
+	python3 scripts/flow_gate.py $(FAULTS)/empty.pending $(FAULTS)/hold.rpt > $(FAULTS)/gate_hold.txt 2>&1; echo $$? > $(FAULTS)/gate_hold.status
+	python3 scripts/flow_gate.py $(FAULTS)/empty.pending $(FAULTS)/clean.rpt $(FAULTS)/markers.rpt > $(FAULTS)/gate_drc.txt 2>&1; echo $$? > $(FAULTS)/gate_drc.status
+	python3 scripts/flow_gate.py $(FAULTS)/empty.pending --check scan_chains false > $(FAULTS)/gate_check.txt 2>&1; echo $$? > $(FAULTS)/gate_check.status
+	python3 tests/check_faults/judge.py $(FAULTS)

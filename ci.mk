@@ -1,6 +1,7 @@
 # Continuous integration: the function checks with coverage, the review rules against bad copies
 # of the RTL, the flow at full size through detailed routing and the ECO stage, the early
-# constraint run on the placed design, the equivalence proofs and the gates
+# constraint run on the placed design, the equivalence proofs, the gates, and the own layout
+# checks on bad copies of their inputs
 
 CI_OUT := build/ci
 CI_LAST := final
@@ -9,9 +10,9 @@ CI_THREADS := 8
 # The thread count is one of each stage's inputs, so every make call here names the same one
 CI_SETTINGS := SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 
-.PHONY: ci ci-function ci-review ci-layout ci-early ci-gate ci-equiv check-chains
+.PHONY: ci ci-function ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults check-chains
 
-ci: ci-function ci-review ci-layout ci-early ci-gate ci-equiv
+ci: ci-function ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
@@ -29,6 +30,10 @@ ci-early: ci-layout
 # The synthesized netlist against the RTL, then the final netlist with its chains against it
 ci-equiv: ci-layout
 	$(MAKE) equiv-final $(CI_SETTINGS)
+
+# The own layout checks and the gate, each on a bad copy of its input
+ci-check-faults: ci-layout
+	$(MAKE) check-faults $(CI_SETTINGS)
 
 # Timing after the ECO stage, and the router's markers of its own detailed route where it ran one
 ci-gate: ci-layout

@@ -1,0 +1,92 @@
+# Writes one bad copy of a ccv database for one of the project's own layout checks, which that
+# check must fail on. Run in the router from the project root with FAULT_KIND (floorplan, cell_mix,
+# clock or chains), FAULT_IN (the database to copy) and FAULT_OUT (the file to write).
+#   floorplan  placed database: the first east-column attribute macro turned to R0, so that its
+#              pins face away from its unit, and the second moved 1 nm north, off the M4 tracks
+#   cell_mix   final database: every RVT and LVT cell swapped to its SLVT twin, and 4,000
+#              BUFx12f cells named as hold buffers added, unplaced
+#   clock      final database: one cmd-port register clocked straight from the clk port, ahead
+#              of the tree
+#   chains     placed database, written as DEF: the same register moved to the die's north-east
+#              corner, so that its stitches run far over 30 um
+
+foreach name {FAULT_KIND FAULT_IN FAULT_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "make_bad: $name is not set"
+        exit 1
+    }
+}
+set kind $::env(FAULT_KIND)
+read_db $::env(FAULT_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc instance {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "make_bad: no instance $name"
+        exit 1
+    }
+    return $inst
+}
+
+set register {u_cmd_in.out_config$_DFFE_PP_}
+
+switch -- $kind {
+    floorplan {
+        # Macros are FIRM: free them for the edit and fix them again
+        set turned [instance {g_corner[0].g_word[0].u_attr.u_macro}]
+        $turned setPlacementStatus PLACED
+        $turned setOrient R0
+        $turned setPlacementStatus FIRM
+        set moved [instance {g_corner[0].g_word[1].u_attr.u_macro}]
+        lassign [$moved getLocation] x y
+        $moved setPlacementStatus PLACED
+        $moved setLocation $x [expr {$y + 1}]
+        $moved setPlacementStatus FIRM
+        puts "make_bad: [$turned getName] turned to R0, [$moved getName] moved 1 nm north"
+        write_db $::env(FAULT_OUT)
+    }
+    cell_mix {
+        set swapped 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[regsub {_(R|L)$} $name _SL twin]} {
+                set master [$db findMaster $twin]
+                if {$master ne "NULL" && [$inst swapMaster $master]} {
+                    incr swapped
+                }
+            }
+        }
+        set buffer [$db findMaster BUFx12f_ASAP7_75t_R]
+        if {$buffer eq "NULL"} {
+            puts "make_bad: no BUFx12f_ASAP7_75t_R"
+            exit 1
+        }
+        for {set i 0} {$i < 4000} {incr i} {
+            odb::dbInst_create $block $buffer hold_fault_$i
+        }
+        puts "make_bad: $swapped cells swapped to SLVT, 4000 hold buffers added"
+        write_db $::env(FAULT_OUT)
+    }
+    clock {
+        set inst [instance $register]
+        set pin [$inst findITerm CLK]
+        set root [[$block findBTerm clk] getNet]
+        $pin disconnect
+        $pin connect $root
+        puts "make_bad: [$inst getName] clocked from [$root getName]"
+        write_db $::env(FAULT_OUT)
+    }
+    chains {
+        set inst [instance $register]
+        set die [$block getDieArea]
+        $inst setLocation [expr {[$die xMax] - 20000}] [expr {[$die yMax] - 20000}]
+        puts "make_bad: [$inst getName] moved to the north-east corner"
+        write_def $::env(FAULT_OUT)
+    }
+    default {
+        puts "make_bad: unknown FAULT_KIND $kind"
+        exit 1
+    }
+}

@@ -82,7 +82,13 @@ chains, clock tree, scan shift through all 16 chains with test mode set by
 the TAP's SCAN instruction, BIST of every macro through the TAP, the
 four-state reset check, each of those three on a bad copy of the netlist,
 the review rules R15 to R20 against eight bad copies of the RTL, and the
-equivalence of the final netlist through the synthesized one.
+equivalence of the final netlist through the synthesized one. `make
+check-faults`, added to CI and `make signoff` after run 005 and so not part
+of it, runs the floorplan, cell-mix, clock and chain checks and
+the flow gate each on a bad copy of its input (tests/check_faults) and
+passes only if each fails there as planted; on run 005's layout all eight
+failed as planted, and the judge itself fails when one of them passes or
+leaves no output.
 
 Open, each with its row in signoff/pending:
 
@@ -134,8 +140,8 @@ lock,design,bench,coverage,mutants`, the review rules against their bad
 copies of the RTL (`make review-faults`), the flow at full size through
 detailed routing and the ECO stage, the floorplan, cell-mix and chain
 checks, `signoff run --early` on the placed DEF, the timing and router gate
-against signoff/pending, and the two equivalence proofs of the final
-netlist. It took about 20 minutes on 8 threads for a clean checkout of 5b6adaa.
+against signoff/pending, the two equivalence proofs of the final
+netlist, and the own layout checks on bad copies of their inputs. It took about 20 minutes on 8 threads for a clean checkout of 5b6adaa.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the project's own checks, each held to signoff/pending
@@ -151,7 +157,7 @@ chain order.
 
 Other targets: `synth`, `floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`, `views`, `picture`, `check`, `cell_mix`,
-`check-chains`, `check-clock`, `scan-shift`, `bist-netlist`, `xcheck`,
+`check-chains`, `check-clock`, `check-faults`, `scan-shift`, `bist-netlist`, `xcheck`,
 `sims-faults`, `review-faults`, `equiv`, `equiv-final`, `early` and `model`
 (the Murphi models of the slot protocol, outside CI; they need the
 Debian package `rumur`, which the machine may lack). Every layout stage
