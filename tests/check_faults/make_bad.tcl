@@ -2,7 +2,8 @@
 # check must fail on. Run in the router from the project root with FAULT_KIND (floorplan, cell_mix,
 # clock or chains), FAULT_IN (the database to copy) and FAULT_OUT (the file to write).
 #   floorplan  placed database: the first east-column attribute macro turned to R0, so that its
-#              pins face away from its unit, and the second moved 1 nm north, off the M4 tracks
+#              pins face away from its unit, the second moved 1 nm north, off the M4 tracks,
+#              every eighth standard cell removed and the M7 blockages taken out
 #   cell_mix   final database: every RVT and LVT cell swapped to its SLVT twin, and 4,000
 #              BUFx12f cells named as hold buffers added, unplaced
 #   clock      final database: one cmd-port register clocked straight from the clk port, ahead
@@ -44,7 +45,28 @@ switch -- $kind {
         $moved setPlacementStatus PLACED
         $moved setLocation $x [expr {$y + 1}]
         $moved setPlacementStatus FIRM
-        puts "make_bad: [$turned getName] turned to R0, [$moved getName] moved 1 nm north"
+        # Every eighth standard cell removed, so that the starting utilization falls, and the
+        # M7 blockages taken out
+        set removed 0
+        set count 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
+            if {[incr count] % 8 == 0} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        set m7 [[ord::get_db_tech] findLayer M7]
+        set cleared 0
+        foreach obstruction [$block getObstructions] {
+            if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+                odb::dbObstruction_destroy $obstruction
+                incr cleared
+            }
+        }
+        puts "make_bad: [$turned getName] turned to R0, [$moved getName] moved 1 nm north,\
+            $removed standard cells removed, $cleared M7 blockages taken out"
         write_db $::env(FAULT_OUT)
     }
     cell_mix {
