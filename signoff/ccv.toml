@@ -74,3 +74,45 @@ reason = "held by the BIST controller once done rises, and captured into tck onl
 scheme = "other"
 from = ["jtag_trst_n"]
 reason = "IEEE 1149.1 test reset, asynchronous on the TAP's own registers only; it is released while jtag_tck is stopped"
+
+# Review rules R15 to R20, each taken out of a copy of the RTL (tests/review_faults): the bench run
+# that covers the rule must fail there
+[[fault]]
+name = "R17_anchor_merge"
+build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy anchor_merge"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+name = "R17_anchor_previous"
+build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy anchor_previous"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+name = "R18_anchor_split"
+build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy anchor_split"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+name = "R20_bist_open"
+build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy bist_open"
+fails = "bench:run/test=tap_bist"
+
+[[fault]]
+name = "R19_near_far_clip"
+build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy near_far_clip"
+fails = "bench:run/test=special_values"
+
+[[fault]]
+name = "R16_previous_allocation"
+build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy previous_allocation"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+name = "R20_viewport_open"
+build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy viewport_open"
+fails = "bench:run/test=configs"
+
+[[fault]]
+name = "R15_window_on_previous"
+build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy window_on_previous"
+fails = "bench:run/test=review_cases"

@@ -40,11 +40,32 @@ def write_fault(path, out):
     return fault
 
 
+def plant(name):
+    """Applies one fault to this checkout's own RTL. Only for a throwaway copy of the project, such
+    as the one in which the sign-off plants its [[fault]] entries."""
+    path = HERE / f"{name}.toml"
+    if not path.is_file():
+        sys.exit(f"make_faults: no fault description {path}")
+    for change in tomllib.loads(path.read_text())["change"]:
+        target = ROOT / change["file"]
+        if not change["file"].startswith("rtl/") or not target.is_file():
+            sys.exit(f"make_faults: {name}: no RTL file {change['file']}")
+        target.write_text(substitute(target.read_text(), change, name))
+    print(f"make_faults: {name} planted in {ROOT / 'rtl'}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="folder for the bad copies")
+    parser.add_argument("--plant-in-this-copy", metavar="FAULT",
+                        help="apply one fault to this checkout's rtl/ instead (a throwaway copy only)")
     parser.add_argument("faults", nargs="*", help="names of the faults, all by default")
     args = parser.parse_args()
+    if args.plant_in_this_copy:
+        return plant(args.plant_in_this_copy)
+    if not args.out:
+        parser.error("--out or --plant-in-this-copy is required")
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
