@@ -73,8 +73,10 @@ four modes at SS, TT and FF), corners, the RTL comparison, routing, gate
 simulation (24 of 24), DRC, mutants, exceptions (3 of 3), clocks (32 of
 32), constrained (33 of 33) and sdc (39 of 39). Not applicable: frozen (the
 configuration freezes nothing), rebuilt (no view is rebuilt), antenna (the
-kit has no antenna rules), levels (no hardened block), faults (none listed)
-and record (run 005 wrote runs/signoff.csv, so it had nothing to compare
+kit has no antenna rules), levels (no hardened block), faults (none listed
+in run 005; the eight review-rule faults are listed since, and `signoff run
+--only faults` passed 8 of 8 on the same build, each planted fault failing
+the bench run that covers its rule) and record (run 005 wrote runs/signoff.csv, so it had nothing to compare
 with; the next whole run compares with it).
 
 Own checks, all passing on the layout of run 005: floorplan, cell mix, scan
@@ -124,8 +126,11 @@ Weaknesses found and not closed:
 - Global routing leaves 104 tracks over the adjusted capacity, worst in the
   west column of cull-record macros, which detailed routing absorbs.
 - Sign-off's DRC ran the deck on 72 of the die's 357 windows, its sample for
-  this run, and leaves 77,583 markers in 16 rules that stock blocks break too
-  unjudged. The macros are black boxes there, taken as their LEF pins.
+  run 005, and leaves 77,583 markers in 16 rules that stock blocks break too
+  unjudged. Three more draws of 72 windows each on the same layout
+  (`signoff run --only drc --seed 2`, 3 and 4) passed too; how far the four
+  draws overlap was not counted, so at most 288 of the 357 windows were
+  judged. The macros are black boxes there, taken as their LEF pins.
 - Clock-pin slew at SS reaches 40.2 ps on an adder-tree register, where the
   clock check judges slew at TT only (29.3 ps against 60 ps).
 
