@@ -146,7 +146,7 @@ copies of the RTL (`make review-faults`), the flow at full size through
 detailed routing and the ECO stage, the floorplan, cell-mix and chain
 checks, `signoff run --early` on the placed DEF, the timing and router gate
 against signoff/pending, the two equivalence proofs of the final
-netlist, and the own layout checks on bad copies of their inputs. It took about 20 minutes on 8 threads for a clean checkout of 5b6adaa.
+netlist, and the own layout checks on bad copies of their inputs. It took about 22 minutes on 8 threads for a clean checkout of 94d8720, which passed `.ci/run` with an empty HOME.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the project's own checks, each held to signoff/pending
