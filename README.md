@@ -22,7 +22,10 @@ byte.
 (runs/005-whole-signoff.rst, `make signoff` at commit 5b6adaa) ended in
 **SIGNOFF OPEN**: 27 checks passed in all four modes at SS, TT and FF, six
 had nothing to judge, and one, `goals`, is open on the strip figure, which
-signoff/pending lists. Its figures are recorded in runs/signoff.csv.
+signoff/pending lists. Its figures are recorded in runs/signoff.csv. A
+repeat of the whole run on the same build at cad97bb, without `--record`
+(runs/006-repeat-and-samples.rst), ended the same way with `record` passed
+as well (28 checks): its figures lie within 2% of that file.
 
 RTL freeze is at commit c0e8afe, and the outline is fixed there at a die of
 161.892 x 205.740 um (core 159.732 x 203.580 um). The RTL has not changed
