@@ -108,6 +108,8 @@ changes, after the first fixes. No requirement was eased.
        goal of 1,900.
      - serious
      - The rule stands, and a change of ``LANES`` re-locks the strip goal.
+       The first synthesis chose one lane, and the goal is now 950 per 1,000
+       clocks, one lane's 1,000 less 5%.
      - first synthesis run
    * - R11
      - A packet written into a lane register in one cycle changes the

@@ -387,8 +387,8 @@ asserts the bound on every hit triangle of a segment that starts drained.
        with survivors
      - ``LANES`` triangles decided a clock, a 4-index beat taken every two
        clocks at two lanes, a survivor on ``tri`` every clock
-     - ``strip_triangles_per_kcycle``, 2,000 at two lanes
-     - 1,900
+     - ``strip_triangles_per_kcycle``, 1,000 at one lane (2,000 at two)
+     - 950 at one lane (1,900 at two)
    * - unique indices, fetch round trip of 28 clocks
      - one miss and one vertex a clock
      - ``new_vertices_per_kcycle``, 1,000

@@ -92,10 +92,10 @@ output_ns = [0.0, 0.390]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# peak load: full-rate strips whose vertices hit, half the triangles culled
+# peak load: full-rate strips whose vertices hit, half the triangles culled; one lane (LANES = 1) culls one triangle a clock
 [[goal]]
 figure = "bench_strip_triangles_per_kcycle"
-min = 1900
+min = 950
 
 # misses: one new vertex per clock
 [[goal]]
@@ -106,3 +106,8 @@ min = 950
 [[goal]]
 figure = "bench_survivors_per_kcycle"
 min = 950
+
+# outline fixed at RTL freeze: 161.892 x 205.740 um, from 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33308
