@@ -464,4 +464,12 @@ module ccv_assembler #(
     end
   end
 
+  // offset keeps its value only between beats, where it is always zero. A mutant of its hold
+  // path changes nothing else, so this check is what shows that the path is never taken mid-beat.
+  always_ff @(posedge clk) begin
+    if (!core_reset && !(head_valid && !is_config)) begin
+      assert (offset == '0);
+    end
+  end
+
 endmodule
