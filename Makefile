@@ -55,6 +55,19 @@ $(BUILD)/ir/reports/ir.txt: $(BUILD)/ir/inputs.sha
 	FLOW_DESIGN=$(DESIGN) FLOW_BUILD=$(BUILD) FLOW_STAGE=ir FLOW_INPUT=$(BUILD)/pdn/$(DESIGN).odb \
 	$(call run_stage,flow/$(DESIGN)/ir.tcl,$(BUILD)/ir/reports/ir.log)
 
+# Drop of the routed level with the bump array moved half a pitch in x, in y and in both: the
+# sign-off's own drop check on copies of its configuration that differ only in the sources
+IR_OFFSETS := x y xy
+.PHONY: ir-offsets
+ir-offsets: $(BUILD)/pdn/$(DESIGN).odb
+	status=0; for offset in $(IR_OFFSETS); do \
+	    python3 scripts/bump_variant.py signoff/$(DESIGN).toml $(BUILD)/pdn/reports/power_sources_$$offset.toml \
+	        $(BUILD)/ir_offsets/$(DESIGN)_$$offset.toml || exit 1; \
+	    signoff run $(BUILD)/ir_offsets/$(DESIGN)_$$offset.toml --only ir -j $(SIGNOFF_THREADS) \
+	        --out build/signoff/ir-$$offset > $(BUILD)/ir_offsets/ir_$$offset.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|SIGNOFF)|ir' $(BUILD)/ir_offsets/ir_$$offset.log; \
+	done; exit $$status
+
 # Constraints and taps of the placed design, before routing
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/flow/early
