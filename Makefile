@@ -44,7 +44,11 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	$$(call run_stage,flow/$(DESIGN)/$(1).tcl,$(BUILD)/$(1)/reports/$(1).log)
 endef
 
-$(eval $(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(SCAN_SWAP)))
+# Pins come from the committed pin file where it exists
+PIN_FILE := flow/$(DESIGN)/pins.txt
+PINS := flow/pins.tcl $(wildcard $(PIN_FILE))
+
+$(eval $(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(SCAN_SWAP) $(PINS)))
 $(eval $(call stage,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage,place,$(BUILD)/pdn/$(DESIGN).odb,$(SCAN_STITCH)))
 
@@ -77,6 +81,13 @@ check: $(BUILD)/place/$(DESIGN).odb
 	CHECK_DB=$(BUILD)/place/$(DESIGN).odb CHECK_NETLIST=$(BUILD)/synth/$(DESIGN).v \
 	$(call run_stage,scripts/check_floorplan.tcl,$(BUILD)/place/reports/check_floorplan.txt); \
 	status=$$?; grep -E "pass|FAIL|check" $(BUILD)/place/reports/check_floorplan.txt; exit $$status
+
+# Pin file from the final layout, which the floorplan then places pins from
+.PHONY: pin-file
+pin-file: $(BUILD)/final/$(DESIGN).odb
+	PIN_DB=$< PIN_FILE=$(PIN_FILE) \
+	$(call run_stage,scripts/write_pin_file.tcl,$(BUILD)/final/reports/write_pin_file.log); \
+	status=$$?; tail -1 $(BUILD)/final/reports/write_pin_file.log; exit $$status
 
 # SLVT share and hold-buffer share of the placed design (STAGE=cts and later once they exist)
 STAGE ?= place

@@ -682,6 +682,12 @@ The east edge carries 774 pins in 185 um, about 2.1 a micron on each of M4
 and M6, one every ten M4 tracks (0.048 um pitch) and seven M6 tracks
 (0.064 um pitch). North pins stay on M5 to keep clear of the M7 bands.
 
+Once the block has routed, the pins are frozen where that layout has them.
+Their layers and shapes are kept in a pin file written from the final
+layout, and the floorplan places every pin from it instead of running the
+pin placer, so that a later netlist cannot move them. The floorplan check
+fails when a placed pin differs from the file.
+
 Macro pins are on M4 along one long edge (the west edge in R0), so the queue
 and cull-record macros are placed R0 and the attribute macros MY, each pin
 edge facing its logic. Every macro gets a 1 um halo, and the 4-um strip in

@@ -263,18 +263,51 @@ for {set track $open_tracks} {$m7_origin + $track * $m7_pitch < $die_x1} {incr t
     odb::dbObstruction_create $block $m7 $x0 0 $x1 $die_y1
 }
 
-# Pins by edge. The triangle bus takes M4 and M6 on the east edge, the other horizontal edges
-# M4 alone, north and south M5.
+# Pins from the committed pin file, so that a new netlist leaves them where they are. Without
+# the file the pin placer places them by edge: the triangle bus takes M4 and M6 on the east
+# edge, the other horizontal edges M4 alone, north and south M5.
 foreach {edge patterns} $pin_sides {
     set_io_pin_constraint -region $edge:* -pin_names [get_ports $patterns]
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
-foreach bterm [$block getBTerms] {
-    if {![string match tri_* [$bterm getName]]} {
-        foreach bpin [$bterm getBPins] { $bpin setPlacementStatus FIRM }
+source flow/pins.tcl
+set pin_file flow/$design/pins.txt
+if {[file exists $pin_file]} {
+    # place_pin rounds each side of a pin up to an even number of database units, so a pin with
+    # an odd side (the 69 nm deep M6 pins of the triangle bus) goes straight into the database.
+    set pins [read_pin_file $pin_file]
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $pins $port]} {
+            error "$port is not in $pin_file: remove the file to place pins afresh"
+        }
+        lassign [dict get $pins $port] layer x0 y0 x1 y1
+        set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        lassign $box left bottom right top
+        if {($right - $left) % 2 || ($top - $bottom) % 2} {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+        } else {
+            place_pin -pin_name $port -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+                -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        }
+        dict unset pins $port
     }
+    if {[dict size $pins]} {
+        error "$pin_file names ports that the netlist lacks: [dict keys $pins]"
+    }
+} else {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    foreach bterm [$block getBTerms] {
+        if {![string match tri_* [$bterm getName]]} {
+            foreach bpin [$bterm getBPins] { $bpin setPlacementStatus FIRM }
+        }
+    }
+    place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] { $bpin setPlacementStatus FIRM }
+}
 
 # Taps, each cell within 30 um of one along both wells
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

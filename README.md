@@ -164,7 +164,7 @@ scan-inserted netlist, the SPEF of each corner, the SDC of each mode and the
 chain order.
 
 Other targets: `synth`, `floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`,
-`route`, `eco`, `final`, `gds`, `views`, `picture`, `check`, `cell_mix`,
+`route`, `eco`, `final`, `gds`, `views`, `picture`, `pin-file`, `check`, `cell_mix`,
 `check-chains`, `check-clock`, `check-faults`, `scan-shift`, `bist-netlist`, `xcheck`,
 `sims-faults`, `review-faults`, `equiv`, `equiv-final`, `early` and `model`
 (the Murphi models of the slot protocol, outside CI; they need the
@@ -172,6 +172,11 @@ Debian package `rumur`, which the machine may lack). Every layout stage
 saves its database and is redone only when the content of its inputs
 changes. Pass the same thread counts to every call, since they are inputs
 of the layout stages.
+
+The floorplan places the pins from flow/ccv/pins.txt, so that a new netlist
+leaves them where they are, and falls back to the pin placer only where that
+file is missing. `make pin-file` writes it anew from the final layout, and
+`make check` fails on any pin that differs from it.
 
 The project needs the installed sign-off command `signoff` (1.6d), which is
 the project's sign-off, and OpenROAD, KLayout, Verilator and the synthesis,
