@@ -1,4 +1,5 @@
-# Holds a placed ccv database and the flow's settings to the floorplan targets of the specification.
+# Holds a placed ccv database and the flow's settings to the floorplan targets of the specification,
+# and its pins to the committed pin file.
 # Run in the router from the project root: CHECK_DB (the .odb) and CHECK_NETLIST (the synthesized
 # netlist) name the inputs. Prints one line a check and exits 1 if any fails.
 
@@ -35,6 +36,7 @@ foreach name {CHECK_DB CHECK_NETLIST} {
 }
 set design ccv
 source flow/$design/config.tcl
+source flow/pins.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -199,6 +201,27 @@ foreach bterm [$block getBTerms] {
 set settings_match [expr {[dict create {*}$pin_sides] eq [dict create {*}$sides]}]
 verdict pin-sides [expr {![llength $misplaced] && $settings_match}] \
     "[llength $misplaced] ports off their edge or layer[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}][expr {$settings_match ? "" : ", the flow's sides differ"}]"
+
+# Pins as the committed pin file places them: layer, shape and edge of every signal port
+set pin_file flow/$design/pins.txt
+if {[catch {read_pin_file $pin_file} frozen]} {
+    verdict pin-file 0 "cannot read the pin file: $frozen"
+} else {
+    set moved {}
+    set unlisted {}
+    dict for {port shape} [pin_shapes $block] {
+        if {![dict exists $frozen $port]} {
+            lappend unlisted $port
+        } elseif {[dict get $frozen $port] ne $shape} {
+            lappend moved "$port at $shape"
+        }
+        dict unset frozen $port
+    }
+    set absent [dict keys $frozen]
+    set example [lindex [concat $moved $unlisted $absent] 0]
+    verdict pin-file [expr {![llength $moved] && ![llength $unlisted] && ![llength $absent]}] \
+        "[llength $moved] pins off $pin_file, [llength $unlisted] ports not in it, [llength $absent] of its ports not in the layout[expr {$example ne "" ? ", such as $example" : ""}]"
+}
 
 # Routing layers: the flow's signal range, pins and any signal wire stay at M7 or below
 set top [dict get $targets top_signal_layer]

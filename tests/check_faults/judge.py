@@ -13,7 +13,13 @@ from pathlib import Path
 
 # name: lines that the check must print on its bad input
 EXPECT = {
-    "floorplan": ["utilization    FAIL", "orientation    FAIL", "m7-blockage    FAIL", "on-track       FAIL"],
+    "floorplan": [
+        "utilization    FAIL",
+        "orientation    FAIL",
+        "pin-file       FAIL",
+        "m7-blockage    FAIL",
+        "on-track       FAIL",
+    ],
     "cell_mix": ["slvt_share         FAIL", "hold_buffer_share  FAIL"],
     "clock": ["clk-ports    FAIL"],
     "chains": ["check_chains: FAIL stitch of"],

@@ -3,7 +3,8 @@
 # clock or chains), FAULT_IN (the database to copy) and FAULT_OUT (the file to write).
 #   floorplan  placed database: the first east-column attribute macro turned to R0, so that its
 #              pins face away from its unit, the second moved 1 nm north, off the M4 tracks,
-#              every eighth standard cell removed and the M7 blockages taken out
+#              every eighth standard cell removed, the M7 blockages taken out and the cmd_config
+#              pin moved ten M4 tracks north along the west edge, off the pin file
 #   cell_mix   final database: every RVT and LVT cell swapped to its SLVT twin, and 4,000
 #              BUFx12f cells named as hold buffers added, unplaced
 #   clock      final database: one cmd-port register clocked straight from the clk port, ahead
@@ -65,8 +66,21 @@ switch -- $kind {
                 incr cleared
             }
         }
+        # cmd_config ten M4 tracks north, on a new pin of the same size
+        set port [$block findBTerm cmd_config]
+        set shape [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+        set layer [$shape getTechLayer]
+        set pitch [lindex [[$block findTrackGrid $layer] getGridPatternY 0] 2]
+        set box [list [$shape xMin] [expr {[$shape yMin] + 10 * $pitch}] [$shape xMax] [expr {[$shape yMax] + 10 * $pitch}]]
+        foreach bpin [$port getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $port]
+        odb::dbBox_create $bpin $layer {*}$box
+        $bpin setPlacementStatus FIRM
         puts "make_bad: [$turned getName] turned to R0, [$moved getName] moved 1 nm north,\
-            $removed standard cells removed, $cleared M7 blockages taken out"
+            $removed standard cells removed, $cleared M7 blockages taken out, [$port getName] moved\
+            [expr {10 * $pitch}] nm north"
         write_db $::env(FAULT_OUT)
     }
     cell_mix {
