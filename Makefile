@@ -3,6 +3,7 @@ DESIGN := ccv
 BUILD := build/$(DESIGN)
 
 include tools/tools.mk
+include tools/scripts.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
@@ -107,14 +108,56 @@ include tools/sims.mk
 model:
 	model/murphi/run.sh
 
-# Hand-off set beside the views: GDS, scan-inserted netlist, parasitics, constraints, chain order
+# SDC of each mode for the hand-off, written from the final database as the layout reads it, so
+# that it stands without the sign-off helper
+HANDOFF_MODES := func shift capture bist
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/sdc/$(DESIGN)_$(mode).sdc)
+$(eval $(call inputs,sdc,$(BUILD)/final/$(DESIGN).odb $(BUILD)/parasitics/$(DESIGN)_SS.spef $(FLOW) \
+	flow/$(DESIGN)/sdc.tcl $(CONSTRAINTS) $(PNR_TOOL_FILES) tools/scripts.mk,,$(SPEF)))
+$(HANDOFF_SDC) &: $(BUILD)/sdc/inputs.sha
+	for mode in $(HANDOFF_MODES); do \
+	    FLOW_DESIGN=$(DESIGN) FLOW_BUILD=$(BUILD) FLOW_STAGE=sdc FLOW_MODE=$$mode \
+	    FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb \
+	    $(call run_script,flow/$(DESIGN)/sdc.tcl,$(BUILD)/sdc/reports/sdc_$$mode.log) || exit 1; \
+	done
+
+# TAP register map from the RTL, held to the interface document and the specification
+TAP_MAP := $(BUILD)/tap/$(DESIGN)_tap_map.txt
+TAP_LANES := $(if $(LANES),--lanes $(LANES))
+$(TAP_MAP): $(RTL) scripts/tap_map.py doc/interface.rst doc/plan.rst
+	python3 scripts/tap_map.py $(TAP_LANES) --doc doc -o $@
+
+# $(call check_sdc,NETLIST,SDC_FILES): each file alone in a fresh timing session, against what the
+# layout session applied
+HANDOFF_MACROS := fakeregfile_64x64 fakeram_256x128
+check_sdc = python3 scripts/check_handoff_sdc.py --netlist $(1) --platform $(PLATFORM_DIR) \
+	--macros '$(HANDOFF_MACROS)' --applied $(BUILD)/sdc --log $(BUILD)/sdc/reports/check.log $(2)
+
+# $(call check_tap_map,NETLIST,MAP)
+check_tap_map = python3 scripts/tap_map.py $(TAP_LANES) --doc doc --netlist $(1) --check $(2)
+
+# Hand-off set beside the views: GDS, scan-inserted netlist, parasitics, constraints, chain order,
+# the resolved SDC of each mode, the TAP map and a manifest (RUN=NAME names the run in it)
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff signoff
-handoff: gds views
+RUN ?=
+.PHONY: handoff signoff check-handoff
+handoff: gds views $(HANDOFF_SDC) $(TAP_MAP)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/scan
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(VIEWS) $(SPEF) $(HANDOFF)/
 	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
 	cp $(BUILD)/place/scan/*.txt $(BUILD)/place/scan/chains.rpt $(HANDOFF)/scan/
+	cp $(HANDOFF_SDC) $(TAP_MAP) $(HANDOFF)/
+	$(call check_sdc,$(HANDOFF)/$(DESIGN).v,$(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC))))
+	$(call check_tap_map,$(HANDOFF)/$(DESIGN).v,$(HANDOFF)/$(notdir $(TAP_MAP)))
+	python3 scripts/handoff_manifest.py --run '$(RUN)' $(HANDOFF)
+
+# The hand-off SDC and TAP map of the final layout, then both checks on bad copies of their inputs
+check-handoff: $(HANDOFF_SDC) $(TAP_MAP)
+	$(call check_sdc,$(BUILD)/final/$(DESIGN).v,$(HANDOFF_SDC))
+	$(call check_tap_map,$(BUILD)/final/$(DESIGN).v,$(TAP_MAP))
+	python3 tests/handoff_faults/run_faults.py --sdc-dir $(BUILD)/sdc --map $(TAP_MAP) \
+	    --netlist $(BUILD)/final/$(DESIGN).v --platform $(PLATFORM_DIR) --macros '$(HANDOFF_MACROS)' \
+	    --out $(BUILD)/handoff_faults
 
 # Whole sign-off from a clean checkout: the level to GDS with its views, the project's own
 # checks, each held to signoff/pending under its own key, and the sign-off command, which

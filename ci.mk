@@ -23,6 +23,7 @@ ci-review:
 ci-layout:
 	$(MAKE) $(CI_LAST) check cell_mix STAGE=$(CI_LAST) $(CI_SETTINGS)
 	python3 scripts/flow_gate.py signoff/pending --check scan_chains $(MAKE) check-chains $(CI_SETTINGS)
+	$(MAKE) check-handoff $(CI_SETTINGS)
 
 ci-early: ci-layout
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early
