@@ -8,8 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set_dont_use $layout_dont_use
 
-# First placement inside the units' fences of the floorplan, which are then released
-global_placement -density 0.70
+# First placement inside the units' fences of the floorplan, which are then released. A target
+# density of 0.70 packed the tag lookup's select logic until global routing overflowed there;
+# 0.60 spreads it.
+global_placement -density 0.60
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
@@ -21,7 +23,7 @@ foreach region [$block getRegions] {
 buffer_ports -inputs -outputs
 
 # Timing-driven placement against the functional constraints at the slow corner
-global_placement -timing_driven -incremental -density 0.70
+global_placement -timing_driven -incremental -density 0.60
 report_timing_summary global_place
 
 # Scan chains, stitched by where the flops now stand. No global placement follows, because an
