@@ -400,6 +400,47 @@ asserts the bound on every hit triangle of a segment that starts drained.
 
 The bench prints each figure as a line ``FIGURE name value`` in its run.
 
+Back-pressure
+-------------
+
+While ``tri_ready`` is low, the block keeps taking commands until it has no
+room for the next entry. An entry is what the assembler deals to a lane:
+every triangle, culled or not, and every mark-only entry. A restart index or
+a packet that ends the primitive forms a mark-only entry when a strip or fan
+has taken an index since its last end, or when a list holds one or two
+indices of an unfinished triangle. Every other index position and packet
+forms no entry, and it never waits for raster setup.
+
+At one lane (``LANES`` = 1) the block holds these behind a stalled ``tri``
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - holds
+   * - output register and its skid register
+     - the first two survivors that have not transferred
+   * - attribute read and merge register
+     - the third and fourth survivors
+   * - lane and its result FIFO
+     - 16 entries after the fourth survivor
+
+Culled triangles and mark-only entries between these survivors leave the
+merge without waiting. Count the entries in stream order, and let ``n`` be
+the count up to and including the fourth survivor that has not transferred.
+While every index hits (a fan's first index never does), no BIST is pending
+and ``tri_ready`` stays low, an offered command waits no more than 32 cycles
+for ``cmd_ready`` as long as the commands already taken hold ``n + 16``
+entries or fewer.
+
+For example, with ``tri_ready`` low from an empty block and a list whose
+triangles all survive, ``n`` is 4. The block takes the first 20 triangles,
+every restart index behind them, and the beat that holds the 21st triangle,
+and only then holds ``cmd_ready`` low. The bench checks the rule in every run,
+and one segment stalls raster setup with 24 restart indices right behind the
+20th triangle.
+
 Where requests meet
 -------------------
 

@@ -215,10 +215,12 @@ allocated or hit.
 The assembler tags every triangle with a release value, the highest
 occurrence that no later triangle will use. Where indices form no triangle
 (a restart, an ending packet, trailing list indices, a one- or two-index
-primitive) it sends a mark-only entry instead. Every primitive that held at
-least one index ends with exactly one mark-only entry, whose release value is
-its last ring occurrence. The retire stage moves the release mark to each
-entry's value as the entry leaves the merge, culled or not.
+primitive) it sends a mark-only entry instead. Every strip or fan that held at
+least one index, and every list that ends inside a triangle, ends with exactly
+one mark-only entry, whose release value is its last ring occurrence. A list
+that ends on a whole triangle needs none, because that triangle released its
+last index. The retire stage moves the release mark to each entry's value as
+the entry leaves the merge, culled or not.
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,8 @@ module ccv_tb;
   localparam int RESET_ENTRY = 4;
   localparam int RESET_EXIT = 3;
   localparam int CREDIT_RETURN = 4;
+  localparam int HELD_SURVIVORS = 4;
+  localparam int LANE_ENTRIES = 16;
   localparam int TRST_PS = 20000;
   localparam logic [31:0] IDCODE = 32'h1C5C_0001;
   localparam logic [3:0] IR_IDCODE = 4'h1;
@@ -30,6 +32,7 @@ module ccv_tb;
   localparam int QUIET_CYCLES = 64;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int BIST_POLLS = 200;
+  localparam int HOLD_CYCLES = 32;
 
   // Command record operations
   localparam logic [3:0] OP_SEND = 4'd0;
@@ -143,6 +146,7 @@ module ccv_tb;
   logic [159:0] vertex_memory [TABLE_SIZE];
   logic [799:0] expected_memory [TRIANGLES];
   longint command_time [COMMANDS];
+  int entries_before [COMMANDS];
 
   // Clocks
   int tck_stretch_ps = 0;
@@ -588,6 +592,46 @@ module ccv_tb;
       end
     end
     tri_ready_q <= raster_ready;
+  end
+
+  // Back-pressure on cmd
+  // Behind a stalled tri port the block holds the survivor at the port, three
+  // more survivors and LANE_ENTRIES entries after them. Until the commands
+  // taken form one entry more than that, a held command waits on something
+  // that has room, which may last only while the pipeline settles.
+  int hold_run = 0;
+  int hold_worst = 0;
+  int holds_checked = 0;
+
+  always @(posedge clk) begin
+    int last;
+    int held;
+    bit known;
+    logic [799:0] survivor;
+    known = 0;
+    held = 0;
+    last = expected_pointer + HELD_SURVIVORS - 1;
+    if (!scramble && rst_n && driver_enable && cmd_valid && !cmd_ready && !tri_ready &&
+        command_memory[command_pointer][157] && last < TRIANGLES) begin
+      known = 1;
+      for (int k = expected_pointer; k <= last; k++)
+        if (expected_memory[k][775:773] != KIND_TRIANGLE)
+          known = 0;
+      survivor = expected_memory[last];
+      held = entries_before[int'(survivor[791:776])] + int'(survivor[793:792]) + 1 + LANE_ENTRIES;
+    end
+    if (known && entries_before[command_pointer] <= held) begin
+      hold_run++;
+      if (hold_run == 1)
+        holds_checked++;
+      if (hold_run > hold_worst)
+        hold_worst = hold_run;
+      if (hold_run > HOLD_CYCLES)
+        fail($sformatf("cmd held %0d cycles behind tri with %0d entries taken and room for %0d", hold_run,
+                       entries_before[command_pointer], held));
+    end else begin
+      hold_run = 0;
+    end
   end
 
   // Reset rules at the ports
@@ -1300,6 +1344,9 @@ module ccv_tb;
       if (command_memory[0][135:132] == OP_END)
         fail($sformatf("no commands read for test %s", test_name));
     end
+    entries_before[0] = 0;
+    for (int k = 1; k < COMMANDS; k++)
+      entries_before[k] = entries_before[k - 1] + int'(command_memory[k - 1][156:154]);
     $display("test %s, clk %0d ps, TCK 20 ns", test_name, clk_high_ps + clk_low_ps);
 
     // both resets at their minimum length, from a random state in the resets run
@@ -1342,6 +1389,8 @@ module ccv_tb;
     if (hit_checked > 0)
       $display("hit triangles checked %0d, worst %0d edges, %0d behind a busy port", hit_checked, hit_worst,
                hit_queued);
+    if (holds_checked > 0)
+      $display("cmd held behind tri with room %0d times, at most %0d cycles", holds_checked, hold_worst);
     $display("triangles %0d, misses %0d, cycles %0d", received, misses, cycle);
     report_figures();
     finished = 1;

@@ -59,6 +59,18 @@ EXPECTED_LIMIT = 16384
 WINDOW_START = 1
 WINDOW_END = 2
 
+# The back-pressure rule is judged on a command only when no fan starts in
+# it or in the commands just ahead of it, which the lookup may still hold
+FAN_START_REACH = 4
+
+# Triangles that fill the block behind a stalled tri port from empty, at one
+# lane: the port register, the skid register, the attribute read, the merge
+# register and 16 entries in the lane and its result FIFO
+STALL_ROOM = 20
+
+# Packets that end the open primitive
+ENDING_PACKETS = (model.VIEWPORT, model.RESTART_INDEX, model.TOPOLOGY)
+
 
 # Packet builders
 
@@ -123,6 +135,7 @@ class Case:
         self.hit = False
         self.resident = []
         self.used = set()
+        self.clear_entries()
 
     # vertex table
 
@@ -182,9 +195,40 @@ class Case:
 
     # command stream
 
-    def record(self, op, arg=0, config=0, count=0, data=0, marks=0):
-        self.records.append((op, arg, config, count, data, marks))
+    def record(self, op, arg=0, config=0, count=0, data=0, marks=0, entries=0, fan_start=False):
+        self.records.append((op, arg, config, count, data, marks, entries, self.hit, fan_start))
         return len(self.records) - 1
+
+    # entries as the assembler deals them: every triangle, and a mark-only
+    # entry where a restart or an ending packet closes an open primitive
+
+    def clear_entries(self):
+        self.vertex_count = 0
+        self.primitive_open = False
+        self.fan_held = False
+
+    def close_entry(self):
+        closes = self.primitive_open or self.fan_held
+        self.clear_entries()
+        return closes
+
+    def position_entry(self, index):
+        """Returns the entry that one index position forms, None, "triangle"
+        or "mark", and whether it starts a fan."""
+        config = self.model.config
+        if config.restart_enable and index == config.restart_value:
+            return ("mark" if self.close_entry() else None), False
+        triangle = self.vertex_count == 2
+        fan_start = config.topology == model.FAN and self.vertex_count == 0
+        if fan_start:
+            self.fan_held = True
+        if config.topology in (model.FAN, model.STRIP):
+            self.vertex_count = min(self.vertex_count + 1, 2)
+            self.primitive_open = True
+        else:
+            self.vertex_count = 0 if self.vertex_count == 2 else self.vertex_count + 1
+            self.primitive_open = self.vertex_count != 0
+        return ("triangle" if triangle else None), fan_start
 
     def beat(self, indices, count=None, marks=0, junk=True):
         if count is None:
@@ -196,12 +240,21 @@ class Case:
         for k, index in enumerate(lanes):
             data |= (index & model.MASK32) << (32 * k)
         number = len(self.records)
+        kinds = []
+        fan_start = False
+        for k in range(min(count, 4)):
+            kind, starts = self.position_entry((data >> (32 * k)) & model.MASK32)
+            fan_start = fan_start or starts
+            if kind is not None:
+                kinds.append(kind)
         triangles = self.model.command(False, count, data, number)
+        ordinals = [k for k, kind in enumerate(kinds) if kind == "triangle"]
+        assert len(ordinals) == len(triangles), f"{self.name}: entries and triangles differ at command {number}"
         self.note_indices(data, count)
-        for triangle in triangles:
+        for triangle, ordinal in zip(triangles, ordinals):
             if triangle.survives:
-                self.expected.append(("triangle", triangle, self.hit))
-        return self.record(SEND, len(triangles), 0, count & 7, data, marks)
+                self.expected.append(("triangle", triangle, self.hit, ordinal))
+        return self.record(SEND, len(triangles), 0, count & 7, data, marks, len(kinds), fan_start)
 
     def beats(self, indices, sizes=(4,)):
         position_in_stream = 0
@@ -211,10 +264,12 @@ class Case:
             position_in_stream += size
 
     def packet(self, data, count=0):
+        kind = (data >> 124) & 0xF
+        entries = int(self.close_entry()) if kind in ENDING_PACKETS else 0
         self.model.command(True, count, data)
-        if (data >> 124) & 0xF == model.VIEWPORT:
+        if kind == model.VIEWPORT:
             self.cold()
-        return self.record(SEND, 0, 1, count & 7, data)
+        return self.record(SEND, 0, 1, count & 7, data, entries=entries)
 
     def pause(self, cycles):
         self.record(PAUSE, cycles)
@@ -235,6 +290,7 @@ class Case:
         self.hit = False
         if action in RESETS:
             self.model.reset()
+            self.clear_entries()
             self.cold()
         if action in (BIST_AFTER, BIST_FINISH):
             self.cold()
@@ -269,8 +325,11 @@ class Case:
         base = os.path.join(HERE, self.name)
         with open(base + ".cmd", "w") as out:
             out.write(HEADER)
-            for op, arg, config, count, data, marks in self.records:
+            for number, (op, arg, config, count, data, marks, entries, hit, _) in enumerate(self.records):
+                near = self.records[max(0, number - FAN_START_REACH):number + 1]
+                judged = hit and not any(record[8] for record in near)
                 word = data | count << 128 | config << 131 | op << 132 | (arg & 0xFFFF) << 136 | marks << 152
+                word |= entries << 154 | int(judged) << 157
                 out.write(f"{word:040x}\n")
         with open(base + ".vtx", "w") as out:
             out.write(HEADER)
@@ -283,8 +342,9 @@ class Case:
             survivors = 0
             for item in self.expected:
                 if item[0] == "triangle":
-                    triangle, hit = item[1], item[2]
+                    triangle, hit, ordinal = item[1], item[2], item[3]
                     word = triangle.data() | triangle.flags << 768 | int(hit) << 772 | triangle.command << 776
+                    word |= ordinal << 792
                     survivors += 1
                 elif item[0] == "segment":
                     word = 1 << 773 | item[1] << 776
@@ -459,6 +519,32 @@ def topologies():
     case.hold_triangles(200)
     case.beats(short_fans, sizes=(1, 2, 3, 4))
     case.beats(rng.sample(pool, 70) + [R] + rng.sample(pool, 3) + [R] + rng.sample(pool, 3) + [R])
+    case.end_segment(DRAIN)
+
+    # raster setup stalled long enough to fill the block, with restarts right
+    # behind the last triangle that has room, which must still be taken
+    case.profile(FULL_RATE)
+    case.packet(cull_mode(zero=False))
+    case.packet(topology(model.LIST))
+    corners = [case.inside(i) for i in case.fresh_indices(12)]
+    case.beats(corners)
+    case.end_segment(DRAIN)
+    case.packet(topology(model.LIST))
+    case.start_hits()
+    case.hold_triangles(400)
+    filling = sum((rng.sample(corners, 3) for _ in range(STALL_ROOM + 8)), [])
+    case.beats(filling[:3 * STALL_ROOM] + [R] * 24 + filling[3 * STALL_ROOM:])
+    case.end_segment(DRAIN)
+
+    # the same with culled strip triangles and mark-only entries among them
+    case.packet(cull_mode(back=True, zero=True))
+    case.packet(topology(model.STRIP))
+    case.start_hits()
+    case.hold_triangles(400)
+    strips = []
+    for _ in range(8):
+        strips += alternating_strip(case, corners, 2) + [R]
+    case.beats(strips, sizes=(1, 2, 3, 4))
     case.end_segment(DRAIN)
     return case
 
