@@ -50,11 +50,11 @@ $(VIEWS) &: $(BUILD)/views/inputs.sha
 	    $(call run_stage,flow/$(DESIGN)/views.tcl,$(BUILD)/views/reports/views_$$view.log) || exit 1; \
 	done
 
-# Layout picture for the README, drawn from the final DEF
-$(eval $(call inputs,picture,$(BUILD)/final/$(DESIGN).def flow/$(DESIGN)/picture.tcl,,$(BUILD)/final/$(DESIGN).def))
+# Layout picture for the README, drawn from the final DEF: cells, macros by unit, pins by interface
+$(eval $(call inputs,picture,$(BUILD)/final/$(DESIGN).def flow/$(DESIGN)/picture.py,,$(BUILD)/final/$(DESIGN).def))
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/picture/inputs.sha
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_PNG=$@ \
-	    openroad -no_splash -exit flow/$(DESIGN)/picture.tcl > $(BUILD)/picture/reports/picture.log 2>&1
+	klayout -zz -r flow/$(DESIGN)/picture.py -rd design=$(DESIGN) -rd platform=$(PLATFORM_DIR) \
+	    -rd def_file=$(BUILD)/final/$(DESIGN).def -rd out=$@ > $(BUILD)/picture/reports/picture.log 2>&1
 
 # Skew, insertion delay and port registers of the final layout at every corner
 check-clock: $(SPEF)
