@@ -567,6 +567,21 @@ out in three columns.
        east, and the retire stage with the 768 output registers between the
        eastern stack and the east pins
 
+.. figure:: figures/ccv_floorplan.png
+   :width: 90%
+
+   Floorplan of the ``ccv`` level in run 005, with the data flow
+
+The figure shows the floorplan as run 005 built it. The shaded regions are
+the fences of the first global placement, sized as the floorplan script sizes
+them from the unit areas in its report (west 6,082 um2, vertex 3,978 um2,
+lane 0 1,274 um2, east 1,004 um2, at 52.9% cell density outside the macros).
+At one lane the vertex band takes about two thirds of the middle column,
+since the vertex units hold three times the area of the cull logic. Macros
+and pins are drawn where that run's layout has them. The script
+doc/figures/ccv_floorplan.py drew the figure from the final DEF and the
+floorplan report of run 005.
+
 Within each attribute stack, corner ``c`` takes the ``c``-th third from the
 south, the western stack holding words 0 and 1 and the eastern stack words 2
 and 3, so that each corner's macros sit beside that corner's pins.
