@@ -88,17 +88,19 @@ Physical
    * - item
      - value
    * - outline
-     - about 145 x 185 um core plus a 2-um margin, fixed at RTL freeze
-       (Hillock-CCV specification, section Outline)
+     - die 161.892 x 205.740 um, core 159.732 x 203.580 um, fixed at RTL
+       freeze (Hillock-CCV specification, section Outline)
    * - pin edges
-     - west ``cmd_*`` and ``miss_*``, north ``vtx_*``, east ``tri_*``, south
-       clock, reset, JTAG and scan
+     - west ``cmd_*`` and ``miss_*`` (174 pins), north ``vtx_*`` (152), east
+       ``tri_*`` (774), south clock, reset, JTAG and scan (40); every pin is
+       placed from the committed pin file (flow/ccv/pins.txt), and the
+       floorplan check fails on any pin that differs from it
    * - signal layers
      - M1 to M7
    * - M7 kept for the chip
-     - six bands of 126 tracks (8.06 um) running north to south, centred at
-       ``(k + 0.5) W / 6``, a third of the M7 tracks, with routing blockages
-       over the whole height
+     - the last 16 tracks of every 48, running north to south over the
+       whole height (53 bands, 834 of 2,530 M7 tracks, 33.0%), held by
+       routing blockages; the block's M7 straps use the open tracks only
    * - M8 and M9
      - supply only
    * - supply
@@ -108,10 +110,37 @@ Physical
      - 2.4% a rail at the workload's load inside the block, from the bump to
        the cell (the package and bump drop above M9 is the chip's)
 
-The block's grid assumes bump pads about 16 um across and an array that
-starts 25 um from the core's south-west corner in both directions. The chip
-must give the real pad size and offset before the floorplan is frozen,
-because sign-off feeds the grid from points across each pad.
+The block's grid assumes bump pads about 16 um across on a 50 um pitch,
+with the array centred on the die (first bump centres at 30.9 um in x and
+27.9 um in y). Sign-off feeds the grid from points across each pad. The
+chip may land the array anywhere on a copy, so the drop was also run with
+the array moved half a pitch (25 um) in x, in y and in both, on the layout
+of run 005 (``make ir-offsets``, the sign-off's own drop check on copies of
+its configuration that differ only in the feed points).
+
+.. list-table::
+   :header-rows: 1
+
+   * - array position
+     - VDD drop
+     - VSS drop
+   * - centred (run 005)
+     - 2.10%
+     - 2.34%
+   * - moved 25 um in x
+     - 2.20%
+     - 1.84%
+   * - moved 25 um in y
+     - 1.67%
+     - 2.11%
+   * - moved 25 um in x and y
+     - 1.76%
+     - 2.10%
+
+Every position passes the 2.4% limit, so the block sets no offset rule. The
+centred array is the worst case, with 0.06 points of margin on VSS at the
+south-east attribute macro. The placement has changed since run 005, and the
+offsets have not been run on the newer layout.
 
 Test
 ----
