@@ -94,6 +94,15 @@ Runs
      - 104 tracks over adjusted capacity, none short
      - 0
      - 21,784 (with macros)
+   * - trial layout at density 0.60 (run 007)
+     - acec4a9
+     - hand-off views and own checks; no whole sign-off
+     - 23.4 (flow)
+     - 0
+     - 5.4 (flow, FF)
+     - 21 tracks over adjusted capacity, none short
+     - 0
+     - 21,778 (with macros)
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``--record``, which ``make signoff`` passes, and it was committed unedited
