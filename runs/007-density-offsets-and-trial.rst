@@ -100,7 +100,9 @@ Own checks on that layout, all passing: floorplan (pin file item included,
 0 pins off the file), SLVT share 14.22%, hold buffers 2.32% of cell area,
 ``clk`` skew 28.1 ps and insertion 324.8 ps at SS, port registers within
 15.0 ps of the mean, macro clock pins within 17.0 ps, clock-pin slew 28.6 ps
-at TT, chains. The hand-off folder was written with its resolved SDC per
+at TT, chains, and on the final netlist scan shift through all 16 chains,
+BIST of every macro through the TAP (status ff, pass, no failing macro) and
+the four-state reset check. The hand-off folder was written with its resolved SDC per
 mode, the TAP map and the manifest (37 views). A clean checkout of acec4a9
 passed ``.ci/run`` with an empty HOME in about 20 minutes.
 
@@ -148,4 +150,3 @@ Not run
   runs/signoff.csv is still run 005's, and the new placement will move its
   figures, so the closure run needs ``--record``.
 - The bump offsets on the new layout.
-- Scan shift, BIST and the four-state check on the new final netlist.

@@ -61,7 +61,8 @@ project's checks.
 | starting utilization | 62% | 61.8% | own floorplan check | met |
 | pins | frozen | 1,140 signal pins from flow/ccv/pins.txt, 0 off the file | own floorplan check | met |
 | M7 blockage | bands over the macros | 33.0% of M7 tracks in 53 bands | own floorplan check | met |
-| scan | 16 chains within 1%, no stitch over 30 um | trial: chain check passed; run 005: 1,094 to 1,096 flops | own chain check | met |
+| scan | 16 chains within 1%, no stitch over 30 um | trial: chain check and shift through all 16 chains passed; run 005: 1,094 to 1,096 flops | own chain check, `scan-shift` | met |
+| BIST | every macro through the TAP on the final netlist | trial: pass, no failing macro | own `bist-netlist` | met |
 | router DRC | none | trial: 0 markers; global route 21 tracks over adjusted capacity (104 in run 005) | flow `route` | met; overflow listed |
 | equivalence | final netlist equal to the RTL | synthesized to RTL, final to synthesized | own `equiv-final` (CI at ff4cb49) | met |
 | new vertices | 950 per kcycle | 951 | bench `unique` | met |
@@ -86,8 +87,6 @@ Open:
   from the pin file, the new bench rules), with `--record`, the eight
   `[[fault]]` entries and `make check-faults`, then `signoff run --release`
   on that build and the release tag. None of these has run.
-- Scan shift, BIST of every macro and the four-state check on the trial's
-  final netlist (they passed on run 005's).
 
 Weaknesses found and not closed:
 
