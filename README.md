@@ -54,7 +54,7 @@ project's checks.
 | clock at the ports | port registers within the skew window | trial: 15.0 ps from the mean at SS (own limit 30), clock-pin slew 28.6 ps at TT | own clock check (trial); sign-off `clocks` 32 of 32 (run 005) | met |
 | static IR drop | 2.4% at the workload | run 005: 2.10% VDD, 2.34% VSS; array moved 25 um in x, y, both: at most 2.20% | sign-off `ir`, `make ir-offsets` (run 005 layout) | met, 0.06 points of margin |
 | power | estimate | run 005: 94.15 mW at the workload, `func`, TT | sign-off `power` | measured |
-| strip goal | 950 triangles per kcycle | 1,000 | bench `workload` (`signoff run --only design,bench,coverage` at c08e000) | met on the bench; `goals` not yet run against the new lock |
+| strip goal | 950 triangles per kcycle | 1,000 | sign-off `goals` in `signoff run --only design,bench,size,goals` at 65c5147 | met (the die-area goal needs the layout checks, not in that run) |
 | die area | at most 33,308 um2 | 33,307.7 um2 | run 005 figure, outline frozen | met |
 | SLVT share | under 28% of cells | trial: 14.22% | own `cell_mix` | met |
 | hold buffers | under 7% of cell area | trial: 2.32% (4,517 buffers) | own `cell_mix` | met |
