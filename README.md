@@ -64,7 +64,7 @@ project's checks.
 | scan | 16 chains within 1%, no stitch over 30 um | trial: chain check and shift through all 16 chains passed; run 005: 1,094 to 1,096 flops | own chain check, `scan-shift` | met |
 | BIST | every macro through the TAP on the final netlist | trial: pass, no failing macro | own `bist-netlist` | met |
 | router DRC | none | trial: 0 markers; global route 21 tracks over adjusted capacity (104 in run 005) | flow `route` | met; overflow listed |
-| equivalence | final netlist equal to the RTL | synthesized to RTL, final to synthesized | own `equiv-final` (CI at ff4cb49) | met |
+| equivalence | final netlist equal to the RTL | synthesized to RTL, final to synthesized | own `equiv-final` (clean CI of ff4cb49) | met |
 | new vertices | 950 per kcycle | 951 | bench `unique` | met |
 | survivors | 950 per kcycle | 1,000 | bench `survivors` | met |
 | back-pressure | a command waits at most 32 cycles while the block has room | asserted in every run | bench | met |
@@ -135,8 +135,9 @@ against signoff/pending, the two equivalence proofs of the final
 netlist, the own layout checks on bad copies of their inputs, and the
 hand-off checks (`make check-handoff`: each mode's resolved SDC read alone
 in a fresh timing session, the TAP map against the RTL, each on bad copies
-too). A clean checkout of acec4a9 passed `.ci/run` with an empty HOME in
-about 20 minutes on 8 threads.
+too). Clean checkouts of acec4a9 and of ff4cb49, the last commit that
+changes anything but documents, passed `.ci/run` with an empty HOME in
+about 20 minutes each on 8 threads.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the project's own checks, each held to signoff/pending
