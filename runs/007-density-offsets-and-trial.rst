@@ -150,3 +150,6 @@ Not run
   runs/signoff.csv is still run 005's, and the new placement will move its
   figures, so the closure run needs ``--record``.
 - The bump offsets on the new layout.
+- ``signoff run --only slack,electrical`` on the trial layout was started
+  at 14:42 and had not ended when this record was written, so it judges
+  nothing here.
