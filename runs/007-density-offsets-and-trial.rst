@@ -106,6 +106,25 @@ the four-state reset check. The hand-off folder was written with its resolved SD
 mode, the TAP map and the manifest (37 views). A clean checkout of acec4a9
 passed ``.ci/run`` with an empty HOME in about 20 minutes.
 
+``signoff run signoff/ccv.toml --only slack,electrical -j 4`` on that
+layout (23 minutes) passed slack 84 of 84 and electrical 25 of 25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 005 (density 0.70)
+     - trial (density 0.60)
+   * - setup slack at SS, ``func``, ``capture``, ``bist`` (ps)
+     - +16.7
+     - +29.0
+   * - hold slack at FF, every mode (ps)
+     - +5.4
+     - +5.0
+   * - setup slack in ``shift`` at SS (ps)
+     - +1,395
+     - +1,541
+
 Bump offsets
 ------------
 
@@ -150,6 +169,3 @@ Not run
   runs/signoff.csv is still run 005's, and the new placement will move its
   figures, so the closure run needs ``--record``.
 - The bump offsets on the new layout.
-- ``signoff run --only slack,electrical`` on the trial layout was started
-  at 14:42 and had not ended when this record was written, so it judges
-  nothing here.

@@ -47,8 +47,8 @@ project's checks.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
-| clock, setup | 709 ps at SS, 21 ps uncertainty | run 005: +16.7 ps (sign-off); trial: +23.4 ps (flow, extracted) | sign-off `slack` (run 005), flow `parasitics` (trial) | met in run 005; trial not signed off |
-| clock, hold | 8 ps uncertainty, every corner | run 005: +5.4 ps at FF (sign-off); trial: +5.4 ps at FF (flow) | sign-off `slack`, flow | met in run 005; trial not signed off |
+| clock, setup | 709 ps at SS, 21 ps uncertainty | run 005: +16.7 ps; trial: +29.0 ps at SS in `func`, `capture`, `bist` | sign-off `slack`, 84 of 84 in both (trial: `--only slack,electrical`) | met |
+| clock, hold | 8 ps uncertainty, every corner | run 005: +5.4 ps at FF; trial: +5.0 ps at FF, every mode | sign-off `slack` | met |
 | port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | run 005: output setup +83.8 ps at SS, output hold +45.9 ps at FF | sign-off `sdc` 39 of 39, `constrained` 33 of 33 (run 005) | met in run 005 |
 | constraints | nothing unconstrained, every exception with a reason | run 005: 0 unconstrained endpoints; 18 exceptions; trial: `--early` on the placed DEF passed (CI) | sign-off `constrained`, `exceptions` | met in run 005 |
 | clock at the ports | port registers within the skew window | trial: 15.0 ps from the mean at SS (own limit 30), clock-pin slew 28.6 ps at TT | own clock check (trial); sign-off `clocks` 32 of 32 (run 005) | met |
