@@ -159,18 +159,28 @@ check-handoff: $(HANDOFF_SDC) $(TAP_MAP)
 	    --netlist $(BUILD)/final/$(DESIGN).v --platform $(PLATFORM_DIR) --macros '$(HANDOFF_MACROS)' \
 	    --out $(BUILD)/handoff_faults
 
+# The README picture and the floorplan figure, drawn from the final DEF, then both scripts on bad
+# copies of their inputs: each must stop for its own fault (tests/picture_faults)
+.PHONY: check-picture
+check-picture: picture
+	python3 tests/picture_faults/run_faults.py --def $(BUILD)/final/$(DESIGN).def \
+	    --outline $(BUILD)/floorplan/reports/outline.txt --platform $(PLATFORM_DIR) --out $(BUILD)/picture_faults
+
 # Whole sign-off from a clean checkout: the level to GDS with its views, the project's own
 # checks, each held to signoff/pending under its own key, and the sign-off command, which
-# writes its figures to runs/signoff.csv
+# writes its figures to runs/signoff.csv. A release run passes SIGNOFF_FLAGS=--release instead, so
+# that its record check holds the figures to the committed file.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
-	review_faults:review-faults equivalence:equiv-final check_faults:check-faults
+	review_faults:review-faults equivalence:equiv-final check_faults:check-faults \
+	check_picture:check-picture
 signoff: handoff
 	status=0; for entry in $(OWN_CHECKS); do \
 	    python3 scripts/flow_gate.py signoff/pending --check $${entry%%:*} $(MAKE) $${entry##*:} STAGE=final || status=1; \
 	done; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # The own layout checks and the flow gate on bad copies of their inputs: each must fail, with the

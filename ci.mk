@@ -32,9 +32,9 @@ ci-early: ci-layout
 ci-equiv: ci-layout
 	$(MAKE) equiv-final $(CI_SETTINGS)
 
-# The own layout checks and the gate, each on a bad copy of its input
+# The own layout checks, the gate and the picture scripts, each on a bad copy of its input
 ci-check-faults: ci-layout
-	$(MAKE) check-faults $(CI_SETTINGS)
+	$(MAKE) check-faults check-picture $(CI_SETTINGS)
 
 # Timing after the ECO stage, and the router's markers of its own detailed route where it ran one
 ci-gate: ci-layout

@@ -14,6 +14,10 @@ config.lef_files = (
     + [os.path.join(lef, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour) for flavour in ("R", "L", "SL")]
     + [os.path.join(lef, name + ".lef") for name in ("fakeregfile_64x64", "fakeram_256x128")]
 )
+missing = [path for path in config.lef_files if not os.path.isfile(path)]
+if missing:
+    print("picture: missing LEF %s" % ", ".join(missing))
+    sys.exit(1)
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (235/0)"
