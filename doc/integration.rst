@@ -8,22 +8,80 @@ reset and JTAG on the south. These notes list what the chip must provide and
 what it gets. Ports and protocols are specified in Hillock-CCV interface, and
 the floorplan in Hillock-CCV specification.
 
-Clocks and resets
------------------
+Clocks and modes
+----------------
 
-``clk`` is the core clock, 709 ps in function, at-speed capture and BIST and
-4 ns in scan shift. ``jtag_tck`` is the test clock, 20 ns and asynchronous to
-``clk``. The block's only crossings between them are its own, so the chip
-needs no timing between the two.
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` is asynchronous and active low. It must stay low for at least four
-``clk`` cycles with ``clk`` running. The same ``rst_n`` must reach vertex
-fetch and raster setup, because they are in the core clock domain and share
-the block's credit and triangle state. A reset of the block alone, with
-vertex fetch running, would let returns and credits from before the reset
-land in slots that belong to new indices. ``jtag_trst_n`` resets the TAP and
-must be low for at least one TCK period with ``jtag_tms`` high at its release.
-The chip may tie it high and use five TCK cycles with TMS high instead.
+   * - mode
+     - ``clk`` period
+     - ``jtag_tck`` period
+     - ``scan_en``
+     - TAP instruction
+     - use
+   * - ``func``
+     - 709 ps (1.41 GHz)
+     - 20 ns
+     - 0
+     - any but SCAN
+     - normal operation
+   * - ``shift``
+     - 4 ns (250 MHz)
+     - 20 ns
+     - 1 (both values are timed)
+     - SCAN
+     - loading and unloading the chains
+   * - ``capture``
+     - 709 ps
+     - 20 ns
+     - 0
+     - SCAN
+     - at-speed capture between two shifts
+   * - ``bist``
+     - 709 ps
+     - 20 ns
+     - 0
+     - BIST, with the run active
+     - March C- on the macros
+
+``clk`` is the core clock. ``jtag_tck`` is the test clock, asynchronous to
+``clk``. The block's only crossings between them are its own (the BIST
+request, BIST done and test mode, each synchronized or static, as
+Hillock-CCV specification, section Clocks and modes, gives), so the chip
+needs no timing between the two clocks. Every mode is signed off at its own
+constraints, which the hand-off gives as one SDC a mode.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - kind
+     - minimum length
+     - what it clears
+   * - ``rst_n``
+     - asynchronous at the pin, active low, synchronized to ``clk`` inside
+     - 4 ``clk`` cycles low with ``clk`` running
+     - every ``clk`` register: slots and tags, queues, lanes, configuration,
+       credit counter, a BIST run in progress
+   * - ``jtag_trst_n``
+     - asynchronous, active low, on the TAP's registers only
+     - one TCK period (20 ns) low with ``jtag_tms`` high at its release, or
+       none: the chip may tie it high and clock five TCK cycles with
+       ``jtag_tms`` high
+     - the TAP: Test-Logic-Reset, IDCODE as the instruction, test mode off,
+       BIST request low
+
+The same ``rst_n`` must reach vertex fetch and raster setup, because they
+are in the core clock domain and share the block's credit and triangle
+state. A reset of the block alone, with vertex fetch running, would let
+returns and credits from before the reset land in slots that belong to new
+indices. The port states during and after reset are given in Hillock-CCV
+interface (section Reset at the ports). In test mode, ``core_reset`` follows
+``rst_n`` directly, without the synchronizer, so the tester controls it.
 
 The block has no end-of-draw signal. Before a BIST request, the index source
 must end the open primitive (a restart index or a topology packet) and pause.
@@ -145,34 +203,187 @@ offsets have not been run on the newer layout.
 Test
 ----
 
-The chip reaches the block's TAP through ``jtag_*``. The register map is in
-Hillock-CCV interface (section Test access port). ``jtag_tdo`` has no enable
-and is low outside the shift states, so a chip that chains several TAPs
-drives its own pad enable. The IDCODE's manufacturer field is 0. The sixteen
-scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` high,
-and the chain order view gives their flops in shift order.
+The chip reaches the block's TAP through ``jtag_*``. The instruction codes,
+the data registers, IDCODE ``32'h1C5C_0001`` and the BIST status bits are in
+Hillock-CCV interface (section Test access port), and the hand-off's TAP
+register map view gives the same, written from the RTL's parameters and
+held to that section in CI. ``jtag_tdo`` has no enable and is low outside
+the shift states, so a chip that chains several TAPs drives its own pad
+enable. The IDCODE's manufacturer field is 0.
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, 1,094 or 1,095 flops each
+       (17,510 in all), every ``clk`` flop; the TAP's flops are not in a chain
+   * - test mode
+     - load SCAN (``4'h8``) through the TAP and leave it in Run-Test/Idle;
+       test mode holds while SCAN is the instruction, also across shifts,
+       since the TAP is outside the chains
+   * - shift
+     - ``scan_en`` high, ``clk`` at 4 ns (250 MHz), 1,095 cycles to load or
+       unload every chain; ``scan_out`` changes after the rising edge
+   * - capture
+     - ``scan_en`` low, launch and capture edges of ``clk`` at 709 ps
+       (1.41 GHz)
+   * - reset in test mode
+     - ``rst_n`` drives the core reset directly, so a pattern may hold it
+       high or pulse it
+   * - polarity
+     - ASAP7's scan flop has only an inverted output, so a chain inverts at
+       some stitches; the chain order view gives each stitch's polarity
+   * - clock gates
+     - every clock gate is open while ``scan_en`` is high
+   * - lockup latches
+     - none: every chain flop is clocked by the rising edge of ``clk``
+
+BIST
+~~~~
+
+BIST runs March C- on all 17 macros at once and is started and read through
+the TAP. The run length follows from the RTL: the two 256-word single-port
+queue SRAMs take 2,562 ``clk`` cycles (one operation a cycle, ten a word,
+and two cycles where the address order turns), the 64-word register files
+finish within that, and drain, clear and the state changes add six. Done is
+set 2,568 ``clk`` cycles after the cycle in which the run starts, and the
+request takes two to three more through its synchronizer. Done then needs
+three TCK edges to reach the status register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TAP action
+     - TCK cycles
+     - ``clk`` cycles
+   * - 1
+     - end the open primitive (restart index or topology packet) and stop
+       sending commands
+     - 0
+     - until the core is idle (no miss outstanding, queues and lanes empty)
+   * - 2
+     - from Run-Test/Idle, load BIST (``4'h9``) through Shift-IR
+     - 10
+     - 0
+   * - 3
+     - shift ``8'h01`` through the BIST register; Update-DR raises the request
+     - 13
+     - 0
+   * - 4
+     - wait in Run-Test/Idle
+     - at least ``ceil(2571 x Tclk / Ttck) + 3``, 95 at 709 ps and 20 ns
+     - 2,571 from Update-DR, with the core idle
+   * - 5
+     - Capture-DR and shift the BIST register out: bit 1 done, bit 2 pass,
+       bits 7:3 the first failing macro (31 for none)
+     - 13
+     - 0
+   * - 6
+     - shift ``8'h00`` to drop the request, which clears the result
+     - 13
+     - 0
+
+At 1.41 GHz and a 20-ns TCK the whole procedure takes 144 TCK cycles
+(2.88 us), of which the March itself is 1.82 us. The wait of step 4 is a
+bound that holds at any phase between the two clocks. A controller may poll
+step 5 instead of waiting; done reads 0 until the result is ready. The bench
+on the final netlist (``make bist-netlist``) polls so, and saw done in its
+eighth poll, 3,300 ``clk`` cycles (117 TCK) after the request's shift began,
+within the table's 121. ``cmd_ready`` rises again at the end of the run, and
+the run clears every tag and valid bit, so the first indices after it miss.
 
 Hand-off views
 --------------
+
+``make handoff RUN=NAME`` writes the views from the final database into
+build/ccv/handoff, and ends with MANIFEST.txt: the run's name, the commit,
+whether the tree was clean, and each view's SHA-256 and size. The manifest is
+written by scripts/handoff_manifest.py and must not be edited.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
-     - the signed-off layout
+     - ccv.gds
+     - the signed-off layout, cells merged
    * - netlist
+     - ccv.v
      - the scan-inserted netlist of that layout
    * - LEF
+     - ccv.lef
      - the abstract, with pins, the M7 blockage bands and the supply straps
    * - Liberty
-     - one view per corner, each written in a session of its own
+     - ccv_SS.lib, ccv_TT.lib, ccv_FF.lib
+     - one timing model per corner, each written in a session with only that
+       corner loaded and from constraints without the input driving cell,
+       so that no arc carries another corner's delay or the outside driver
    * - SPEF
+     - ccv_SS.spef, ccv_TT.spef, ccv_FF.spef
      - parasitics per corner
    * - constraints
-     - one SDC per mode (``func``, ``shift``, ``capture``, ``bist``)
+     - ccv_func.sdc, ccv_shift.sdc, ccv_capture.sdc, ccv_bist.sdc
+     - one SDC per mode, written from the final database with every value
+       resolved and no ``source``; CI reads each alone in a fresh timing
+       session and requires no error or warning and every constraint kept
+   * - source constraints
+     - constraints/
+     - the project's own SDC files that the resolved ones come from
    * - chain order
-     - the sixteen chains, flop by flop, with each stitch's polarity
+     - scan/chain_00.txt to chain_15.txt, scan/chains.rpt
+     - the sixteen chains, flop by flop from ``scan_in`` to ``scan_out``,
+       with each stitch's polarity, and the chain report
    * - TAP register map
-     - Hillock-CCV interface (section Test access port)
+     - ccv_tap_map.txt
+     - instruction codes, the length and fields of every data register,
+       IDCODE, the BIST status bits and the failing-macro numbering, written
+       from the RTL's parameters and held to Hillock-CCV interface (section
+       Test access port) and to the netlist's macros
+
+Weaknesses
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - weakness
+     - what it means for the chip
+   * - The 17 macros have typical-only Liberty, derated by 10% at the other
+       corners
+     - their timing, the hold need at their pins and their power are
+       estimates; a characterized view may move the block's margins
+   * - Sign-off's DRC judges sampled windows of the layout (at most 288 of
+       357 over four draws on run 005's layout), with the macros as black
+       boxes; the router's own check of the whole layout has 0 markers
+     - a rule break outside the windows is not excluded by the sign-off
+       deck
+   * - Global route ends with overflow on a few tracks in the west column
+       (the tag lookup's select logic), which detailed routing resolves
+     - none at the block's edge; a netlist change in that region may route
+       less easily
+   * - Mutants: in the BIST sequencer the address reset on abort survives,
+       since every start reloads the address; in the assembler, bit 0 of
+       ``offset`` on its hold path survives and is listed as equivalent by
+       an assertion that runs in every bench run, not by a proof; taking
+       out one of the two BIST start conditions is shown by no run
+     - a fault there is not shown by the bench; BIST on silicon still
+       checks every macro
+   * - The direct equivalence proof of the final netlist against the RTL
+       ends without an answer after 600 s
+     - the final netlist is proved equal to the synthesized one, and that
+       one to the RTL
+   * - The back-pressure bound (Hillock-CCV interface, section
+       Back-pressure) is checked at one lane only
+     - a derivative with more lanes needs the bench run at its lane count
+   * - Port budgets count from a named register clock pin of the flat
+       netlist, which the abstract does not carry
+     - the chip reads the budgets from this note and the Liberty views, not
+       from the abstract

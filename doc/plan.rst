@@ -582,9 +582,11 @@ and pins are drawn where that run's layout has them. The script
 doc/figures/ccv_floorplan.py drew the figure from the final DEF and the
 floorplan report of run 005.
 
-Within each attribute stack, corner ``c`` takes the ``c``-th third from the
-south, the western stack holding words 0 and 1 and the eastern stack words 2
-and 3, so that each corner's macros sit beside that corner's pins.
+The twelve attribute macros fill the two stacks in corner and word order
+from the south: the western stack holds corner 0's words 0 to 3 and corner
+1's words 0 and 1, and the eastern stack corner 1's words 2 and 3 and corner
+2's words 0 to 3. Corner ``c``'s macros so sit in the ``c``-th third of the
+height, beside that corner's ``tri_data`` pins.
 
 Outline
 ~~~~~~~
