@@ -7,17 +7,22 @@ boundaries, and the clock and power plans. Each row is a fault shown by its
 failing case, with the fix that Hillock-CCV specification now carries and the
 test or run that covers it. R1 to R14 came from the first pass. R15 to R20
 came from a second pass over the slot protocol, the flags and the mode
-changes, after the first fixes. No requirement was eased.
+changes, after the first fixes. No requirement was eased. The last column
+names the run in which that coverage last ran: run 008, the whole sign-off
+of commit 30e5aba from a clean checkout on 2026-12-24 (SIGNOFF PASS), with
+the own checks of ``make signoff`` and the slot-protocol model check that
+its record lists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 9 28 18
+   :widths: 5 36 8 25 14 12
 
    * - #
      - failing case
      - severity
      - fix
      - covered by
+     - last run
    * - R1
      - Beats ``{10,11,12,13}`` then ``{12,11,14,13}``: the second is compared
        while the first allocates, so 11, 12 and 13 miss twice and take two
@@ -27,6 +32,7 @@ changes, after the first fixes. No requirement was eased.
      - Compare each beat with the previous beat's indices and take that
        beat's slot on a match. Assert that a ring match has at most one bit.
      - pipeline model, ``+test=review_cases``, the RTL assertion in every run
+     - run 008 ``bench``; model check of run 008
    * - R2
      - A beat hits slot ``P + 6`` with its last index, the next carries one
        index and the one after four misses. The lookup waits for a slot that
@@ -35,6 +41,7 @@ changes, after the first fixes. No requirement was eased.
      - Every slot a beat allocates must be free. A hit among the eight slots
        from the pointer is a miss and its tag is cleared.
      - pipeline model, ``+test=review_cases``
+     - run 008 ``bench``; model check of run 008
    * - R3
      - Fan A of 40 vertices, a restart, a three-vertex fan, a restart, fan C:
        C's anchor reuses A's slot while A's triangles are in flight, or a
@@ -44,6 +51,7 @@ changes, after the first fixes. No requirement was eased.
        cleared when its fan's mark-only entry retires. Fans take them in
        turn.
      - message model, pipeline model, ``+test=topologies``
+     - run 008 ``bench``; model check of run 008
    * - R4
      - A 40-vertex mesh drawn again and again only hits, so idle slots keep
        old numbers that read as busy after the counter wraps. Two-index
@@ -54,6 +62,7 @@ changes, after the first fixes. No requirement was eased.
        valid, and a mark-only entry at the end of every primitive.
      - pipeline model, ``+test=workload`` (past the wrap),
        ``+test=topologies``
+     - run 008 ``bench``; model check of run 008
    * - R5
      - ``rst_n`` alone with misses outstanding: vertex fetch, not reset,
        returns old vertices into slots of new indices and holds more credits
@@ -63,6 +72,7 @@ changes, after the first fixes. No requirement was eased.
        rule). BIST no longer resets the core. It waits for idle, holds
        ``cmd_ready`` low and clears every tag and valid bit.
      - ``+test=resets``, ``+test=crossings``, ``+test=tap_bist``
+     - run 008 ``bench``
    * - R6
      - W = NaN, or the position (0, 0, 0, 0): no compare is true, the vertex
        is mapped, and the triangle leaves with meaningless coordinates and
@@ -72,6 +82,7 @@ changes, after the first fixes. No requirement was eased.
        infinity and W not above zero set needs-clip, and the outcode compares
        are written so that NaN sets them.
      - reference model, ``+test=special_values``
+     - run 008 ``bench``
    * - R7
      - The 18-cycle bound had no spare: the fourth triangle of a beat left
        at 18 once the lane register and the three-stage multiply were
@@ -83,6 +94,7 @@ changes, after the first fixes. No requirement was eased.
        ``cmd_ready`` holds the stream.
      - latency assertion on every hit triangle of the hit-only segments of
        ``+test=workload``, ``+test=survivors`` and ``+test=review_cases``
+     - run 008 ``bench``
    * - R8
      - 62 slots at one new vertex a clock: a slot lives at least 34 clocks in
        the block, so the rate holds only up to a round trip of 28 clocks. At
@@ -91,6 +103,7 @@ changes, after the first fixes. No requirement was eased.
      - The specification states the round trip and ``62 / (34 + T)`` beyond
        it. The fetch model uses 28.
      - ``+test=unique``
+     - run 008 ``bench``, ``goals``
    * - R9
      - 58 mW over 145 x 185 um (2.2 W/mm2, 6.4 W/mm2 over the attribute
        macros) with twelve alternating bumps drops 3.4 to 6.8% on a plain
@@ -102,6 +115,7 @@ changes, after the first fixes. No requirement was eased.
        cycle. The macro port clocks are now gated, M5 is denser over the
        macros and the mesh is at the layer's maximum width: 94 mW and 2.34%.
      - ``make ir`` on the floorplan, sign-off ``ir`` (runs 002 and 003)
+     - run 008 ``ir``; drop offsets of run 008
    * - R10
      - Choosing ``LANES`` by nearest cell count picks one lane if two lanes
        come above about 106,000 cells, and one lane cannot reach the strip
@@ -111,6 +125,7 @@ changes, after the first fixes. No requirement was eased.
        The first synthesis chose one lane, and the goal is now 950 per 1,000
        clocks, one lane's 1,000 less 5%.
      - first synthesis run
+     - run 008 ``size``, ``goals``
    * - R11
      - A packet written into a lane register in one cycle changes the
        decision of a triangle dealt a cycle earlier.
@@ -118,6 +133,7 @@ changes, after the first fixes. No requirement was eased.
      - Packets travel down each lane as entries and update each stage's copy
        as they pass.
      - ``+test=configs``
+     - run 008 ``bench``
    * - R12
      - March C- reading and writing one 1R1W address in one cycle, which the
        macro model returns as X.
@@ -126,6 +142,7 @@ changes, after the first fixes. No requirement was eased.
        of direction.
      - ``+test=tap_bist``, ``+test=bist_fault`` (a stuck bit planted in the
        macro models), ``make bist-netlist`` on the final netlist
+     - run 008 ``bench``, own ``bist-netlist``
    * - R13
      - A chain ordered by placement alone ends on a synchronizer's first
        stage beside the south pins.
@@ -133,12 +150,14 @@ changes, after the first fixes. No requirement was eased.
      - Synchronizer stages stitched in order, first stage first, and no chain
        ends on a first stage.
      - chain report, sign-off ``crossings``
+     - run 008 own chain check, ``crossings``
    * - R14
      - Runs of eight survivors then eight culled triangles hold the strip
        figure near 1,333.
      - minor
      - The workload interleaves culled and surviving triangles.
      - ``+test=workload``
+     - run 008 ``bench``
    * - R15
      - Beats ``[m m m h]`` with ``h`` repeated: ``h`` always takes the
        previous beat's slot and is never judged by the window. After 21 beats
@@ -148,6 +167,7 @@ changes, after the first fixes. No requirement was eased.
      - Resolve the slot first (previous-beat match over tag match), then
        apply the window to the resolved slot in the allocation cycle.
      - pipeline model, ``+test=review_cases``
+     - run 008 ``bench``, own ``review-faults``; model check of run 008
    * - R16
      - Pointer at 10, slot 10 free and tagged A. Beat ``[B]`` takes slot 10
        while beat ``[A]`` is compared and still sees tag A. The window then
@@ -156,6 +176,7 @@ changes, after the first fixes. No requirement was eased.
      - In the allocation cycle, reject tag matches on the slots that the
        previous beat allocated, unless the index matched that beat's own.
      - pipeline model, ``+test=review_cases``
+     - run 008 ``bench``, own ``review-faults``; model check of run 008
    * - R17
      - Beats ``[a0 a1 a2 R]``, ``[b0 a0 b2 R]``, ``[c0 c1 c2 R]``: the second
        ``a0`` takes anchor 62 as an ordinary vertex, 62 is freed with the
@@ -166,6 +187,7 @@ changes, after the first fixes. No requirement was eased.
        merge, in either direction. A fan's first index is always fetched into
        its anchor and other indices are looked up only in the ring.
      - pipeline model, message model, ``+test=review_cases``
+     - run 008 ``bench``, own ``review-faults``; model check of run 008
    * - R18
      - Fan A holds 62, then beat ``[R b0 R c0]``: ``b0`` takes 63 and ``c0``
        waits for 62, but fan A ends only with the first ``R``, which is in
@@ -174,6 +196,7 @@ changes, after the first fixes. No requirement was eased.
      - Split the beat at a fan start whose anchor is busy. Earlier indices
        and restarts go on, the rest waits. A one-index fan forms no triangle.
      - pipeline model, ``+test=review_cases``, ``+test=topologies``
+     - run 008 ``bench``, own ``review-faults``; model check of run 008
    * - R19
      - One corner at clip (0, 0, -1, 0.5) and two inside: finite, W above
        zero, inside the guard band and not trivially rejected, so it leaves
@@ -182,6 +205,7 @@ changes, after the first fixes. No requirement was eased.
      - Needs-clip is also set when a corner has its near or far outcode bit,
        after trivial reject.
      - reference model, ``+test=special_values``
+     - run 008 ``bench``, own ``review-faults``
    * - R20
      - A strip sends ``v0 v1 v2`` and pauses. The core looks idle, BIST runs
        and clears the valid bits, and ``(v1, v2, v3)`` then waits forever. A
@@ -190,6 +214,7 @@ changes, after the first fixes. No requirement was eased.
      - BIST starts only with no primitive open and every slot free. A
        viewport packet ends the open primitive, as a restart does.
      - ``+test=tap_bist``, ``+test=configs``
+     - run 008 ``bench``, own ``review-faults``
 
 Each fix of R15 to R20 is also held against the RTL. A copy of the RTL with
 the rule taken out must fail the run that covers it, with the failure that the
