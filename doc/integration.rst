@@ -172,9 +172,10 @@ The block's grid assumes bump pads about 16 um across on a 50 um pitch,
 with the array centred on the die (first bump centres at 30.9 um in x and
 27.9 um in y). Sign-off feeds the grid from points across each pad. The
 chip may land the array anywhere on a copy, so the drop was also run with
-the array moved half a pitch (25 um) in x, in y and in both, on the layout
-of run 005 (``make ir-offsets``, the sign-off's own drop check on copies of
-its configuration that differ only in the feed points).
+the array moved half a pitch (25 um) in x, in y and in both, on the
+signed-off layout of run 008 (the commands of ``make ir-offsets``: the
+sign-off's own drop check on copies of its configuration that differ only
+in the feed points).
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +183,7 @@ its configuration that differ only in the feed points).
    * - array position
      - VDD drop
      - VSS drop
-   * - centred (run 005)
+   * - centred (run 008 sign-off)
      - 2.10%
      - 2.34%
    * - moved 25 um in x
@@ -190,15 +191,43 @@ its configuration that differ only in the feed points).
      - 1.84%
    * - moved 25 um in y
      - 1.67%
-     - 2.11%
-   * - moved 25 um in x and y
-     - 1.76%
      - 2.10%
+   * - moved 25 um in x and y
+     - 1.77%
+     - 2.09%
 
-Every position passes the 2.4% limit, so the block sets no offset rule. The
-centred array is the worst case, with 0.06 points of margin on VSS at the
-south-east attribute macro. The placement has changed since run 005, and the
-offsets have not been run on the newer layout.
+Every position passes the 2.4% limit, so the block sets no offset rule: the
+chip may place the array at any offset on each copy. The centred array is
+the worst case, with 0.06 points of margin on VSS at corner 0's word 0
+attribute macro; a moved array shifts the worst point but raises no rail
+above 2.20%.
+
+Power
+-----
+
+Measured by the sign-off's power check in run 008 on the bench's workload
+run (``func``, TT, 709-ps clock, 100% of 432,691 pins annotated from the
+run's activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+   * - macros (from their typical Liberty and the configured macro power)
+     - 58.93
+   * - registers
+     - 17.83
+   * - clock tree
+     - 8.67
+   * - combinational logic
+     - 8.57
+   * - total
+     - 94.00
+
+Leakage is 2.44 mW of that, at TT; it is higher at SS. The macros' share
+rests on typical-only views and is an estimate. Eight copies draw about
+0.75 W at this workload.
 
 Test
 ----

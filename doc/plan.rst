@@ -580,7 +580,9 @@ At one lane the vertex band takes about two thirds of the middle column,
 since the vertex units hold three times the area of the cull logic. Macros
 and pins are drawn where that run's layout has them. The script
 doc/figures/ccv_floorplan.py drew the figure from the final DEF and the
-floorplan report of run 005.
+floorplan report of run 005; drawn again from those of run 008, the
+signed-off layout, it gives a byte-identical picture, since the macros, the
+pins and the floorplan's unit areas did not move.
 
 The twelve attribute macros fill the two stacks in corner and word order
 from the south: the western stack holds corner 0's words 0 to 3 and corner

@@ -103,8 +103,17 @@ Runs
      - 21 tracks over adjusted capacity, none short
      - 0
      - 21,778 (with macros)
+   * - closure sign-off from a clean checkout (run 008)
+     - 30e5aba (flow inputs of the trial), record committed at 6db8a5f
+     - sign-off, every check ended: SIGNOFF PASS
+     - 23.4 (flow), 29.0 (sign-off)
+     - 0
+     - 5.4 (flow), 5.0 (sign-off, FF)
+     - 21 tracks over adjusted capacity, none short
+     - 0
+     - 21,557 (15,237 cells, 6,320 macros)
 
 runs/signoff.csv is generated: the sign-off command writes it with
-``--record``, which ``make signoff`` passes, and it was committed unedited
-from run 005. A later whole run compares its main figures with it (within
+``--record``, which ``make signoff`` passes. It was committed unedited from
+run 005, and again from run 008, whose placement had moved the figures. A later whole run compares its main figures with it (within
 2%).

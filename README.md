@@ -13,23 +13,26 @@ integration notes doc/integration.rst.
 
 ![routed ccv level](doc/figures/ccv_layout.png)
 
-The picture is the routed layout of the trial build at commit acec4a9
-(runs/007-density-offsets-and-trial.rst), drawn from its final DEF by
+The picture is the signed-off layout of run 008
+(runs/008-closure-signoff.rst), drawn from its final DEF by
 flow/ccv/picture.py (`make picture`): placed cells in grey, the 17 macros
-named by unit, pins coloured by interface, routing and supply hidden.
+named by unit, pins coloured by interface, routing and supply hidden. It was
+first drawn from the trial layout of run 007, and run 008's layout draws the
+same picture byte for byte.
 
-**Status: not signed off.** The limits were locked again for one lane (strip
-goal 950 triangles per 1,000 clocks) and for the frozen outline (die area at
-most 33,308 um2), and signoff/pending is now empty. No whole sign-off has
-run on the current commits. The last whole run, run 005 at 5b6adaa
-(runs/005-whole-signoff.rst), ended in **SIGNOFF OPEN** against the old
-strip goal of 1,900 with every other check passed; its strip figure of 1,000
-meets the new goal of 950, and its die area of 33,307.7 um2 meets the new
-bound. Since run 005 the placement density changed from 0.70 to 0.60, the
-pins are placed from a committed pin file, and the bench checks two new
-rules, so the layout and the bench differ from that run. The closure run
-(`make signoff` from a clean checkout, with `--record`, since the layout's
-figures move) is the next step.
+**Status: signed off.** Run 008, `make signoff SYNTH_THREADS=8
+PNR_THREADS=8 SIGNOFF_THREADS=8` from a clean checkout of commit 30e5aba
+with an empty build folder on 2026-12-24, ended in **SIGNOFF PASS** at
+`ccv`: 29 checks passed, five not applicable, the eight `[[fault]]` entries
+caught, every own check passed (scan shift through all 16 chains and BIST
+of every macro on the final netlist among them), and signoff/pending is
+empty. It wrote runs/signoff.csv anew (`--record`), since the placement at
+density 0.60 had moved run 005's figures; the file was committed unedited
+at 6db8a5f, which changes no flow input. Excerpt: runs/008-signoff-excerpt.txt.
+
+Release 1.0 is not yet named: `signoff run signoff/ccv.toml --release` on
+run 008's build, at commit 6db8a5f, was started after run 008 and had not
+ended when this was written.
 
 RTL freeze is at commit c0e8afe, and the outline is fixed there at a die of
 161.892 x 205.740 um (core 159.732 x 203.580 um). The only RTL change since
@@ -38,55 +41,54 @@ synthesized netlist is byte-identical.
 
 ## Targets and results
 
-"Run 005" figures come from `make signoff SYNTH_THREADS=8 PNR_THREADS=8
-SIGNOFF_THREADS=8` at commit 5b6adaa, on the layout at density 0.70.
-"Trial" figures come from the layout of acec4a9 (run 007), which the flow
-and the own checks measured, but no whole sign-off. "Sign-off" names an item
-of `signoff run`, "flow" a report of the layout stages, and "own" one of the
-project's checks.
+Every figure comes from run 008 unless the row says otherwise. "Sign-off"
+names an item of `signoff run`, "flow" a report of the layout stages, and
+"own" one of the project's checks in `make signoff`.
 
-| target | limit | result | source | state |
+| target | limit | run 008 | source | state |
 |---|---|---|---|---|
-| clock, setup | 709 ps at SS, 21 ps uncertainty | run 005: +16.7 ps; trial: +29.0 ps at SS in `func`, `capture`, `bist` | sign-off `slack`, 84 of 84 in both (trial: `--only slack,electrical`) | met |
-| clock, hold | 8 ps uncertainty, every corner | run 005: +5.4 ps at FF; trial: +5.0 ps at FF, every mode | sign-off `slack` | met |
-| port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | run 005: output setup +83.8 ps at SS, output hold +45.9 ps at FF | sign-off `sdc` 39 of 39, `constrained` 33 of 33 (run 005) | met in run 005 |
-| constraints | nothing unconstrained, every exception with a reason | run 005: 0 unconstrained endpoints; 18 exceptions; trial: `--early` on the placed DEF passed (CI) | sign-off `constrained`, `exceptions` | met in run 005 |
-| clock at the ports | port registers within the skew window | trial: 15.0 ps from the mean at SS (own limit 30), clock-pin slew 28.6 ps at TT | own clock check (trial); sign-off `clocks` 32 of 32 (run 005) | met |
-| static IR drop | 2.4% at the workload | run 005: 2.10% VDD, 2.34% VSS; array moved 25 um in x, y, both: at most 2.20% | sign-off `ir`, `make ir-offsets` (run 005 layout) | met, 0.06 points of margin |
-| power | estimate | run 005: 94.15 mW at the workload, `func`, TT | sign-off `power` | measured |
-| strip goal | 950 triangles per kcycle | 1,000 | sign-off `goals` in `signoff run --only design,bench,size,goals` at 65c5147 | met (the die-area goal needs the layout checks, not in that run) |
-| die area | at most 33,308 um2 | 33,307.7 um2 | run 005 figure, outline frozen | met |
-| SLVT share | under 28% of cells | trial: 14.22% | own `cell_mix` | met |
-| hold buffers | under 7% of cell area | trial: 2.32% (4,517 buffers) | own `cell_mix` | met |
+| clock, setup | 709 ps at SS, 21 ps uncertainty | +29.0 ps at SS in `func`, `capture`, `bist`; `shift` +1,541 ps | sign-off `slack`, 84 of 84 | met |
+| clock, hold | 8 ps uncertainty, every corner | +5.0 ps at FF in every mode (+8.7 TT, +16.6 SS) | sign-off `slack` | met |
+| port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | output setup +98.1 ps at SS, output hold +42.7 ps at FF | sign-off `slack`, `sdc` 39 of 39 | met |
+| constraints | nothing unconstrained, every exception with a reason | 0 unconstrained endpoints in four modes; 18 exceptions over 5,204 endpoints | sign-off `constrained` 33 of 33, `exceptions` 3 of 3 | met |
+| clock at the ports | port registers within the skew window | 15.6 ps from the mean at SS (limit 35.45); clock-pin slew 27.7 ps at TT (limit 60) | sign-off `clocks` 32 of 32; own clock check (15.0 ps, limit 30) | met |
+| static IR drop | 2.4% at the workload | 2.10% VDD, 2.34% VSS; array moved 25 um in x, y, both: at most 2.20% | sign-off `ir`; the same check on the three moved arrays | met, 0.06 points of margin |
+| power | estimate | 94.00 mW at the workload, `func`, TT (macros 58.9) | sign-off `power` | measured |
+| strip goal | 950 triangles per kcycle | 1,000 | sign-off `goals` | met |
+| new vertices | 950 per kcycle | 951 | sign-off `goals` | met |
+| survivors | 950 per kcycle | 1,000 | sign-off `goals` | met |
+| die area | at most 33,308 um2 | 33,307.7 um2 | sign-off `goals` | met |
+| SLVT share | under 28% of cells | 14.22% | own `cell_mix` | met |
+| hold buffers | under 7% of cell area | 2.32% (4,517 buffers) | own `cell_mix` | met |
 | starting utilization | 62% | 61.8% | own floorplan check | met |
-| pins | frozen | 1,140 signal pins from flow/ccv/pins.txt, 0 off the file | own floorplan check | met |
+| pins | frozen | 1,140 signal pins from flow/ccv/pins.txt, 0 off the file; `make pin-file` rewrote it unchanged | own floorplan check | met |
 | M7 blockage | bands over the macros | 33.0% of M7 tracks in 53 bands | own floorplan check | met |
-| scan | 16 chains within 1%, no stitch over 30 um | trial: chain check and shift through all 16 chains passed; run 005: 1,094 to 1,096 flops | own chain check, `scan-shift` | met |
-| BIST | every macro through the TAP on the final netlist | trial: pass, no failing macro | own `bist-netlist` | met |
-| router DRC | none | trial: 0 markers; global route 21 tracks over adjusted capacity (104 in run 005) | flow `route` | met; overflow listed |
-| equivalence | final netlist equal to the RTL | synthesized to RTL, final to synthesized | own `equiv-final` (clean CI of ff4cb49) | met |
-| new vertices | 950 per kcycle | 951 | bench `unique` | met |
-| survivors | 950 per kcycle | 1,000 | bench `survivors` | met |
-| back-pressure | a command waits at most 32 cycles while the block has room | asserted in every run | bench | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 97.4% of branches (run 005) | sign-off `coverage` | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (`signoff run --only mutants` on the bench of 2841077) | sign-off `mutants` | met, two survivors listed below |
+| scan | 16 chains within 1%, no stitch over 30 um | 1,094 to 1,095 flops, longest stitch 21.8 um; shift through all 16 chains, 0 wrong bits | own chain check, `scan-shift` | met |
+| BIST | every macro through the TAP on the final netlist | pass, no failing macro, every macro saw the whole March | own `bist-netlist` | met |
+| routing | no DRC | 0 router markers, 0 opens, 0 shorts; DRC 0 violations in 72 of 357 windows; global route 21 tracks over adjusted capacity | flow `route`, sign-off `routing`, `drc` | met; overflow listed |
+| equivalence | final netlist equal to the RTL | 815 outputs and 17,598 registers proved | sign-off `rtl`, `equiv`; own `equiv-final` | met |
+| back-pressure | a command waits at most 32 cycles while the block has room | asserted in every bench run | sign-off `bench` 16 of 16 | met |
+| coverage | 90% of lines and branches | 99.82% of lines, 97.46% of branches | sign-off `coverage` | met |
+| mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 | sign-off `mutants` | met, two survivors listed below |
 
 ## Closed and open
 
-Closed in run 005 on the layout at density 0.70: lock, size, structure,
-placement, design, grid, LVS, equivalence, crossings (13 of 13), coverage,
-power, bench (16 of 16), macros, IR drop, parasitics, electrical (25 of 25),
-slack (84 of 84), corners, the RTL comparison, routing, gate simulation (24
-of 24), DRC, mutants, exceptions (3 of 3), clocks (32 of 32), constrained
-(33 of 33) and sdc (39 of 39). `goals` failed there only on the old strip
-goal of 1,900, since locked again at 950.
+Closed in run 008: every sign-off check (lock, size, placement, structure,
+design, grid, equivalence, crossings, coverage, bench, LVS, macros, RTL
+comparison, power, gate simulation, parasitics, electrical, slack, corners,
+IR drop, DRC, routing, mutants, exceptions, clocks, constrained, sdc, goals,
+faults), every own check, the drop with the bump array moved (closure
+finding a: no offset rule needed), the cause of the global-route overflow
+(closure finding b: the tag lookup packed at density 0.70, now 0.60), and
+the mutant findings (closure finding c, two survivors listed). Hand-off:
+pins frozen and checked, `make handoff` with its manifest, stand-alone SDCs
+and the TAP map checked in CI, the integration notes (doc/integration.rst),
+the layout and floorplan pictures.
 
 Open:
 
-- The whole sign-off on the current commits (layout at density 0.60, pins
-  from the pin file, the new bench rules), with `--record`, the eight
-  `[[fault]]` entries and `make check-faults`, then `signoff run --release`
-  on that build and the release tag. None of these has run.
+- The release run (`signoff run --release`) on run 008's build, and the
+  `v1.0` tag that follows it.
 
 Weaknesses found and not closed:
 
@@ -94,31 +96,29 @@ Weaknesses found and not closed:
   real tracks), in the tag lookup and between the attribute stacks; detailed
   routing ends with no DRC. The cause of run 005's 104 was the tag lookup
   packed at density 0.70, not the queue macros (run 007).
-- The VSS drop is 2.34% against 2.4% with the array centred; the three moved
-  arrays were run on run 005's layout only.
+- The VSS drop is 2.34% against 2.4% with the array centred (0.06 points).
 - Macro timing and power rest on typical-only Liberty, derated 10%, so the
-  two macro reads on the hit path are estimates.
+  two macro reads on the hit path and the macros' 58.9 mW are estimates.
 - Two mutants survive. In `ccv_mbist_march` the address reset at
   `core_reset || abort` held low is not seen, since every start reloads the
   address. In `ccv_assembler`, bit 0 of `offset` held low on the hold path
   of its register changes nothing: an assertion in the assembler, active in
-  every bench run, now checks that `offset` is zero whenever its register
+  every bench run, checks that `offset` is zero whenever its register
   holds, and no run has fired it, so the mutant is listed as equivalent by
-  that check (not by a proof). The `step_block` mutant is caught since the
-  back-pressure rule (Hillock-CCV interface, section Back-pressure).
+  that check (not by a proof).
 - The back-pressure rule is tight in entries (it states the exact capacity
   at one lane), and is checked at one lane only.
 - Taking out only one of the two conditions of the BIST start (no primitive
   open, every slot free) is not shown by any run.
 - The direct proof of the final netlist against the RTL ends without an
   answer after 600 s; the final netlist is proved through the synthesized
-  one instead.
-- Sign-off's DRC judges sampled windows (at most 288 of 357 over four
-  draws on run 005's layout). The macros are black boxes there.
+  one instead (the sign-off's own `rtl` and `equiv` checks prove both).
+- Sign-off's DRC judges sampled windows (72 of 357 in run 008; at most 288
+  over four draws on run 005's layout). The macros are black boxes there.
 - The hand-off SDCs count port budgets from a named register clock pin of
   the flat netlist, which the LEF and Liberty abstracts do not carry.
-- Clock-pin slew at SS reaches 38.3 ps on an adder-tree register (trial),
-  where the clock check judges slew at TT only.
+- Clock-pin slew at SS reaches 38.3 ps on an adder-tree register, where the
+  clock check judges slew at TT only.
 
 ## Use
 
@@ -135,17 +135,19 @@ against signoff/pending, the two equivalence proofs of the final
 netlist, the own layout checks on bad copies of their inputs, and the
 hand-off checks (`make check-handoff`: each mode's resolved SDC read alone
 in a fresh timing session, the TAP map against the RTL, each on bad copies
-too). Clean checkouts of acec4a9 and of ff4cb49, the last commit that
-changes anything but documents, passed `.ci/run` with an empty HOME in
-about 20 minutes each on 8 threads.
+too), and the two picture scripts on six bad inputs (`make check-picture`).
+A clean checkout of 13209c4, the last commit that changes anything that CI
+runs, passed `.ci/run` with an empty HOME in 26
+minutes on 8 threads.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the project's own checks, each held to signoff/pending
 under its own key, and then the whole `signoff run`, which writes its
-figures to runs/signoff.csv. In run 005 it took 11 minutes to the
-hand-off, 2 minutes for the own checks and 2 hours 34 minutes for the
-sign-off command at 8 threads on this machine, most of it in the per-port
-timing audit (one thread a mode, up to 1 hour 42 minutes for `bist`).
+figures to runs/signoff.csv (`SIGNOFF_FLAGS=--release` runs it with the
+release bars and compares the figures with that file instead). In run 008
+it took 12 minutes to the hand-off, 3 minutes for the own checks and 2
+hours 34 minutes for the sign-off command at 8 threads on this machine,
+most of it in the per-port timing audit (one thread a mode).
 `make handoff RUN=NAME` alone writes build/ccv/handoff: the GDS, the LEF
 abstract, the Liberty of each corner (each written in a session of its
 own), the scan-inserted netlist, the SPEF of each corner, the SDC of each
@@ -156,10 +158,11 @@ with the bump array moved half a pitch in x, y and both.
 
 Other targets: `synth`, `floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`, `views`, `picture`, `pin-file`, `check`, `cell_mix`,
-`check-chains`, `check-clock`, `check-faults`, `scan-shift`, `bist-netlist`, `xcheck`,
+`check-chains`, `check-clock`, `check-faults`, `check-picture`, `scan-shift`, `bist-netlist`, `xcheck`,
 `sims-faults`, `review-faults`, `equiv`, `equiv-final`, `early` and `model`
 (the Murphi models of the slot protocol, outside CI; they need the
-Debian package `rumur`, which the machine may lack). Every layout stage
+Debian package `rumur`, which the machine may lack; run 008 lists their
+last run). Every layout stage
 saves its database and is redone only when the content of its inputs
 changes. Pass the same thread counts to every call, since they are inputs
 of the layout stages.
