@@ -8,6 +8,10 @@ reset and JTAG on the south. These notes list what the chip must provide and
 what it gets. Ports and protocols are specified in Hillock-CCV interface, and
 the floorplan in Hillock-CCV specification.
 
+These notes describe release 1.0 (tag ``v1.0``), signed off by run 008 with
+``SIGNOFF PASS`` at ``ccv``, also under the release bars. Every figure here
+comes from that run unless it says otherwise.
+
 Clocks and modes
 ----------------
 

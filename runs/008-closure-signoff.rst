@@ -291,3 +291,58 @@ Alongside
   build (nothing was rebuilt, since the flow inputs are the same) and
   MANIFEST.txt, copied to runs/008-handoff-manifest.txt. ``make pin-file``
   wrote flow/ccv/pins.txt again unchanged.
+- ``make check-picture`` on this build at 6db8a5f (where it joined the own
+  checks, after run 008 had started) passed: both picture scripts stopped
+  on each of their six bad inputs.
+- The sign-off's DRC on three other draws of its windows
+  (``signoff run --only drc --seed 2``, 3 and 4, each 72 of 357 windows)
+  passed with 0 violations each. How many distinct windows the four draws
+  cover together was not counted.
+
+Release run
+-----------
+
+``signoff run signoff/ccv.toml --release -j 12 --out build/signoff/release``
+ran on this build in a checkout of 6db8a5f (clean, the committed
+runs/signoff.csv in place) from 18:25 to 20:31. Its record check held the
+figures to the file that run 008 had written. The summary lines as printed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  structure    6 of 6 items passed, 79 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  grid         7 of 7 items passed, 85 s
+    PASS  bench        16 of 16 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  coverage     3 of 3 items passed, 212 s
+    PASS  rtl          6 of 6 items passed, 675 s
+    PASS  macros       11 of 11 items passed, 809 s
+    PASS  crossings    13 of 13 items passed, 924 s
+    PASS  mutants      2 of 2 items passed, 944 s
+    PASS  drc          3 of 3 items passed, 956 s
+    PASS  gatesim      24 of 24 items passed, 957 s
+    PASS  lvs          7 of 7 items passed, 961 s
+    PASS  power        4 of 4 items passed, 1084 s
+    PASS  ir           2 of 2 items passed, 1231 s
+    PASS  parasitics   3 of 3 items passed, 1381 s
+    PASS  electrical   25 of 25 items passed, 1382 s
+    PASS  slack        84 of 84 items passed, 1390 s
+    PASS  corners      17 of 17 items passed, 1390 s
+    PASS  routing      5 of 5 items passed, 1556 s
+    PASS  exceptions   3 of 3 items passed, 7069 s
+    PASS  constrained  33 of 33 items passed, 7071 s
+    PASS  clocks       32 of 32 items passed, 7072 s
+    PASS  sdc          39 of 39 items passed, 7074 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 224 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ccv: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure equalled run 008's (record 19 of 19), and nothing was open, so
+the release bars passed. The tag ``v1.0`` names commit 6db8a5f. Excerpt:
+runs/008-release-excerpt.txt.

@@ -105,7 +105,8 @@ Runs
      - 21,778 (with macros)
    * - closure sign-off from a clean checkout (run 008)
      - 30e5aba (flow inputs of the trial), record committed at 6db8a5f
-     - sign-off, every check ended: SIGNOFF PASS
+     - sign-off, every check ended: SIGNOFF PASS; release run on its build
+       at 6db8a5f: SIGNOFF PASS with the release bars (tag v1.0)
      - 23.4 (flow), 29.0 (sign-off)
      - 0
      - 5.4 (flow), 5.0 (sign-off, FF)

@@ -30,9 +30,17 @@ empty. It wrote runs/signoff.csv anew (`--record`), since the placement at
 density 0.60 had moved run 005's figures; the file was committed unedited
 at 6db8a5f, which changes no flow input. Excerpt: runs/008-signoff-excerpt.txt.
 
-Release 1.0 is not yet named: `signoff run signoff/ccv.toml --release` on
-run 008's build, at commit 6db8a5f, was started after run 008 and had not
-ended when this was written.
+**Release 1.0** is tag `v1.0`, commit 6db8a5f, signed off by run 008 on
+2026-12-24. On run 008's build, in a clean checkout of 6db8a5f,
+`signoff run signoff/ccv.toml --release` ended in **SIGNOFF PASS** with the
+release bars: 30 checks passed, `record` 19 of 19 against the committed
+runs/signoff.csv, nothing open (runs/008-release-excerpt.txt). 6db8a5f
+differs from 30e5aba, the commit that run 008 built, only in the record
+file, run records, documents, the picture scripts' missing-LEF stop and
+their test, and the `SIGNOFF_FLAGS` variable; no flow input changed, and
+`make handoff RUN=008` at 6db8a5f rebuilt nothing. Commits after 6db8a5f
+change documents and run records only. The hand-off's manifest is
+runs/008-handoff-manifest.txt.
 
 RTL freeze is at commit c0e8afe, and the outline is fixed there at a die of
 161.892 x 205.740 um (core 159.732 x 203.580 um). The only RTL change since
@@ -85,10 +93,7 @@ pins frozen and checked, `make handoff` with its manifest, stand-alone SDCs
 and the TAP map checked in CI, the integration notes (doc/integration.rst),
 the layout and floorplan pictures.
 
-Open:
-
-- The release run (`signoff run --release`) on run 008's build, and the
-  `v1.0` tag that follows it.
+Open: no sign-off or release item. The weaknesses below stand.
 
 Weaknesses found and not closed:
 
