@@ -55,5 +55,8 @@ for cell in block.each_cell():
 
 if errors:
     sys.exit(1)
-block.write(out)
+# Header dates are written as zero, so that a rebuild of the same DEF gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+block.write(out, options)
 print("gds: wrote %s with %d cells" % (out, block.cells()))
