@@ -102,6 +102,7 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 -include tools/checks.mk
 include tools/sims.mk
 -include ci.mk
+include eco/eco.mk
 
 # Protocol models of the slot protocol, outside CI
 .PHONY: model
