@@ -280,7 +280,7 @@ stream and those that come after it. Unused bits are ignored.
    * - 2
      - cull mode
      - cull back faces 0, cull front faces 1, clockwise is front 2,
-       zero-area cull 3, small-primitive cull 4
+       zero-area cull 3, small-primitive cull 4, discard 5
      - no
    * - 3
      - sample pattern
@@ -302,8 +302,18 @@ stream and those that come after it. Unused bits are ignored.
 
 State after reset: viewport scale 1.0 and offset 0 in both axes; scissor
 disabled; back and front culls off, counter-clockwise is front, zero-area cull
-on, small-primitive cull off; one sample at (128, 128); restart disabled;
-topology list.
+on, small-primitive cull off, discard off; one sample at (128, 128); restart
+disabled; topology list.
+
+Discard is new in release 1.1. While it is set, every triangle is culled
+before any other cull rule is applied, so a triangle that would leave with
+needs-clip set is culled too. A discarded triangle is still an entry: it
+takes its place in a lane, retires as culled, releases its slots and moves
+the release mark, and nothing of it appears on ``tri``. Discard changes
+together with the other cull-mode bits, between the same two triangles, also
+when another packet follows the cull-mode packet at once. Release 1.0
+ignores bit 5, as it does every unused bit, so a source that sets it loses
+every triangle on 1.1 while the bit is set.
 
 Triangle bus
 ------------
@@ -405,7 +415,8 @@ Back-pressure
 
 While ``tri_ready`` is low, the block keeps taking commands until it has no
 room for the next entry. An entry is what the assembler deals to a lane:
-every triangle, culled or not, and every mark-only entry. A restart index or
+every triangle, culled or not (a discarded one too), and every mark-only
+entry. A restart index or
 a packet that ends the primitive forms a mark-only entry when a strip or fan
 has taken an index since its last end, or when a list holds one or two
 indices of an unfinished triangle. Every other index position and packet
@@ -533,25 +544,32 @@ Update-DR. Registers shift least significant bit first.
      - one bit, captures 0
      - none
 
-IDCODE is ``32'h1C5C_0001``.
+In release 1.0 the IDCODE is ``32'h1C5C_0001``.
+In release 1.1 the IDCODE is ``32'h2C5C_0001``.
+Only the version field differs, so that a tester can tell the two dies apart.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-     - value
+     - release 1.0
+     - release 1.1
    * - 31:28
      - version
      - ``4'h1``
+     - ``4'h2``
    * - 27:12
      - part number
+     - ``16'hC5C0``
      - ``16'hC5C0``
    * - 11:1
      - manufacturer identity
      - ``11'h000``
+     - ``11'h000``
    * - 0
      - fixed
+     - 1
      - 1
 
 .. list-table::
