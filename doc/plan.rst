@@ -67,7 +67,7 @@ drives them out on the east edge.
    * - cull unit (per lane)
      - ``ccv_cull_unit``
      - trivial reject, signed-area back-face and zero-area culls, scissor,
-       small-primitive test
+       small-primitive test, discard (release 1.1)
    * - lane
      - ``ccv_lane``
      - one vertex unit, one cull unit, three cull-record macros and the
@@ -342,6 +342,16 @@ updates it as the entry passes, so a packet applies between the same two
 triangles in every lane. Which packets end the open primitive is given in
 Hillock-CCV interface (section Configuration packets).
 
+The cull mode is held in four places in each lane's cull unit: the stage-1
+configuration register, which every packet overwrites, the three stages of
+the cull-mode delay line (stages 2 to 4) and the decision stage's own copy.
+Release 1.1 adds the discard bit to each of the last four, one register a
+copy, so that discard applies between the same two triangles as the other
+cull-mode bits. Taking discard straight from the stage-1 register at the
+decision would not do, because a packet right behind a cull-mode packet
+overwrites that register a cycle later. A cull-mode packet with discard
+followed at once by a scissor packet would then decide with discard 0.
+
 Slot reads and writes
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -537,9 +547,11 @@ is set by the 256-word single-port macros (ten operations a word, one a
 cycle, about 2,560 cycles).
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions and data registers (IDCODE ``32'h1C5C_0001``, BYPASS, SCAN and
-the 8-bit BIST register) are given in Hillock-CCV interface (section Test
-access port).
+instructions and data registers (IDCODE, BYPASS, SCAN and the 8-bit BIST
+register) are given in Hillock-CCV interface (section Test access port). The
+IDCODE is ``32'h1C5C_0001`` in release 1.0 and ``32'h2C5C_0001`` in release 1.1.
+The version field (bits 31:28) is the only difference, and it lets a tester
+tell the two dies apart.
 
 Floorplan
 ---------
@@ -851,3 +863,67 @@ around the mean arrival (on ASAP7, 5% of the period or 30 ps). We expect an
 insertion delay of about 300 ps, an estimate that the first tree replaces.
 ``tck`` gets a small tree of its own for the TAP at the south edge, and
 ``scan_en`` a buffer tree from the south edge.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 (``ccv_eco1``) changes the function of the signed-off 1.0 level
+in one point, the discard bit, and steps the IDCODE's version. It is made as
+an ECO on 1.0's routed database, as a block is changed once its layout is
+closed. The floorplan, pins, ports and placed cells stay where they are, and
+only the cells and wires that the change needs are added, resized or
+rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - cull-mode bit 5
+     - ignored
+     - discard, every triangle culled ahead of every other rule
+   * - IDCODE
+     - ``32'h1C5C_0001``
+     - ``32'h2C5C_0001``
+   * - cull-mode copies that hold bit 5
+     - stage-1 configuration register
+     - that register, delay-line stages 2 to 4 and the decision stage
+   * - scan flops (``LANES`` = 1)
+     - 17,510, in ten chains of 1,094 and six of 1,095
+     - 17,514, in six chains of 1,094 and ten of 1,095
+   * - shift cycles to load every chain
+     - 1,095
+     - 1,095
+
+The RTL and scripts of 1.0 stay as they are, so that ``make`` still rebuilds
+1.0's database and sign-off unchanged. Every change to the RTL, testbench,
+test cases, reference model and own checks is a patch in eco/ccv_eco1/, and
+``make eco-tree`` applies the patches in order to a copy of the tree in
+build/ccv_eco1/tree. The own checks of the copy expect the new IDCODE, for
+one. The documents state both releases.
+
+Before the ECO, the patched RTL is synthesized and compared with 1.0's
+synthesized netlist, so that the proof of the ECO's netlist against the
+patched RTL only has the changed cones to decide. The ECO then adds to the
+routed netlist, in free sites beside their fan-in, the four new registers on
+the lane's stage clocks, the discard term on the inputs of the survive and
+flag registers, and the changed IDCODE capture on ``tck``. Each new register
+is a scan flop stitched into a chain of 1,094 flops with a stitch of 30 um or
+less, so the longest chain stays at 1,095 and the tester's shift count does
+not change. The touched nets are rerouted incrementally, and setup and hold
+on the new paths are repaired with new or resized cells only.
+
+The four registers hang on separate gated leaf nets, and their direct paths
+cross those nets with about 28 ps of skew against a hold margin of 5 ps at
+FF, so they need hold repair as well as new stitches. Free sites near the
+decision stage and the TAP are few at 1.0's utilization, so a new cell may
+land far from its fan-in.
+
+The ECO has its own sign-off configuration with the same limits as ``ccv``.
+Its frozen table holds ports, placement (no cell of 1.0 moved or removed),
+pins, pin order and outline to 1.0's routed database. The clock tree is not
+frozen, since the new flops join its leaf nets. Its own targets are the cells
+added and the nets rerouted. Release 1.1 goes out when its whole sign-off
+passes, every own check passes on the ECO's final database, netlist and chain
+order, and the 1.0 level built from the same tree still signs off.
