@@ -8,9 +8,11 @@ reset and JTAG on the south. These notes list what the chip must provide and
 what it gets. Ports and protocols are specified in Hillock-CCV interface, and
 the floorplan in Hillock-CCV specification.
 
-These notes describe release 1.0 (tag ``v1.0``), signed off by run 008 with
-``SIGNOFF PASS`` at ``ccv``, also under the release bars. Every figure here
-comes from that run unless it says otherwise.
+These notes cover releases 1.0 and 1.1. Release 1.0 (tag ``v1.0``) was
+signed off by run 008 with ``SIGNOFF PASS`` at ``ccv``, also under the
+release bars. Release 1.1 is a functional ECO on 1.0's layout, and section
+Release 1.1 below gives what changes for the chip. Every figure here comes
+from run 008 unless it says otherwise.
 
 Clocks and modes
 ----------------
@@ -237,12 +239,28 @@ Test
 ----
 
 The chip reaches the block's TAP through ``jtag_*``. The instruction codes,
-the data registers, IDCODE ``32'h1C5C_0001`` and the BIST status bits are in
-Hillock-CCV interface (section Test access port), and the hand-off's TAP
+the data registers, the IDCODE and the BIST status bits are in Hillock-CCV
+interface (section Test access port), and the hand-off's TAP
 register map view gives the same, written from the RTL's parameters and
 held to that section in CI. ``jtag_tdo`` has no enable and is low outside
 the shift states, so a chip that chains several TAPs drives its own pad
-enable. The IDCODE's manufacturer field is 0.
+enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - IDCODE
+     - version field
+   * - 1.0
+     - ``32'h1C5C_0001``
+     - 1
+   * - 1.1
+     - ``32'h2C5C_0001``
+     - 2
+
+The part number (``16'hC5C0``) and the manufacturer field (0) are the same in
+both releases.
 
 Scan
 ~~~~
@@ -254,7 +272,8 @@ Scan
      - value
    * - chains
      - 16, ``scan_in[i]`` to ``scan_out[i]``, 1,094 or 1,095 flops each
-       (17,510 in all), every ``clk`` flop; the TAP's flops are not in a chain
+       (17,510 in all, 17,514 in release 1.1), every ``clk`` flop; the TAP's
+       flops are not in a chain
    * - test mode
      - load SCAN (``4'h8``) through the TAP and leave it in Run-Test/Idle;
        test mode holds while SCAN is the instruction, also across shifts,
@@ -380,6 +399,34 @@ written by scripts/handoff_manifest.py and must not be edited.
        IDCODE, the BIST status bits and the failing-macro numbering, written
        from the RTL's parameters and held to Hillock-CCV interface (section
        Test access port) and to the netlist's macros
+
+Release 1.1's views are written the same way from the ECO's final database,
+not from a new layout of the patched RTL, so they keep 1.0's outline, pins,
+placement and M7 bands.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two things that the chip sees, both on ports that 1.0
+already has.
+
+* Bit 5 of the cull-mode packet is now discard. While it is set, every
+  triangle is culled, and nothing reaches raster setup. Release 1.0 ignored
+  the bit, so an index source that sets it, for example by writing a whole
+  flag word into the packet, now loses its triangles. Such a source must
+  clear bit 5 before it moves to 1.1. A discarded triangle still counts as an
+  entry under back-pressure (Hillock-CCV interface, section Back-pressure).
+* The IDCODE's version field steps from 1 to 2 (``32'h2C5C_0001``), so a
+  tester can tell a 1.1 die from a 1.0 die.
+
+The ECO adds four scan flops, each to a chain that held 1,094 flops in 1.0.
+The longest chain stays at 1,095, so the shift takes 1,095 cycles as before.
+The chain order view differs, so the tester must take it from 1.1's
+hand-off. The outline, pins, M7 bands, supply grid, port budgets, clocks,
+resets and BIST procedure are those of 1.0.
+
+The figures in these notes are 1.0's. Release 1.1 gets its own from its
+sign-off run (run 010), which has not run yet.
 
 Weaknesses
 ----------
