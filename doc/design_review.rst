@@ -7,11 +7,13 @@ boundaries, and the clock and power plans. Each row is a fault shown by its
 failing case, with the fix that Hillock-CCV specification now carries and the
 test or run that covers it. R1 to R14 came from the first pass. R15 to R20
 came from a second pass over the slot protocol, the flags and the mode
-changes, after the first fixes. No requirement was eased. The last column
-names the run in which that coverage last ran: run 008, the whole sign-off
-of commit 30e5aba from a clean checkout on 2026-12-24 (SIGNOFF PASS), with
-the own checks of ``make signoff`` and the slot-protocol model check that
-its record lists.
+changes, after the first fixes. E1 to E4 came from a review of the release
+1.1 ECO plan against the released RTL and scripts. No requirement was eased.
+The last column names the run in which that coverage last ran: run 008, the
+whole sign-off of commit 30e5aba from a clean checkout on 2026-12-24 (SIGNOFF
+PASS), with the own checks of ``make signoff`` and the slot-protocol model
+check that its record lists. E1 to E4 are covered first by run 010, the
+ECO's whole sign-off, which has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +217,56 @@ its record lists.
        viewport packet ends the open primitive, as a restart does.
      - ``+test=tap_bist``, ``+test=configs``
      - run 008 ``bench``, own ``review-faults``
+   * - E1
+     - The ECO was to be released on its SIGNOFF PASS alone. Four new flops
+       stitched into a chain without a new chain order view, or with a 35-um
+       stitch, still pass it, since sign-off does not trace scan, and the own
+       checks read 1.0's build. The netlist BIST test expects IDCODE version
+       1 and stops before the March.
+     - serious
+     - Release 1.1 needs every own check to pass on the ECO's final database,
+       netlist and chain order. The own checks' expectations are part of the
+       ECO's patch.
+     - the ECO's ``make signoff`` with every own check on the ECO's database,
+       netlist and chain order; run record 010
+     - run 010 (pending)
+   * - E2
+     - The patch held the RTL and tests only. The reference model reads
+       cull-mode bits 0 to 4, so discard cases expect survivors. The TAP-map
+       check holds the RTL's IDCODE to the interface document and fails.
+       Four new flops in a 1,095-flop chain make 1,099, while the notes tell
+       the tester 1,095 shift cycles.
+     - serious
+     - The model and the own checks are in the patch, the documents state
+       both releases, 1.1's hand-off is built from the ECO's database, and
+       the new flops go into 1,094-flop chains.
+     - patched bench with discard cases, ``make handoff`` of 1.1 with its
+       TAP map, chain check
+     - run 010 (pending)
+   * - E3
+     - Discard placed beside the other cull-mode rules is skipped by the
+       needs-clip override, which keeps a needs-clip triangle whatever the
+       later culls say. A triangle with a W <= 0 corner leaves on ``tri``
+       while discard is set.
+     - serious
+     - Discard is a rule ahead of all others and culls needs-clip triangles
+       too.
+     - patched bench, discard cases with a W <= 0 corner, a guard-band
+       reject and a NaN corner
+     - run 010 (pending)
+   * - E4
+     - Only a decision-stage bit was planned. The cull-mode bits pass a
+       three-stage delay line from a register that the next packet
+       overwrites a cycle later, so a cull-mode packet with discard followed
+       by a scissor packet loads discard as 0. Four flops on four gated leaf
+       nets are needed, with hold across about 28 ps of skew against 5 ps of
+       margin at FF.
+     - serious
+     - A new register at every cull-mode copy after stage 1, each stitched
+       and repaired for hold. The clock tree is not frozen.
+     - patched bench case of a cull-mode packet with discard, another packet
+       at once and then a strip; the frozen check; hold at FF
+     - run 010 (pending)
 
 Each fix of R15 to R20 is also held against the RTL. A copy of the RTL with
 the rule taken out must fail the run that covers it, with the failure that the
