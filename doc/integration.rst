@@ -412,12 +412,12 @@ already has.
 
 * Bit 5 of the cull-mode packet is now discard. While it is set, every
   triangle is culled, and nothing reaches raster setup. Release 1.0 ignored
-  the bit, so an index source that sets it, for example by writing a whole
-  flag word into the packet, now loses its triangles. Such a source must
-  clear bit 5 before it moves to 1.1. A discarded triangle still counts as an
-  entry under back-pressure (Hillock-CCV interface, section Back-pressure).
-* The IDCODE's version field steps from 1 to 2 (``32'h2C5C_0001``), so a
-  tester can tell a 1.1 die from a 1.0 die.
+  the bit, so an index source that sets it now loses its triangles, and it
+  must clear bit 5 before it moves to 1.1. A discarded triangle still counts
+  as an entry under back-pressure (Hillock-CCV interface, section
+  Back-pressure).
+* The IDCODE's version field steps from 1 to 2, so a tester can tell a 1.1
+  die from a 1.0 die.
 
 The ECO adds four scan flops, each to a chain that held 1,094 flops in 1.0.
 The longest chain stays at 1,095, so the shift takes 1,095 cycles as before.

@@ -416,11 +416,10 @@ Back-pressure
 While ``tri_ready`` is low, the block keeps taking commands until it has no
 room for the next entry. An entry is what the assembler deals to a lane:
 every triangle, culled or not (a discarded one too), and every mark-only
-entry. A restart index or
-a packet that ends the primitive forms a mark-only entry when a strip or fan
-has taken an index since its last end, or when a list holds one or two
-indices of an unfinished triangle. Every other index position and packet
-forms no entry, and it never waits for raster setup.
+entry. A restart index or a packet that ends the primitive forms a mark-only
+entry when a strip or fan has taken an index since its last end, or when a
+list holds one or two indices of an unfinished triangle. Every other index
+position and packet forms no entry, and it never waits for raster setup.
 
 At one lane (``LANES`` = 1) the block holds these behind a stalled ``tri``
 port.

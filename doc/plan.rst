@@ -549,9 +549,8 @@ cycle, about 2,560 cycles).
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instructions and data registers (IDCODE, BYPASS, SCAN and the 8-bit BIST
 register) are given in Hillock-CCV interface (section Test access port). The
-IDCODE is ``32'h1C5C_0001`` in release 1.0 and ``32'h2C5C_0001`` in release 1.1.
-The version field (bits 31:28) is the only difference, and it lets a tester
-tell the two dies apart.
+IDCODE's version field (bits 31:28) is 1 in release 1.0 and 2 in release 1.1,
+so that a tester can tell the two dies apart.
 
 Floorplan
 ---------
