@@ -49,9 +49,14 @@ endef
 PIN_FILE := flow/$(DESIGN)/pins.txt
 PINS := flow/pins.tcl $(wildcard $(PIN_FILE))
 
+# ECO_RELEASE (set by eco/eco.mk when it runs this Makefile in the patched tree) takes the level
+# from the ECO's database on: the stages up to the ECO are not defined then, so that nothing
+# can lay out the patched netlist afresh.
+ifeq ($(ECO_RELEASE),)
 $(eval $(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(SCAN_SWAP) $(PINS)))
 $(eval $(call stage,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage,place,$(BUILD)/pdn/$(DESIGN).odb,$(SCAN_STITCH)))
+endif
 
 # Static IR drop of the grid at the estimated peak load
 ir: $(BUILD)/ir/reports/ir.txt
@@ -77,11 +82,15 @@ ir-offsets: $(BUILD)/pdn/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/flow/early
 
-# Floorplan targets of the placed design and the flow's settings
-check: $(BUILD)/place/$(DESIGN).odb
-	CHECK_DB=$(BUILD)/place/$(DESIGN).odb CHECK_NETLIST=$(BUILD)/synth/$(DESIGN).v \
-	$(call run_stage,scripts/check_floorplan.tcl,$(BUILD)/place/reports/check_floorplan.txt); \
-	status=$$?; grep -E "pass|FAIL|check" $(BUILD)/place/reports/check_floorplan.txt; exit $$status
+# Floorplan targets of the placed design and the flow's settings. An ECO's layout has no placement
+# stage of its own: it is checked on its final database, against the synthesized netlist that the
+# floorplan was made for (CHECK_NETLIST).
+CHECK_STAGE := $(if $(ECO_RELEASE),final,place)
+CHECK_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+check: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
+	CHECK_DB=$(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb CHECK_NETLIST=$(CHECK_NETLIST) \
+	$(call run_stage,scripts/check_floorplan.tcl,$(BUILD)/$(CHECK_STAGE)/reports/check_floorplan.txt); \
+	status=$$?; grep -E "pass|FAIL|check" $(BUILD)/$(CHECK_STAGE)/reports/check_floorplan.txt; exit $$status
 
 # Pin file from the final layout, which the floorplan then places pins from
 .PHONY: pin-file

@@ -41,8 +41,8 @@ ci-gate: ci-layout
 	drc=$(BUILD)/eco/reports/eco_drc.rpt; [ -f $$drc ] || drc=$(BUILD)/route/reports/route_drc.rpt; \
 	python3 scripts/flow_gate.py signoff/pending $(BUILD)/eco/reports/eco.txt $$drc
 
-# Scan chains of the placed design against their targets
-check-chains: $(BUILD)/place/$(DESIGN).odb
-	CHAINS_DEF=$(BUILD)/place/$(DESIGN).def CHAINS_DIR=$(BUILD)/place/scan \
-	openroad -no_init -exit scripts/check_chains.tcl > $(BUILD)/place/reports/check_chains.txt 2>&1; \
-	status=$$?; tail -12 $(BUILD)/place/reports/check_chains.txt; exit $$status
+# Scan chains of the placed design (an ECO's final design) against their targets
+check-chains: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
+	CHAINS_DEF=$(BUILD)/$(CHECK_STAGE)/$(DESIGN).def CHAINS_DIR=$(BUILD)/place/scan \
+	openroad -no_init -exit scripts/check_chains.tcl > $(BUILD)/$(CHECK_STAGE)/reports/check_chains.txt 2>&1; \
+	status=$$?; tail -12 $(BUILD)/$(CHECK_STAGE)/reports/check_chains.txt; exit $$status
