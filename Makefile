@@ -176,22 +176,40 @@ check-picture: picture
 	python3 tests/picture_faults/run_faults.py --def $(BUILD)/final/$(DESIGN).def \
 	    --outline $(BUILD)/floorplan/reports/outline.txt --platform $(PLATFORM_DIR) --out $(BUILD)/picture_faults
 
-# Whole sign-off from a clean checkout: the level to GDS with its views, the project's own
-# checks, each held to signoff/pending under its own key, and the sign-off command, which
-# writes its figures to runs/signoff.csv. A release run passes SIGNOFF_FLAGS=--release instead, so
-# that its record check holds the figures to the committed file.
+# Whole sign-off of both releases from a clean checkout: the ccv level to GDS with its views and
+# the release 1.1 ECO on its final database, the project's own checks of each, held to
+# signoff/pending under their own keys, and then the two sign-off runs side by side. Release 1.0
+# is held to its figures in runs/signoff.csv; the ECO's run records its own there
+# (ECO_SIGNOFF_FLAGS). A release run passes --release in both.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
 	review_faults:review-faults equivalence:equiv-final check_faults:check-faults \
-	check_picture:check-picture
-signoff: handoff
+	check_picture:check-picture view_faults:view-faults
+.PHONY: own-checks signoff
+own-checks: handoff
 	status=0; for entry in $(OWN_CHECKS); do \
 	    python3 scripts/flow_gate.py signoff/pending --check $${entry%%:*} $(MAKE) $${entry##*:} STAGE=final || status=1; \
 	done; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 & first=$$!; \
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) > build/signoff/$(ECO).log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff/$(DESIGN).log build/signoff/$(ECO).log; \
+	exit $$status
+
+# The two view comparisons on bad copies of small views (tests/view_faults)
+.PHONY: view-faults
+view-faults:
+	python3 tests/view_faults/run_faults.py --out $(BUILD)/view_faults
 
 # The own layout checks and the flow gate on bad copies of their inputs: each must fail, with the
 # failure that its copy plants (tests/check_faults)

@@ -8,6 +8,13 @@ synth = "build/ccv_eco1/synth/ccv.v"
 def = "build/ccv_eco1/final/ccv.def"
 gds = "build/ccv_eco1/final/ccv.gds"
 
+# Release 1.1 is an ECO on release 1.0's routed level: the ports, the placement of every 1.0 cell,
+# the pins, their order and the outline stay as 1.0 left them (make rebuilds 1.0 in build/ccv).
+# The clock tree and the netlist are not frozen, since the new registers join leaf nets of the tree.
+[frozen]
+start = "build/ccv/final/ccv.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+
 # modes, main mode first
 [[mode]]
 name = "func"
