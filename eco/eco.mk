@@ -28,3 +28,25 @@ $(ECO_TREE)/.patched: $(ECO_BUILD)/tree.sha
 	    patch -d $(ECO_TREE) -p1 --batch --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+
+# Synthesis of the patched RTL with 1.0's script, constraints and settings
+# $(call eco_synth,FOLDER,TREE): TREE/rtl is listed when the recipe runs, after the tree is
+# patched, so that a file that a patch adds is synthesized too. FOLDER/inputs.sha changes only
+# with the content of the inputs.
+eco_rtl = $(sort $(shell ls $(1)/rtl/*.sv))
+
+define eco_synth
+$(1)/inputs.sha: FORCE | $(2)/.patched
+	@mkdir -p $$(@D)/reports
+	@{ sha256sum $$(call eco_rtl,$(2)) $(CONSTRAINTS) $(SYNTH_TOOL_FILES); echo '$(PARAMETERS) $(SYNTH_SETTINGS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/$(DESIGN).v: $(1)/inputs.sha
+	$$(call run_synth,$(DESIGN),$$(call eco_rtl,$(2)),constraints/$(DESIGN)_func.sdc,$$@,$(1)/reports,$(PARAMETERS))
+endef
+
+ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+$(eval $(call eco_synth,$(ECO_BUILD)/synth,$(ECO_TREE)))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
