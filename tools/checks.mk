@@ -11,6 +11,9 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 600
 EQUIV_WORK ?= build/equiv/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
 
+# RTL files in place of those of design.json, such as the patched copy of an ECO
+EQUIV_SOURCES ?=
+
 # Stages of the run that wrote the netlist, if it kept them; they only guide the search
 EQUIV_STAGES ?= $(wildcard $(BUILD)/synth/stages)
 
@@ -19,7 +22,7 @@ equiv: $(EQUIV_NETLIST)
 	python3 tools/eqcheck/equiv.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) \
 	  --parameters '$(PARAMETERS)' --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
 	  $(if $(EQUIV_STAGES),--stages $(EQUIV_STAGES)) $(if $(EQUIV_SCAN),--scan) \
-	  $(if $(EQUIV_AGAINST),--against $(EQUIV_AGAINST))
+	  $(if $(EQUIV_AGAINST),--against $(EQUIV_AGAINST)) $(if $(EQUIV_SOURCES),--sources $(EQUIV_SOURCES))
 
 # The final netlist in two proofs: the synthesized netlist against the RTL, then the final
 # netlist, chains stitched and scan_en held low, against the synthesized one
@@ -27,3 +30,8 @@ equiv: $(EQUIV_NETLIST)
 equiv-final:
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/synth/$(DESIGN).v EQUIV_AGAINST= EQUIV_SCAN=
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v EQUIV_AGAINST=$(BUILD)/synth/$(DESIGN).v EQUIV_SCAN=1
+
+# $(call compare_netlists,GOLDEN,NETLIST,EXPECTED,FOLDER): every point where NETLIST differs from
+# GOLDEN, proved register by register, and held to the list in EXPECTED
+compare_netlists = python3 tools/eqcheck/compare.py --golden $(1) --netlist $(2) --expect $(3) \
+	--work $(4) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
