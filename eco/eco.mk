@@ -50,3 +50,44 @@ $(eval $(call eco_synth,$(ECO_BUILD)/synth,$(ECO_TREE)))
 
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
+
+# The patched netlist against 1.0's, register by register. Every point where they differ is
+# listed, and the list must be exactly the expected one.
+ECO_EXPECTED := eco/$(ECO)/changed_points.txt
+
+.PHONY: eco-compare
+eco-compare: $(BUILD)/synth/$(DESIGN).v $(ECO_NETLIST)
+	$(call compare_netlists,$(BUILD)/synth/$(DESIGN).v,$(ECO_NETLIST),$(ECO_EXPECTED),$(ECO_BUILD)/compare)
+
+# The patched netlist against the patched RTL, which the final netlist of the ECO is held to
+.PHONY: eco-equiv
+eco-equiv: $(ECO_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_SOURCES='$(call eco_rtl,$(ECO_TREE))' \
+	    EQUIV_AGAINST= EQUIV_SCAN= EQUIV_STAGES= EQUIV_WORK=$(ECO_BUILD)/equiv
+
+# The comparison on patched RTL with one unintended change more (eco/ccv_eco1/faults). Each
+# must fail, with the lines of its .expect file, and an undecided proof does not count.
+ECO_FAULTS := $(basename $(notdir $(wildcard eco/$(ECO)/faults/*.patch)))
+ECO_FAULT_BUILD := $(ECO_BUILD)/compare_faults
+
+$(ECO_FAULT_BUILD)/%/tree/.patched: eco/$(ECO)/faults/%.patch $(ECO_TREE)/.patched
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(ECO_TREE)/rtl $(@D)/
+	patch -d $(@D) -p1 --batch --no-backup-if-mismatch < $<
+	touch $@
+
+$(foreach fault,$(ECO_FAULTS),$(eval $(call eco_synth,$(ECO_FAULT_BUILD)/$(fault)/synth,$(ECO_FAULT_BUILD)/$(fault)/tree)))
+
+.PHONY: eco-compare-faults
+eco-compare-faults: $(BUILD)/synth/$(DESIGN).v $(foreach fault,$(ECO_FAULTS),$(ECO_FAULT_BUILD)/$(fault)/synth/$(DESIGN).v)
+	@[ -n "$(ECO_FAULTS)" ] || { echo "eco-compare-faults: no faults in eco/$(ECO)/faults"; exit 1; }
+	@status=0; for fault in $(ECO_FAULTS); do \
+	  folder=$(ECO_FAULT_BUILD)/$$fault; log=$$folder/compare.log; \
+	  $(call compare_netlists,$(BUILD)/synth/$(DESIGN).v,$$folder/synth/$(DESIGN).v,$(ECO_EXPECTED),$$folder/compare) > $$log 2>&1; \
+	  result=$$?; missing=0; [ -s eco/$(ECO)/faults/$$fault.expect ] || missing=1; \
+	  while read -r line; do grep -q -F -- "$$line" $$log || missing=1; done < eco/$(ECO)/faults/$$fault.expect; \
+	  if [ $$result -eq 0 ]; then echo "eco-compare-faults: the comparison passed on $$fault, which it must not"; status=1; \
+	  elif [ $$result -ne 1 ]; then echo "eco-compare-faults: the comparison gave no answer on $$fault (exit $$result, $$log)"; status=1; \
+	  elif [ $$missing -ne 0 ]; then echo "eco-compare-faults: the comparison failed on $$fault, but not for its fault ($$log)"; status=1; \
+	  else echo "eco-compare-faults: the comparison failed on $$fault as it must"; grep -F -f eco/$(ECO)/faults/$$fault.expect $$log | sed 's/^/  /'; fi; \
+	done; exit $$status
