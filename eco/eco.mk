@@ -129,10 +129,27 @@ eco-handoff: eco-final
 ECO_OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
 	check_handoff:check-handoff
+ECO_TOP_CHECKS := compare:eco-compare compare_faults:eco-compare-faults equivalence:eco-equiv \
+	equivalence_final:eco-equiv-final lef_pins:eco-lef-pins
 .PHONY: eco-checks
-eco-checks: eco-handoff
+eco-checks: eco-handoff eco-synth
 	status=0; for entry in $(ECO_OWN_CHECKS); do \
 	    python3 scripts/flow_gate.py signoff/pending --check eco1_$${entry%%:*} \
 	        $(ECO_MAKE) $${entry##*:} STAGE=final || status=1; \
 	done; \
+	for entry in $(ECO_TOP_CHECKS); do \
+	    python3 scripts/flow_gate.py signoff/pending --check eco1_$${entry%%:*} $(MAKE) $${entry##*:} || status=1; \
+	done; \
 	exit $$status
+
+# The ECO's final netlist, chains stitched and scan_en held low, against the patched synthesized
+# netlist, register by register
+.PHONY: eco-equiv-final
+eco-equiv-final: $(ECO_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v EQUIV_AGAINST=$(ECO_NETLIST) EQUIV_SCAN=1 \
+	    EQUIV_SOURCES='$(call eco_rtl,$(ECO_TREE))' EQUIV_STAGES= EQUIV_WORK=$(ECO_BUILD)/equiv_final
+
+# The LEF abstract of 1.1 has 1.0's size and pins
+.PHONY: eco-lef-pins
+eco-lef-pins:
+	python3 scripts/lef_pins_same.py $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef

@@ -124,3 +124,19 @@ fails = "bench:run/test=configs"
 name = "R15_window_on_previous"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy window_on_previous && make eco-tree"
 fails = "bench:run/test=review_cases"
+
+# Size of the change, as the frozen check counts it (fill is not counted there). Cells: the 19 of
+# the change (four scan flops, three inverters and a NOR2 on the cull-mode copies, five AND2 on
+# the survive and flag registers, six gates on the IDCODE capture) and up to 12 hold buffers,
+# one for each D and SI pin of a new register and each SI pin behind one.
+[[goal]]
+figure = "cells_added"
+max = 31
+
+# Nets: the new cells' 31 outputs at most, the 29 nets whose pins change (seven D-pin nets of the
+# regated registers, the sources of the cull-mode bit and of the reset, eight TAP state and
+# instruction outputs, four leaf clock nets, four scan-enable nets, four chain links), and 20 for
+# the router's neighbours
+[[goal]]
+figure = "nets_rerouted"
+max = 80
