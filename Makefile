@@ -159,7 +159,8 @@ handoff: gds views $(HANDOFF_SDC) $(TAP_MAP)
 	cp $(HANDOFF_SDC) $(TAP_MAP) $(HANDOFF)/
 	$(call check_sdc,$(HANDOFF)/$(DESIGN).v,$(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC))))
 	$(call check_tap_map,$(HANDOFF)/$(DESIGN).v,$(HANDOFF)/$(notdir $(TAP_MAP)))
-	python3 scripts/handoff_manifest.py --run '$(RUN)' $(HANDOFF)
+	python3 scripts/handoff_manifest.py --run '$(RUN)' $(if $(MANIFEST_REPO),--repo $(MANIFEST_REPO)) \
+	    $(if $(ECO_RELEASE),--release '$(ECO_RELEASE): the patched tree on the ECO database') $(HANDOFF)
 
 # The hand-off SDC and TAP map of the final layout, then both checks on bad copies of their inputs
 check-handoff: $(HANDOFF_SDC) $(TAP_MAP)

@@ -115,7 +115,7 @@ $(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
 # own checks and TAP map are release 1.1's, with the ECO's build folder as its own
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO_RELEASE=$(ECO) BUILD=$(abspath $(ECO_BUILD)) \
 	SYNTH_THREADS=$(SYNTH_THREADS) PNR_THREADS=$(PNR_THREADS) SIMS_OUT=$(abspath $(ECO_BUILD))/sims \
-	CHECK_NETLIST=$(abspath $(BUILD)/synth/$(DESIGN).v)
+	CHECK_NETLIST=$(abspath $(BUILD)/synth/$(DESIGN).v) MANIFEST_REPO=$(CURDIR)
 
 .PHONY: eco-final eco-handoff
 eco-final: $(ECO_BUILD)/eco/$(DESIGN).odb eco-tree
