@@ -218,13 +218,15 @@ FAULTS := $(BUILD)/check_faults
 .PHONY: check-faults
 check-faults: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb $(SPEF)
 	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
-	for entry in floorplan:place:odb cell_mix:final:odb clock:final:odb chains:place:def; do \
+	for entry in floorplan:place:odb routed:final:odb cell_mix:final:odb clock:final:odb chains:place:def; do \
 	    set -- $$(echo $$entry | tr : ' '); \
 	    FAULT_KIND=$$1 FAULT_IN=$(BUILD)/$$2/$(DESIGN).odb FAULT_OUT=$(FAULTS)/$$1.$$3 \
 	    $(call run_stage,tests/check_faults/make_bad.tcl,$(FAULTS)/make_$$1.log) || exit 1; \
 	done
 	CHECK_DB=$(FAULTS)/floorplan.odb CHECK_NETLIST=$(BUILD)/synth/$(DESIGN).v \
 	$(call run_stage,scripts/check_floorplan.tcl,$(FAULTS)/floorplan.txt); echo $$? > $(FAULTS)/floorplan.status
+	CHECK_DB=$(FAULTS)/routed.odb CHECK_NETLIST=$(BUILD)/synth/$(DESIGN).v \
+	$(call run_stage,scripts/check_floorplan.tcl,$(FAULTS)/routed.txt); echo $$? > $(FAULTS)/routed.status
 	CHECK_DB=$(FAULTS)/cell_mix.odb \
 	$(call run_stage,scripts/check_cell_mix.tcl,$(FAULTS)/cell_mix.txt); echo $$? > $(FAULTS)/cell_mix.status
 	CHECK_DB=$(FAULTS)/clock.odb CHECK_CORNER=SS CHECK_SPEF=$(BUILD)/parasitics/$(DESIGN)_SS.spef \

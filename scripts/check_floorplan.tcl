@@ -232,10 +232,14 @@ foreach layer [concat $high_layer [dict keys $layers]] {
         lappend high $layer
     }
 }
+# A routed database (an ECO's) is read wire by wire through the decoder
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top} {
+    $decoder begin [$net getWire]
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
             lappend high [$net getName]
             break
         }

@@ -20,6 +20,7 @@ EXPECT = {
         "m7-blockage    FAIL",
         "on-track       FAIL",
     ],
+    "routed": ["layers         FAIL"],
     "cell_mix": ["slvt_share         FAIL", "hold_buffer_share  FAIL"],
     "clock": ["clk-ports    FAIL"],
     "chains": ["check_chains: FAIL stitch of"],

@@ -11,6 +11,8 @@
 #              of the tree
 #   chains     placed database, written as DEF: the same register moved to the die's north-east
 #              corner, so that its stitches run far over 30 um
+#   routed     final database: a signal net given a wire on M8, above the signal layers, for the
+#              floorplan check's layer item on a routed database such as an ECO's
 
 foreach name {FAULT_KIND FAULT_IN FAULT_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -120,6 +122,16 @@ switch -- $kind {
         $inst setLocation [expr {[$die xMax] - 20000}] [expr {[$die yMax] - 20000}]
         puts "make_bad: [$inst getName] moved to the north-east corner"
         write_def $::env(FAULT_OUT)
+    }
+    routed {
+        set net [odb::dbNet_create $block bad_wire_on_m8]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [[$db getTech] findLayer M8] ROUTED
+        $encoder addPoint 20000 40000
+        $encoder addPoint 60000 40000
+        $encoder end
+        write_db $::env(FAULT_OUT)
     }
     default {
         puts "make_bad: unknown FAULT_KIND $kind"
