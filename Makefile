@@ -185,6 +185,10 @@ check-picture: picture
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= --record
+
+# The second run starts once the first's parallel checks are over and only its per-port timing
+# audit runs (about 30 minutes at six threads), so that the two memory peaks of about 25 GB never meet.
+SIGNOFF_STAGGER ?= 1800
 OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
 	review_faults:review-faults equivalence:equiv-final check_faults:check-faults \
@@ -202,6 +206,7 @@ signoff:
 	$(MAKE) eco-checks || status=1; \
 	mkdir -p build/signoff; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 & first=$$!; \
+	sleep $(SIGNOFF_STAGGER); \
 	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) > build/signoff/$(ECO).log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
 	cat build/signoff/$(DESIGN).log build/signoff/$(ECO).log; \

@@ -7,7 +7,11 @@ with ``make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8`` on
 2026-12-24. The checkout was a fresh clone, and build/ a link to an empty
 folder. Its flow inputs are those of the trial layout of run 007 (density
 0.60, pins from flow/ccv/pins.txt), and every view that ``make handoff``
-writes has the same SHA-256 as the trial's. It is the first run at these
+writes but the GDS has the same SHA-256 as the trial's. The GDS writer put
+the time of the build into the library and structure headers then, so
+ccv.gds differed from the trial's in those dates alone, and no rebuild could
+give its checksum again (corrected in run 009, which writes the headers
+with zero dates). It is the first run at these
 commits in which every sign-off check ended, and it wrote runs/signoff.csv
 anew with ``--record``, which ``make signoff`` passes: the placement at
 density 0.60 had moved the recorded figures of run 005 (wire length from
