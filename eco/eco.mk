@@ -130,7 +130,7 @@ ECO_OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clo
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
 	check_handoff:check-handoff
 ECO_TOP_CHECKS := compare:eco-compare compare_faults:eco-compare-faults equivalence:eco-equiv \
-	equivalence_final:eco-equiv-final lef_pins:eco-lef-pins
+	equivalence_final:eco-equiv-final lef_pins:eco-lef-pins picture:eco-picture
 .PHONY: eco-checks
 eco-checks: eco-handoff eco-synth
 	status=0; for entry in $(ECO_OWN_CHECKS); do \
@@ -153,3 +153,17 @@ eco-equiv-final: $(ECO_NETLIST)
 .PHONY: eco-lef-pins
 eco-lef-pins:
 	python3 scripts/lef_pins_same.py $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
+
+# Picture of the ECO's cells among the 1.0 cells around them, from the ECO's final DEF; the script
+# must stop on 1.0's DEF, which has none of them
+.PHONY: eco-picture
+eco-picture:
+	klayout -zz -r flow/$(DESIGN)/eco1_picture.py -rd design=$(DESIGN) -rd platform=$(PLATFORM_DIR) \
+	    -rd def_file=$(ECO_BUILD)/final/$(DESIGN).def -rd out=$(ECO_BUILD)/final/$(ECO)_cells.png \
+	    > $(ECO_BUILD)/final/reports/eco1_picture.log 2>&1; \
+	status=$$?; tail -1 $(ECO_BUILD)/final/reports/eco1_picture.log; [ $$status -eq 0 ] || exit 1
+	if klayout -zz -r flow/$(DESIGN)/eco1_picture.py -rd design=$(DESIGN) -rd platform=$(PLATFORM_DIR) \
+	    -rd def_file=$(BUILD)/final/$(DESIGN).def -rd out=$(ECO_BUILD)/final/reports/no_eco.png \
+	    > $(ECO_BUILD)/final/reports/eco1_picture_fault.log 2>&1; then \
+	    echo "eco-picture: drew 1.0's DEF, which has no ECO cells"; exit 1; \
+	else grep "no ECO cells" $(ECO_BUILD)/final/reports/eco1_picture_fault.log; fi
