@@ -1,0 +1,169 @@
+Release 1.1: the discard ECO and both sign-offs
+===============================================
+
+This run took commit ac542c4 from a fresh clone with build/ a link to an
+empty folder through ``make signoff SYNTH_THREADS=8 PNR_THREADS=8
+SIGNOFF_THREADS=7 RUN=010`` on 2026-12-25. One make call rebuilt release
+1.0's level, made release 1.1 as an ECO on 1.0's final database, ran the own
+checks of both, and then the two sign-off runs, 1.1's starting half an hour
+after 1.0's.
+
+The change
+----------
+
+Release 1.1 makes cull-mode bit 5 ``discard``: while it is set, every
+triangle is culled, ahead of every other rule, needs-clip included. The
+IDCODE's version steps from 1 to 2. The RTL change is eco/ccv_eco1/01-rtl.patch
+(the cull unit and the TAP), the testbench, model and cases are
+02-bench.patch, and the own checks' expectations (IDCODE, TAP map) are
+03-checks.patch. ``make eco-tree`` applies them to a copy of the tree.
+
+Synthesis of the patched RTL and the comparison
+-----------------------------------------------
+
+The patched RTL, synthesized with 1.0's script and settings, gave 88,540
+cells and 17,570 registers (1.0: 87,021 and 17,566). Synthesis restructures
+far more than the change, so the ECO is not taken from that netlist. Proved
+register by register against 1.0's synthesized netlist (``make
+eco-compare``), it differs at exactly the 11 expected points, and every other
+point is proved equal::
+
+    compare: 17570 registers against 17566: 4 added, 0 removed
+    compare: pass: the netlists differ at exactly the 11 points of eco/ccv_eco1/changed_points.txt, and every other point is proved equal (17 s)
+
+The 11 points are the four new registers (bit 6 of the cull-mode delay line's
+three stages and the decision stage's ``discard``), the next state of
+``survive_5`` and ``flags_5[0]`` to ``[3]``, and the IDCODE capture of
+``u_tap.dr_shift[28]`` and ``[29]``. Two patched copies with one more,
+unintended change (a third IDCODE bit, discard swapped with the load bit)
+fail it, each on its own extra point.
+
+The ECO stage
+-------------
+
+flow/ccv/eco1.tcl reads 1.0's final database, takes the fill out and adds the
+change as new cells, found by query from their 1.0 neighbours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - what they do
+     - where they went
+   * - 3 SDFHx1 and 3 INVx1
+     - bit 6 of the delay line's stages 2 to 4, each on the leaf clock and
+       scan-enable net of bit 5 of its stage, fed from the stage-1
+       configuration register's bit 5
+     - 95.0 to 99.1 um east, 54 to 57 um north, beside the delay line
+   * - 1 SDFHx1 and 1 NOR2x1
+     - the decision copy ``discard``, reset with the other cull-mode bits
+       by the same NOR of the core reset as ``cull_back``
+     - 101.2, 55.6 um
+   * - 5 AND2x2
+     - the survive and flag registers' D pins gated by discard
+     - 125.6 to 127.1 um east, beside those registers
+   * - AND5x1, NOR3x1, NAND2x1, INVx1, AND2x2, OR2x2
+     - Capture-DR under IDCODE (state 4'h6, instruction 4'h1) clears bit 28
+       and sets bit 29
+     - 121.3 to 122.9 um east, 64.5 to 65.9 um north, beside the TAP's
+       shift register
+   * - 1 BUFx2
+     - hold buffer on the scan input that follows the stage-4 register
+     - beside it
+
+With every 1.0 cell locked, the placer moved the new cells at most 1 um to
+free sites. Each new register went into a different chain of 1,094 flops,
+between the two neighbours that give the shortest longer stitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - chain
+     - longer stitch (um)
+   * - delay line stage 2, bit 6
+     - 3
+     - 1.9
+   * - delay line stage 3, bit 6
+     - 15
+     - 9.3
+   * - delay line stage 4, bit 6
+     - 5
+     - 9.7
+   * - ``discard``
+     - 6
+     - 10.3
+
+The chains then hold 1,094 (six) and 1,095 (ten) flops, 17,514 in all, and
+the longest stitch of the level is still 21.8 um. The chain order view is
+written again from the ECO's database.
+
+The 19 endpoints of the new logic (the new registers' D and SI pins, the
+regated D pins and the scan inputs behind the new registers) were timed on
+global routes. Only one missed the flow's 5 ps hold margin: the scan input
+of the area-tree flop that follows the stage-4 register in chain 5 (1.3 ps),
+which got a BUFx2 and then read 14.7 ps.
+The 52 changed nets lost their wires and were routed again incrementally
+(5 s, 9 markers in the first pass, 0 after the second). After extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (run 008's layout)
+     - 1.1 ECO
+   * - setup WNS at SS, every mode but shift (ps)
+     - 23.4
+     - 23.4
+   * - hold WNS at FF (ps)
+     - 5.4
+     - 5.4
+   * - new logic, worst setup (ps)
+     - none
+     - 127.6 (``flags_5[1]``)
+   * - new logic, worst hold (ps)
+     - none
+     - 8.3 (scan input of ``reject_3``)
+   * - hold on the delay line's new D pins (ps)
+     - none
+     - 18.6 to 31.0
+   * - wire length (um)
+     - 769,388
+     - 769,564
+   * - router markers
+     - 0
+     - 0
+
+The review expected about 28 ps of leaf skew on the new registers' direct
+paths against 5 ps of hold margin. Each new register sits on the leaf net of
+its neighbour in the same stage, so its D path sees the skew that the 1.0
+bits already had and that the flow had repaired, and it needed no buffer.
+
+Own checks
+----------
+
+Every own check of both releases passed in this run. On the ECO's final
+database, netlist and chain order: floorplan with the pin file (starting
+utilization 61.7%, read on the final database where the repairs had resized
+some synthesized cells; 1.0's placed database reads 61.8%), SLVT 14.22% and
+hold buffers 2.32%, chains (1,094 to 1,095, longest stitch 21.8 um), clock at
+SS, TT and FF (port registers at most 15.0 ps from the mean at SS, as in
+1.0), scan shift through all 16 chains, BIST of every macro through the TAP
+with IDCODE 32'h2C5C_0001, the four-state check, the netlist faults, the
+hand-off SDC and TAP map with their bad copies, the comparison with 1.0 and
+its bad inputs, the patched netlist against the patched RTL, the ECO's final
+netlist against the patched netlist with the chains stitched, and the LEF
+pins against 1.0's (1,142 pins, size 161.892 x 205.74 um, equal).
+
+Hand-off
+--------
+
+1.0's views from this run have the SHA-256 of runs/009-handoff-manifest.txt,
+the GDS included. 1.1's views were written by ``make handoff`` in the patched
+tree from the ECO's database; their manifest is
+runs/010-handoff-manifest-1.1.txt. 1.1's TAP map gives version 4'h2.
+
+Sign-off
+--------
+
+SIGN-OFF RESULTS TO FOLLOW
