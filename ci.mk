@@ -18,7 +18,7 @@ ci: ci-function ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults ci
 
 # Release 1.1: the patched tree's bench and the comparison of its synthesized netlist with 1.0's,
 # then the ECO stage on the routed level and its gate
-ci-eco-function:
+ci-eco-function: ci-layout
 	$(MAKE) eco-tree
 	signoff run signoff/$(ECO).toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/eco1-function
 	$(MAKE) eco-compare $(CI_SETTINGS)
