@@ -187,8 +187,10 @@ SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= --record
 
 # The second run starts once the first's parallel checks are over and only its per-port timing
-# audit runs (about 30 minutes at six threads), so that the two memory peaks of about 25 GB never meet.
-SIGNOFF_STAGGER ?= 1800
+# audit runs, so that the two memory peaks of about 25 GB never meet. Those checks took 32 to 36
+# minutes at seven threads; with a stagger of 30 minutes the peaks met and the kernel ended the
+# first run (run 010).
+SIGNOFF_STAGGER ?= 2700
 OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
 	review_faults:review-faults equivalence:equiv-final check_faults:check-faults \

@@ -240,8 +240,10 @@ ECO's whole sign-off, which has not run yet.
      - The model and the own checks are in the patch, the documents state
        both releases, 1.1's hand-off is built from the ECO's database, and
        the new flops go into 1,094-flop chains.
-     - patched bench with discard cases, ``make handoff`` of 1.1 with its
-       TAP map, chain check
+     - patched bench with discard cases (``+test=configs`` segments 3 and 4,
+       ``+test=special_values`` segment 1, ``+test=topologies`` segments 8
+       to 12, ``+test=resets`` segments 6 to 11, ``+test=tap_bist`` segments
+       6 and 7), ``make eco-handoff`` with its TAP map, chain check
      - run 010 (pending)
    * - E3
      - Discard placed beside the other cull-mode rules is skipped by the
@@ -251,8 +253,9 @@ ECO's whole sign-off, which has not run yet.
      - serious
      - Discard is a rule ahead of all others and culls needs-clip triangles
        too.
-     - patched bench, discard cases with a W <= 0 corner, a guard-band
-       reject and a NaN corner
+     - patched bench, ``+test=special_values`` segment 1: each NaN,
+       infinity, W = 0, W = -0, W < 0, guard-band and one-plane reject
+       corner with discard set, clear and toggled
      - run 010 (pending)
    * - E4
      - Only a decision-stage bit was planned. The cull-mode bits pass a
@@ -264,8 +267,9 @@ ECO's whole sign-off, which has not run yet.
      - serious
      - A new register at every cull-mode copy after stage 1, each stitched
        and repaired for hold. The clock tree is not frozen.
-     - patched bench case of a cull-mode packet with discard, another packet
-       at once and then a strip; the frozen check; hold at FF
+     - patched bench, ``+test=configs`` segment 4: a cull-mode packet with
+       and without discard, another packet the next cycle, then a strip; the
+       frozen check; hold at FF
      - run 010 (pending)
 
 Each fix of R15 to R20 is also held against the RTL. A copy of the RTL with
