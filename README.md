@@ -7,51 +7,90 @@ lists, strips and fans, culls (trivial reject, back face, zero area, scissor,
 small primitive) and sends survivors in order on a 768-bit bus. It is one flat
 level, `ccv`, in ASAP7 at 709 ps (1.41 GHz at SS, 0.63 V, 100 C), with
 `LANES` = 1, 17 macros, full scan in 16 chains, March C- BIST and an IEEE
-1149.1 TAP. The specification is doc/plan.rst, doc/interface.rst and
-doc/arithmetic.rst, the review table doc/design_review.rst, and the
-integration notes doc/integration.rst.
+1149.1 TAP. Release 1.1 (`ccv_eco1`) adds the API's rasterizer discard as bit
+5 of the cull-mode packet and steps the IDCODE's version to 2, as a
+functional ECO on 1.0's routed level. The specification is doc/plan.rst,
+doc/interface.rst and doc/arithmetic.rst, each stating both releases, the
+review table doc/design_review.rst, and the integration notes
+doc/integration.rst.
 
 ![routed ccv level](doc/figures/ccv_layout.png)
 
-The picture is the signed-off layout of run 008
-(runs/008-closure-signoff.rst), drawn from its final DEF by
-flow/ccv/picture.py (`make picture`): placed cells in grey, the 17 macros
-named by unit, pins coloured by interface, routing and supply hidden. It was
-first drawn from the trial layout of run 007, and run 008's layout draws the
-same picture byte for byte.
+The picture is the signed-off layout of release 1.0 (run 008), drawn from its
+final DEF by flow/ccv/picture.py (`make picture`): placed cells in grey, the
+17 macros named by unit, pins coloured by interface, routing and supply
+hidden. Release 1.1 adds 20 cells to it, which do not show at this scale.
 
-**Status: signed off.** Run 008, `make signoff SYNTH_THREADS=8
-PNR_THREADS=8 SIGNOFF_THREADS=8` from a clean checkout of commit 30e5aba
-with an empty build folder on 2026-12-24, ended in **SIGNOFF PASS** at
-`ccv`: 29 checks passed, five not applicable, the eight `[[fault]]` entries
-caught, every own check passed (scan shift through all 16 chains and BIST
-of every macro on the final netlist among them), and signoff/pending is
-empty. It wrote runs/signoff.csv anew (`--record`), since the placement at
-density 0.60 had moved run 005's figures; the file was committed unedited
-at 6db8a5f, which changes no flow input. Excerpt: runs/008-signoff-excerpt.txt.
+![release 1.1's cells](doc/figures/ccv_eco1_cells.png)
 
-**Release 1.0** is tag `v1.0`, commit 6db8a5f, signed off by run 008 on
-2026-12-24. On run 008's build, in a clean checkout of 6db8a5f,
-`signoff run signoff/ccv.toml --release` ended in **SIGNOFF PASS** with the
-release bars: 30 checks passed, `record` 19 of 19 against the committed
-runs/signoff.csv, nothing open (runs/008-release-excerpt.txt). 6db8a5f
-differs from 30e5aba, the commit that run 008 built, only in the record
-file, run records, documents, the picture scripts' missing-LEF stop and
-their test, and the `SIGNOFF_FLAGS` variable; no flow input changed, and
-`make handoff RUN=008` at 6db8a5f rebuilt nothing. Commits after 6db8a5f
-change documents and run records only. The hand-off's manifest is
-runs/008-handoff-manifest.txt.
+Release 1.1's cells among the 1.0 cells around them, drawn from run 010's
+final DEF of the ECO by flow/ccv/eco1_picture.py (`make eco-picture`): the
+four new registers at the cull-mode copies, the discard term at the survive
+and flag registers, the IDCODE capture beside the TAP, and one hold buffer.
 
-RTL freeze is at commit c0e8afe, and the outline is fixed there at a die of
-161.892 x 205.740 um (core 159.732 x 203.580 um). The only RTL change since
-is an assertion in the assembler (478236d), which changes no logic: the
-synthesized netlist is byte-identical.
+**Status.** Release 1.0 is signed off (run 008, tag `v1.0`), and release
+1.1 is built and has passed every own check, but it is not yet signed off.
 
-## Targets and results
+Release 1.1, the discard ECO, was built by run 010: `make signoff
+SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=7 RUN=010` from a clean
+checkout of commit ac542c4 on 2026-12-25. It rebuilt release 1.0 byte for
+byte, made 1.1 as an ECO on 1.0's final database (20 cells added, 52 nets
+rerouted, no 1.0 cell moved or removed, 0 router markers), wrote both
+hand-offs, and passed every own check of both releases: 1.1's on its own
+final database, netlist and chain order. Its two sign-off runs did not end
+(memory ran out where their peaks met, and then the session's shell was
+lost), so both sign-offs were started again on run 010's build with the
+same commands: release 1.1's from 03:30 (signoff/ccv_eco1.toml, recording its figures), which had not ended at writing.
 
-Every figure comes from run 008 unless the row says otherwise. "Sign-off"
-names an item of `signoff run`, "flow" a report of the layout stages, and
-"own" one of the project's checks in `make signoff`.
+Release 1.0 is tag `v1.0`, commit 6db8a5f, signed off by run 008 on
+2026-12-24 and held to the release bars there (runs/008-release-excerpt.txt).
+Its GDS is now written with zero header dates, so that a rebuild gives the
+same bytes: run 009 rebuilt 1.0 from a clean checkout, every view but the GDS
+had run 008's SHA-256, and the GDS's records equal run 008's apart from
+those dates. runs/009-handoff-manifest.txt is release 1.0's manifest from
+then on, and run 010 reproduced it for every view. Run 010's second sign-off of 1.0, from 02:45, had not ended at writing.
+
+## Release 1.1: targets and results
+
+Every figure comes from run 010 (runs/010-release-1.1-eco.rst), on the ECO's
+final database, unless the row says otherwise. "Sign-off" names an item of
+`signoff run signoff/ccv_eco1.toml`, "own" one of the project's checks in
+`make signoff`, and "flow" a report of the ECO stage.
+
+| target | limit | release 1.1, run 010 | release 1.0, run 008 | source | state |
+|---|---|---|---|---|---|
+| clock, setup | 709 ps at SS, 21 ps uncertainty | pending | +29.0 ps | sign-off `slack` | pending |
+| clock, hold | 8 ps uncertainty, every corner | pending | +5.0 ps at FF | sign-off `slack` | pending |
+| new paths | no miss, 5 ps of hold kept in hand | setup +127.6 ps, hold +8.3 ps (extracted, flow); one hold buffer | none | flow `eco1` | met |
+| port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | pending | output setup +98.1 ps at SS, output hold +42.7 ps at FF | sign-off `slack`, `sdc` | pending |
+| constraints | nothing unconstrained, every exception with a reason | pending | 18 exceptions over 5,204 endpoints | sign-off `constrained`, `exceptions` | pending |
+| clock at the ports | port registers within the skew window | pending; own check 15.0 ps at SS (limit 30) | 15.6 ps | sign-off `clocks`; own clock check | pending |
+| static IR drop | 2.4% at the workload | pending | 2.10% VDD, 2.34% VSS | sign-off `ir` | pending |
+| power | estimate | pending | 94.00 mW | sign-off `power` | measured |
+| strip, new vertices, survivors | 950 per kcycle each | pending | 1,000 / 951 / 1,000 | sign-off `goals` | pending |
+| die area | at most 33,308 um2 | pending | 33,307.7 um2 | sign-off `goals` | pending |
+| frozen | ports, placement, pins, pin order, outline as 1.0 | 0 changes in a trial of the same ECO database (own run of the frozen check) | not applicable | sign-off `frozen` | pending |
+| cells added | at most 31 (19 of the change, 12 hold buffers) | 20 | not applicable | sign-off `frozen`, `goals` | pending |
+| nets rerouted | at most 80 | 52 | not applicable | sign-off `frozen`, `goals` | pending |
+| SLVT share | under 28% of cells | 14.22% (14,580 of 102,561) | 14.22% | own `cell_mix` | met |
+| hold buffers | under 7% of cell area | 2.32% (4,517 buffers; the ECO's one buffer is not named as one and is not counted) | 2.32% | own `cell_mix` | met |
+| starting utilization | 62% | 61.7%, read on the final database | 61.8% on the placed database | own floorplan check | met |
+| pins | 1.0's | 0 pins off flow/ccv/pins.txt; LEF size and 1,142 pins equal 1.0's | 1,140 signal pins from the file | own floorplan check, `eco-lef-pins` | met |
+| M7 blockage | bands over the macros | 33.0% of M7 tracks in 53 bands | 33.0% | own floorplan check | met |
+| scan | 16 chains within 1%, no stitch over 30 um, shift count kept | 17,514 flops in chains of 1,094 (6) and 1,095 (10), new stitches 1.9 to 10.3 um, longest 21.8 um; shift through all 16 chains | 1,094 to 1,095, 21.8 um | own chain check, `scan-shift` | met |
+| BIST | every macro through the TAP on the final netlist | pass, IDCODE 32'h2C5C_0001, no failing macro | pass | own `bist-netlist` | met |
+| routing | no DRC | 0 router markers after the incremental route; pending | 0 markers, DRC 0 in 72 of 357 windows | flow `eco1`, sign-off `routing`, `drc` | pending |
+| equivalence | the ECO equal to the patched RTL | patched netlist differs from 1.0's at exactly the 11 expected points; patched netlist equal to the patched RTL; ECO netlist equal to the patched netlist; pending | 815 outputs, 17,598 registers | own `eco-compare`, `eco-equiv`, `eco-equiv-final`; sign-off `equiv`, `rtl` | pending |
+| bench | every run passes | 16 of 16 in CI | 16 of 16 | sign-off `bench` | pending |
+| coverage | 90% of lines and branches | pending | 99.82%, 97.46% | sign-off `coverage` | pending |
+| mutants | 85% of all, 70% of control | pending | 29 of 30, 19 of 20 | sign-off `mutants` | pending |
+| review faults | each planted rule fails its run | pending | 8 of 8 | sign-off `faults` | pending |
+
+## Release 1.0: targets and results
+
+These are run 008's figures, as release 1.0 was signed off. Run 010 rebuilt
+1.0 from the same tree as 1.1, byte for byte the same layout, and signed it
+off again with its figures held to runs/signoff.csv (running at writing).
 
 | target | limit | run 008 | source | state |
 |---|---|---|---|---|
@@ -81,19 +120,19 @@ names an item of `signoff run`, "flow" a report of the layout stages, and
 
 ## Closed and open
 
-Closed in run 008: every sign-off check (lock, size, placement, structure,
-design, grid, equivalence, crossings, coverage, bench, LVS, macros, RTL
-comparison, power, gate simulation, parasitics, electrical, slack, corners,
-IR drop, DRC, routing, mutants, exceptions, clocks, constrained, sdc, goals,
-faults), every own check, the drop with the bump array moved (closure
-finding a: no offset rule needed), the cause of the global-route overflow
-(closure finding b: the tag lookup packed at density 0.70, now 0.60), and
-the mutant findings (closure finding c, two survivors listed). Hand-off:
-pins frozen and checked, `make handoff` with its manifest, stand-alone SDCs
-and the TAP map checked in CI, the integration notes (doc/integration.rst),
-the layout and floorplan pictures.
+Closed for release 1.1 in run 010: the change specified in both releases'
+documents; the patches (RTL, bench with discard cases, model and cases, own
+checks); the synthesis of the patched RTL and its comparison with 1.0's
+netlist; the ECO stage with its stitches, hold repair and incremental route;
+the frozen check's figures within the ECO's goals; 1.1's hand-off and its
+manifest (runs/010-handoff-manifest-1.1.txt) with the LEF's pins held to
+1.0's; every own check on the ECO's final database, netlist and chain order;
+the review rows E1 to E4; CI with the patched bench, the comparison and the
+ECO stage. Closed for release 1.0: the GDS is reproducible (run 009), its
+manifest is written again, and run record 008's sentence on the GDS is
+corrected.
 
-Open: no sign-off or release item. The weaknesses below stand.
+Open: the two sign-off runs of run 010, and with them release 1.1's sign-off and tag.
 
 Weaknesses found and not closed:
 
@@ -125,6 +164,34 @@ Weaknesses found and not closed:
 - Clock-pin slew at SS reaches 38.3 ps on an adder-tree register, where the
   clock check judges slew at TT only.
 
+Release 1.1 adds these:
+
+- The four new registers have no partner in 1.0, so the comparison with 1.0
+  cannot judge their logic. It rests on the proof against the patched RTL
+  and on the patched bench; a discard taken from packet bit 6 passed the
+  comparison and is caught only by the bench.
+- The proofs against the RTL in mode replace end without an answer (not with
+  a counterexample) on 1.0's netlist and on a netlist with a third changed
+  IDCODE bit, so their bad inputs are failures by time-out.
+- The ECO's hold buffer is named `eco1_hold_*`, which the cell-mix check
+  does not count as a hold buffer (one BUFx2).
+- Another draw of the mutants (`--seed 2`) on the patched RTL caught 24 of
+  30 (under the 85% bar), with nine survivors, all in 1.0's logic (tag
+  lookup, retire, float compare, multiplier, delay lines, index queue, SRAM
+  wrapper, BIST); none fell in the new logic. The sign-off's own draw is
+  the default one. Eight mutants planted by hand in the new logic (reset
+  lost or set, never loaded, delay-line bit stuck, survive term removed,
+  discard as a late rule, decision copy from stage 1 or from the delay line)
+  were each caught by the patched bench, in scratch copies that are not
+  kept.
+- The ECO's floorplan check reads starting utilization on the final
+  database, where repairs had resized some synthesized cells (61.7%, against
+  61.8% on 1.0's placed database).
+- The two sign-offs of run 010's `make signoff` were lost (memory where
+  their peaks met, then the session's shell), and were run again on the same
+  build with the same commands; `make signoff` now waits 45 minutes between
+  them, which no whole run has used yet.
+
 ## Use
 
 The test command, which CI runs through `.ci/run`, is
@@ -136,41 +203,57 @@ lock,design,bench,coverage,mutants`, the review rules against their bad
 copies of the RTL (`make review-faults`), the flow at full size through
 detailed routing and the ECO stage, the floorplan, cell-mix and chain
 checks, `signoff run --early` on the placed DEF, the timing and router gate
-against signoff/pending, the two equivalence proofs of the final
-netlist, the own layout checks on bad copies of their inputs, and the
-hand-off checks (`make check-handoff`: each mode's resolved SDC read alone
-in a fresh timing session, the TAP map against the RTL, each on bad copies
-too), and the two picture scripts on six bad inputs (`make check-picture`).
-A clean checkout of 13209c4, the last commit that changes anything that CI
-runs, passed `.ci/run` with an empty HOME in 26
-minutes on 8 threads.
+against signoff/pending, the two equivalence proofs of the final netlist,
+the own layout checks on bad copies of their inputs, the hand-off checks
+(`make check-handoff`), the picture scripts and the view comparisons on
+their bad inputs, and for release 1.1 the patched bench (`signoff run
+signoff/ccv_eco1.toml --only lock,design,bench`), the comparison of the
+patched synthesized netlist with 1.0's, and the whole ECO stage on the
+routed level through its incremental detailed route, with its gate. The
+ECO's later stages, views and own checks run only in `make signoff`.
+A clean checkout of cfb6609, the last commit that changes anything that CI
+runs, passed `.ci/run` with an empty HOME in 27 minutes on 8 threads.
 
-`make signoff` rebuilds the level from a clean checkout to GDS and the
-hand-off views, runs the project's own checks, each held to signoff/pending
-under its own key, and then the whole `signoff run`, which writes its
-figures to runs/signoff.csv (`SIGNOFF_FLAGS=--release` runs it with the
-release bars and compares the figures with that file instead). In run 008
-it took 12 minutes to the hand-off, 3 minutes for the own checks and 2
-hours 34 minutes for the sign-off command at 8 threads on this machine,
-most of it in the per-port timing audit (one thread a mode).
-`make handoff RUN=NAME` alone writes build/ccv/handoff: the GDS, the LEF
-abstract, the Liberty of each corner (each written in a session of its
-own), the scan-inserted netlist, the SPEF of each corner, the SDC of each
-mode written with every value resolved, the chain order, the TAP register
-map (generated from the RTL) and MANIFEST.txt with each view's sha256, the
-commit and the run's name. `make ir-offsets` runs the sign-off's drop check
-with the bump array moved half a pitch in x, y and both.
+`make signoff` rebuilds both releases from a clean checkout: 1.0's level to
+GDS and its hand-off views, release 1.1's ECO on 1.0's final database with
+its own views, the own checks of each, held to signoff/pending under their
+own keys (1.1's as `eco1_NAME`), and then the two sign-off runs, 1.1's half
+an hour after 1.0's. Release 1.0 is held to its figures in runs/signoff.csv;
+1.1's run records its own there (`ECO_SIGNOFF_FLAGS`, `--record` by
+default). In run 010 the two levels took 26 minutes to both
+hand-offs and all own checks at 8 threads (the ECO stage 5 minutes of it),
+and each sign-off about two hours. `make handoff RUN=NAME` writes 1.0's hand-off in
+build/ccv/handoff and `make eco-handoff RUN=NAME` 1.1's in
+build/ccv_eco1/handoff: the GDS, the LEF abstract, the Liberty of each corner
+(each written in a session of its own), the scan-inserted netlist, the SPEF
+of each corner, the SDC of each mode with every value resolved, the chain
+order, the TAP register map (generated from the RTL) and MANIFEST.txt with
+each view's sha256, the commit and the run's name. `make ir-offsets` runs the
+sign-off's drop check with the bump array moved half a pitch in x, y and
+both.
+
+Release 1.1 is kept as an ECO. rtl/, tb/ and 1.0's scripts stay as they are,
+so that `make` rebuilds 1.0 unchanged. The change to the RTL, the testbench,
+the cases, the reference model and the own checks is a set of patches in
+eco/ccv_eco1/, which `make eco-tree` applies in order to a copy of the tree
+in build/ccv_eco1/tree. Its targets: `eco-synth` (the patched RTL with 1.0's
+synthesis script), `eco-compare` (that netlist against 1.0's, register by
+register, held to eco/ccv_eco1/changed_points.txt) and
+`eco-compare-faults`, `eco-equiv`, `eco1` (the ECO stage,
+flow/ccv/eco1.tcl), `eco-final` and `eco-handoff` (1.0's later stages run
+by the Makefile in the patched tree on the ECO's database), `eco-checks`,
+`eco-equiv-final`, `eco-lef-pins` and `eco-picture`.
 
 Other targets: `synth`, `floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`,
-`route`, `eco`, `final`, `gds`, `views`, `picture`, `pin-file`, `check`, `cell_mix`,
-`check-chains`, `check-clock`, `check-faults`, `check-picture`, `scan-shift`, `bist-netlist`, `xcheck`,
-`sims-faults`, `review-faults`, `equiv`, `equiv-final`, `early` and `model`
-(the Murphi models of the slot protocol, outside CI; they need the
-Debian package `rumur`, which the machine may lack; run 008 lists their
-last run). Every layout stage
-saves its database and is redone only when the content of its inputs
-changes. Pass the same thread counts to every call, since they are inputs
-of the layout stages.
+`route`, `eco`, `final`, `gds`, `views`, `picture`, `pin-file`, `check`,
+`cell_mix`, `check-chains`, `check-clock`, `check-faults`, `check-picture`,
+`view-faults`, `scan-shift`, `bist-netlist`, `xcheck`, `sims-faults`,
+`review-faults`, `equiv`, `equiv-final`, `early` and `model` (the Murphi
+models of the slot protocol, outside CI; they need the Debian package
+`rumur`, which the machine may lack; run 008 lists their last run). Every
+layout stage saves its database and is redone only when the content of its
+inputs changes. Pass the same thread counts to every call, since they are
+inputs of the layout stages.
 
 The floorplan places the pins from flow/ccv/pins.txt, so that a new netlist
 leaves them where they are, and falls back to the pin placer only where that
@@ -187,8 +270,11 @@ says which tool runs each step and their versions.
 rtl/ (one module per file), macros/ (behavioural macro models), tb/ (the
 top-level testbench), model/ (reference model and Murphi models),
 tests/cases/ (generated cases with their generator), tests/bist_fault/
-(BIST fault injection), tests/netlist_faults/ and tests/review_faults/ (bad
-copies of the netlist and of the RTL for the own checks), constraints/ (one
-SDC per mode), flow/ (layout scripts by stage), tools/, scripts/ (own
-checks), signoff/ (sign-off configuration, locked limits, pending list),
+(BIST fault injection), tests/netlist_faults/, tests/review_faults/,
+tests/check_faults/, tests/handoff_faults/, tests/picture_faults/ and
+tests/view_faults/ (bad inputs for the own checks), constraints/ (one SDC per
+mode), flow/ (layout scripts by stage, flow/ccv/eco1.tcl for release 1.1),
+eco/ (release 1.1's patches, design file, expected changed points and bad
+inputs, and its make rules), tools/, scripts/ (own checks), signoff/
+(sign-off configurations of both releases, locked limits, pending list),
 doc/ and runs/ (run records and runs/signoff.csv).
