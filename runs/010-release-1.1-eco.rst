@@ -166,4 +166,21 @@ runs/010-handoff-manifest-1.1.txt. 1.1's TAP map gives version 4'h2.
 Sign-off
 --------
 
+The two sign-off runs of ``make signoff`` did not end. Release 1.0's started
+at 01:37 and 1.1's at 02:07. At 02:10 the two runs' parallel checks met
+(1.0's DRC, routing and mutants, 1.1's first checks), memory ran out, and the
+kernel ended 1.0's sign-off process; it had passed 20 checks, gatesim
+among them. 1.1's run went on and had passed 23 checks (frozen, equiv, rtl,
+bench, slack, electrical, gatesim, ir, routing and drc among them) when it
+was ended at 02:44 with the session's shell, which a full disk had stopped
+(a 24 GB swap file had filled it). Nothing of either verdict is taken from
+these runs.
+
+Both sign-offs were then run again on this run's build and checkout,
+unchanged, with the commands that ``make signoff`` gives:
+``signoff run signoff/ccv.toml -j 8`` from 02:45, and ``signoff run
+signoff/ccv_eco1.toml -j 8 --record`` from 03:30, with a 20 GB swap file
+added to the machine so that their peaks could not end a run again. The
+stagger of ``make signoff`` is 45 minutes from commit cfb6609 on.
+
 SIGN-OFF RESULTS TO FOLLOW
