@@ -183,4 +183,11 @@ signoff/ccv_eco1.toml -j 8 --record`` from 03:30, with a 20 GB swap file
 added to the machine so that their peaks could not end a run again. The
 stagger of ``make signoff`` is 45 minutes from commit cfb6609 on.
 
-SIGN-OFF RESULTS TO FOLLOW
+Release 1.0's sign-off, from 02:45 to 05:15, ended in ``SIGNOFF PASS`` at
+``ccv``: 30 checks passed, four not applicable, ``record`` 19 of 19 (every
+figure equal to run 008's: setup +29.0 ps at SS, hold +5.0 ps at FF, drop
+2.10% VDD and 2.34% VSS, power 94.00 mW, wire length 769,388 um), faults 8 of
+8. Excerpt: runs/010-signoff-excerpt-1.0.txt. So release 1.0, built from the
+1.1 tree, still signs off unchanged.
+
+RELEASE 1.1 SIGN-OFF TO FOLLOW

@@ -113,6 +113,25 @@ Runs
      - 21 tracks over adjusted capacity, none short
      - 0
      - 21,557 (15,237 cells, 6,320 macros)
+   * - 1.0 rebuilt with zero GDS header dates (run 009)
+     - 2af0f2d
+     - hand-off views and own checks; sign-off stopped during its audit
+       (23 checks passed)
+     - 23.4 (flow)
+     - 0
+     - 5.4 (flow, FF)
+     - 21 tracks over adjusted capacity, none short
+     - 0
+     - 21,557 (the same layout as run 008)
+   * - release 1.1 ECO and both sign-offs (run 010)
+     - ac542c4
+     - @@STAGE010@@
+     - 23.4 (flow, both levels); new paths +127.6
+     - 0
+     - 5.4 (flow, FF); new paths +8.3
+     - no new overflow; 52 nets rerouted incrementally
+     - 0
+     - 21,560 (15,239.8 cells, 6,320 macros)
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``--record``, which ``make signoff`` passes. It was committed unedited from

@@ -48,7 +48,7 @@ Its GDS is now written with zero header dates, so that a rebuild gives the
 same bytes: run 009 rebuilt 1.0 from a clean checkout, every view but the GDS
 had run 008's SHA-256, and the GDS's records equal run 008's apart from
 those dates. runs/009-handoff-manifest.txt is release 1.0's manifest from
-then on, and run 010 reproduced it for every view. Run 010's second sign-off of 1.0, from 02:45, had not ended at writing.
+then on, and run 010 reproduced it for every view. Run 010 signed release 1.0 off again from the 1.1 tree: `signoff run signoff/ccv.toml -j 8` on its build ended in **SIGNOFF PASS** at `ccv` (30 checks passed, four not applicable, `record` 19 of 19 against runs/signoff.csv, faults 8 of 8; runs/010-signoff-excerpt-1.0.txt).
 
 ## Release 1.1: targets and results
 
@@ -90,7 +90,7 @@ final database, unless the row says otherwise. "Sign-off" names an item of
 
 These are run 008's figures, as release 1.0 was signed off. Run 010 rebuilt
 1.0 from the same tree as 1.1, byte for byte the same layout, and signed it
-off again with its figures held to runs/signoff.csv (running at writing).
+off again with its figures held to runs/signoff.csv (record 19 of 19, every figure equal to run 008's).
 
 | target | limit | run 008 | source | state |
 |---|---|---|---|---|
@@ -132,7 +132,7 @@ ECO stage. Closed for release 1.0: the GDS is reproducible (run 009), its
 manifest is written again, and run record 008's sentence on the GDS is
 corrected.
 
-Open: the two sign-off runs of run 010, and with them release 1.1's sign-off and tag.
+Open: release 1.1's sign-off run of run 010, and with it release 1.1's sign-off and tag.
 
 Weaknesses found and not closed:
 
@@ -222,7 +222,7 @@ an hour after 1.0's. Release 1.0 is held to its figures in runs/signoff.csv;
 1.1's run records its own there (`ECO_SIGNOFF_FLAGS`, `--record` by
 default). In run 010 the two levels took 26 minutes to both
 hand-offs and all own checks at 8 threads (the ECO stage 5 minutes of it),
-and each sign-off about two hours. `make handoff RUN=NAME` writes 1.0's hand-off in
+and each sign-off about two and a half hours at 8 threads (1.0's 2 hours 20 minutes, most of it in the per-port timing audit). `make handoff RUN=NAME` writes 1.0's hand-off in
 build/ccv/handoff and `make eco-handoff RUN=NAME` 1.1's in
 build/ccv_eco1/handoff: the GDS, the LEF abstract, the Liberty of each corner
 (each written in a session of its own), the scan-inserted netlist, the SPEF
