@@ -425,8 +425,10 @@ The chain order view differs, so the tester must take it from 1.1's
 hand-off. The outline, pins, M7 bands, supply grid, port budgets, clocks,
 resets and BIST procedure are those of 1.0.
 
-The figures in these notes are 1.0's. Release 1.1 gets its own from its
-sign-off run (run 010), which has not run yet.
+The figures in these notes are 1.0's. Run 010 measured 1.1's: the same
+slack (+29.0 ps setup at SS, +5.0 ps hold at FF), drop (2.10% VDD, 2.34%
+VSS) and port skew, and 94.01 mW at the workload. Release 1.1 is not yet
+signed off (run 010).
 
 Weaknesses
 ----------

@@ -190,4 +190,91 @@ figure equal to run 008's: setup +29.0 ps at SS, hold +5.0 ps at FF, drop
 8. Excerpt: runs/010-signoff-excerpt-1.0.txt. So release 1.0, built from the
 1.1 tree, still signs off unchanged.
 
-RELEASE 1.1 SIGN-OFF TO FOLLOW
+Release 1.1's sign-off, from 03:30 to 06:02, ended in ``SIGNOFF FAIL``:
+29 checks passed, four not applicable (``record`` among them, since the run
+recorded its figures), and ``faults`` caught 3 of 8. The summary lines as
+printed, in part::
+
+    PASS  frozen       5 of 5 items passed, 408 s
+    PASS  slack        84 of 84 items passed, 1508 s
+    PASS  routing      5 of 5 items passed, 2235 s
+    PASS  mutants      2 of 2 items passed, 2263 s
+    PASS  sdc          39 of 39 items passed, 8317 s
+    PASS  goals        6 of 6 items passed, 0 s
+    FAIL  faults       3 of 8 items passed, 220 s
+            fail R17_anchor_merge: bench:run/test=review_cases fails without the fault too, so it can catch nothing: list ccv_eco1:faults:R17_anchor_merge as pending until it passes
+            note: the project is over 3 GB, so its copies lack 87 built files of over 1 MB; a fault's needs = [paths] adds some
+    SIGNOFF FAIL ccv_eco1 (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record
+
+Its figures, against run 008's for 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (run 008)
+     - 1.1 (run 010)
+   * - setup at SS, ``func``, ``capture``, ``bist`` (ps)
+     - +29.0
+     - +29.0
+   * - setup at SS, ``shift`` (ps)
+     - +1,541.1
+     - +1,542.6
+   * - hold at FF, every mode (ps)
+     - +5.0
+     - +5.0
+   * - output setup at SS, output hold at FF (ps)
+     - +98.1, +42.7
+     - +96.6, +42.6
+   * - port registers from the mean at SS (ps)
+     - 15.6
+     - 15.6
+   * - drop VDD, VSS
+     - 2.10%, 2.34%
+     - 2.10%, 2.34%
+   * - power at the workload (mW)
+     - 94.00
+     - 94.01
+   * - timed endpoints, excepted endpoints
+     - 167,351, 5,204
+     - 167,387, 5,208
+   * - wire length (um), router violations
+     - 769,388, 0
+     - 769,564, 0
+   * - cell area (um2)
+     - 15,237.1
+     - 15,239.8
+   * - frozen, cells added, nets rerouted
+     - not applicable
+     - 5 of 5, 20, 52
+   * - coverage, mutants
+     - 99.82% / 97.46%, 29 of 30 and 19 of 20
+     - 99.82% / 97.46%, 29 of 30 and 19 of 20
+   * - chains, SLVT share, hold buffers
+     - 1,094 to 1,095, 14.22%, 2.32%
+     - 1,094 to 1,095, 14.22%, 2.32%
+
+The faults failed for a reason in the configuration. Each planted fault
+rebuilds the patched tree in its copy (``make eco-tree``), but the clean copy
+that the sign-off compares with keeps the tree as copied, and a copy of a
+project over 3 GB leaves out built files over 1 MB. The patched tree's
+review_cases.exp (1.9 MB) was one of them, so ``+test=review_cases`` failed
+in the clean copy, and the faults that it covers could not be caught there.
+In the trial of the same check on a smaller build it had passed 8 of 8. Each
+fault now names that file under ``needs``. ``signoff run
+signoff/ccv_eco1.toml --only faults -j 8`` on the development build, whose
+ECO DEF is byte for byte run 010's, then passed::
+
+    PASS  faults       8 of 8 items passed, 219 s
+
+No whole run of the ECO's configuration with this fix has been made, so
+release 1.1 is not signed off. It needs one, about two and a half hours at 8
+threads, and then its release run. runs/signoff.csv holds the figures that
+this run recorded for ``ccv_eco1``, committed unedited. Excerpt:
+runs/010-signoff-excerpt-1.1.txt.
+
+Not run or unchecked: the release bars (``--release``) of either level; a
+whole ``make signoff`` with the 45-minute stagger; the drop with the bump
+array moved, on 1.1's layout (its grid and cells' supplies are 1.0's, and the
+centred drop is unchanged to a thousandth of a point); the Murphi models, whose files the
+ECO does not touch.

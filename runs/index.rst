@@ -125,7 +125,7 @@ Runs
      - 21,557 (the same layout as run 008)
    * - release 1.1 ECO and both sign-offs (run 010)
      - ac542c4
-     - both levels to GDS and hand-off, every own check passed; 1.0 sign-off PASS; 1.1 sign-off running at writing
+     - both levels to GDS and hand-off, every own check passed; 1.0 sign-off PASS; 1.1 sign-off FAIL on faults alone (3 of 8, copies lacking a built file; 8 of 8 with the fix, alone)
      - 23.4 (flow, both levels); new paths +127.6
      - 0
      - 5.4 (flow, FF); new paths +8.3

@@ -84,45 +84,55 @@ from = ["jtag_trst_n"]
 reason = "IEEE 1149.1 test reset, asynchronous on the TAP's own registers only; it is released while jtag_tck is stopped"
 
 # Review rules R15 to R20, each taken out of a copy of the RTL (tests/review_faults) and carried
-# into the patched tree: the bench run that covers the rule must fail there
+# into the patched tree: the bench run that covers the rule must fail there. The copies of a
+# project over 3 GB leave out built files over 1 MB, and the patched tree's review_cases.exp
+# (1.1 MB) is one, so each fault needs it.
 [[fault]]
 name = "R17_anchor_merge"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy anchor_merge && make eco-tree"
+needs = ["build/ccv_eco1/tree/tests/cases/review_cases.exp"]
 fails = "bench:run/test=review_cases"
 
 [[fault]]
 name = "R17_anchor_previous"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy anchor_previous && make eco-tree"
+needs = ["build/ccv_eco1/tree/tests/cases/review_cases.exp"]
 fails = "bench:run/test=review_cases"
 
 [[fault]]
 name = "R18_anchor_split"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy anchor_split && make eco-tree"
+needs = ["build/ccv_eco1/tree/tests/cases/review_cases.exp"]
 fails = "bench:run/test=review_cases"
 
 [[fault]]
 name = "R20_bist_open"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy bist_open && make eco-tree"
+needs = ["build/ccv_eco1/tree/tests/cases/review_cases.exp"]
 fails = "bench:run/test=tap_bist"
 
 [[fault]]
 name = "R19_near_far_clip"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy near_far_clip && make eco-tree"
+needs = ["build/ccv_eco1/tree/tests/cases/review_cases.exp"]
 fails = "bench:run/test=special_values"
 
 [[fault]]
 name = "R16_previous_allocation"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy previous_allocation && make eco-tree"
+needs = ["build/ccv_eco1/tree/tests/cases/review_cases.exp"]
 fails = "bench:run/test=review_cases"
 
 [[fault]]
 name = "R20_viewport_open"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy viewport_open && make eco-tree"
+needs = ["build/ccv_eco1/tree/tests/cases/review_cases.exp"]
 fails = "bench:run/test=configs"
 
 [[fault]]
 name = "R15_window_on_previous"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy window_on_previous && make eco-tree"
+needs = ["build/ccv_eco1/tree/tests/cases/review_cases.exp"]
 fails = "bench:run/test=review_cases"
 
 # Size of the change, as the frozen check counts it (fill is not counted there). Cells: the 19 of

@@ -28,8 +28,10 @@ final DEF of the ECO by flow/ccv/eco1_picture.py (`make eco-picture`): the
 four new registers at the cull-mode copies, the discard term at the survive
 and flag registers, the IDCODE capture beside the TAP, and one hold buffer.
 
-**Status.** Release 1.0 is signed off (run 008, tag `v1.0`), and release
-1.1 is built and has passed every own check, but it is not yet signed off.
+**Status.** Release 1.0 is signed off (run 008, tag `v1.0`, and again in
+run 010 from the 1.1 tree). Release 1.1 is built, has passed every own check
+and 29 of the 30 sign-off checks that apply, but it is **not signed off**:
+its whole sign-off ended in SIGNOFF FAIL on `faults` alone.
 
 Release 1.1, the discard ECO, was built by run 010: `make signoff
 SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=7 RUN=010` from a clean
@@ -40,7 +42,7 @@ hand-offs, and passed every own check of both releases: 1.1's on its own
 final database, netlist and chain order. Its two sign-off runs did not end
 (memory ran out where their peaks met, and then the session's shell was
 lost), so both sign-offs were started again on run 010's build with the
-same commands: release 1.1's from 03:30 (signoff/ccv_eco1.toml, recording its figures), which had not ended at writing.
+same commands: `signoff run signoff/ccv_eco1.toml -j 8 --record` from 03:30 to 06:02 ended in **SIGNOFF FAIL**: 29 checks passed (frozen, equiv, rtl, bench, coverage, mutants, gatesim, slack, clocks, sdc, constrained, exceptions, ir, drc, lvs, routing and goals among them), four not applicable, and `faults` caught 3 of 8 (runs/010-signoff-excerpt-1.1.txt). The cause is in the configuration, not the design: the project is over 3 GB, so the fault copies left out built files over 1 MB, among them the patched tree's review_cases.exp (1.9 MB), so the covering run failed in the clean copy too. Each fault now names that file under `needs`, and `signoff run signoff/ccv_eco1.toml --only faults` on a build identical to run 010's (the same ECO DEF byte for byte) then passed 8 of 8. No whole run with that fix has been made, so release 1.1 is not signed off and has no tag.
 
 Release 1.0 is tag `v1.0`, commit 6db8a5f, signed off by run 008 on
 2026-12-24 and held to the release bars there (runs/008-release-excerpt.txt).
@@ -59,19 +61,19 @@ final database, unless the row says otherwise. "Sign-off" names an item of
 
 | target | limit | release 1.1, run 010 | release 1.0, run 008 | source | state |
 |---|---|---|---|---|---|
-| clock, setup | 709 ps at SS, 21 ps uncertainty | pending | +29.0 ps | sign-off `slack` | pending |
-| clock, hold | 8 ps uncertainty, every corner | pending | +5.0 ps at FF | sign-off `slack` | pending |
+| clock, setup | 709 ps at SS, 21 ps uncertainty | +29.0 ps at SS in `func`, `capture`, `bist`; `shift` +1,542.6 ps | +29.0 ps | sign-off `slack` | met |
+| clock, hold | 8 ps uncertainty, every corner | +5.0 ps at FF in every mode (+8.7 TT, +16.6 SS) | +5.0 ps at FF | sign-off `slack` | met |
 | new paths | no miss, 5 ps of hold kept in hand | setup +127.6 ps, hold +8.3 ps (extracted, flow); one hold buffer | none | flow `eco1` | met |
-| port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | pending | output setup +98.1 ps at SS, output hold +42.7 ps at FF | sign-off `slack`, `sdc` | pending |
-| constraints | nothing unconstrained, every exception with a reason | pending | 18 exceptions over 5,204 endpoints | sign-off `constrained`, `exceptions` | pending |
-| clock at the ports | port registers within the skew window | pending; own check 15.0 ps at SS (limit 30) | 15.6 ps | sign-off `clocks`; own clock check | pending |
-| static IR drop | 2.4% at the workload | pending | 2.10% VDD, 2.34% VSS | sign-off `ir` | pending |
-| power | estimate | pending | 94.00 mW | sign-off `power` | measured |
-| strip, new vertices, survivors | 950 per kcycle each | pending | 1,000 / 951 / 1,000 | sign-off `goals` | pending |
-| die area | at most 33,308 um2 | pending | 33,307.7 um2 | sign-off `goals` | pending |
-| frozen | ports, placement, pins, pin order, outline as 1.0 | 0 changes in a trial of the same ECO database (own run of the frozen check) | not applicable | sign-off `frozen` | pending |
-| cells added | at most 31 (19 of the change, 12 hold buffers) | 20 | not applicable | sign-off `frozen`, `goals` | pending |
-| nets rerouted | at most 80 | 52 | not applicable | sign-off `frozen`, `goals` | pending |
+| port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | output setup +96.6 ps at SS, output hold +42.6 ps at FF | output setup +98.1 ps at SS, output hold +42.7 ps at FF | sign-off `slack`, `sdc` | met |
+| constraints | nothing unconstrained, every exception with a reason | 0 unconstrained endpoints in four modes; 18 exceptions over 5,208 endpoints | 18 exceptions over 5,204 endpoints | sign-off `constrained`, `exceptions` | met |
+| clock at the ports | port registers within the skew window | 15.6 ps from the mean at SS (limit 35.45); clock-pin slew 27.7 ps at TT; own check 15.0 ps at SS (limit 30) | 15.6 ps | sign-off `clocks`; own clock check | met |
+| static IR drop | 2.4% at the workload | 2.10% VDD, 2.34% VSS | 2.10% VDD, 2.34% VSS | sign-off `ir` | met |
+| power | estimate | 94.01 mW at the workload, `func`, TT | 94.00 mW | sign-off `power` | measured |
+| strip, new vertices, survivors | 950 per kcycle each | 1,000 / 951 / 1,000 | 1,000 / 951 / 1,000 | sign-off `goals` | met |
+| die area | at most 33,308 um2 | 33,307.7 um2 | 33,307.7 um2 | sign-off `goals` | met |
+| frozen | ports, placement, pins, pin order, outline as 1.0 | 5 of 5, 0 changes | not applicable | sign-off `frozen` | met |
+| cells added | at most 31 (19 of the change, 12 hold buffers) | 20 | not applicable | sign-off `frozen`, `goals` | met |
+| nets rerouted | at most 80 | 52 | not applicable | sign-off `frozen`, `goals` | met |
 | SLVT share | under 28% of cells | 14.22% (14,580 of 102,561) | 14.22% | own `cell_mix` | met |
 | hold buffers | under 7% of cell area | 2.32% (4,517 buffers; the ECO's one buffer is not named as one and is not counted) | 2.32% | own `cell_mix` | met |
 | starting utilization | 62% | 61.7%, read on the final database | 61.8% on the placed database | own floorplan check | met |
@@ -79,12 +81,12 @@ final database, unless the row says otherwise. "Sign-off" names an item of
 | M7 blockage | bands over the macros | 33.0% of M7 tracks in 53 bands | 33.0% | own floorplan check | met |
 | scan | 16 chains within 1%, no stitch over 30 um, shift count kept | 17,514 flops in chains of 1,094 (6) and 1,095 (10), new stitches 1.9 to 10.3 um, longest 21.8 um; shift through all 16 chains | 1,094 to 1,095, 21.8 um | own chain check, `scan-shift` | met |
 | BIST | every macro through the TAP on the final netlist | pass, IDCODE 32'h2C5C_0001, no failing macro | pass | own `bist-netlist` | met |
-| routing | no DRC | 0 router markers after the incremental route; pending | 0 markers, DRC 0 in 72 of 357 windows | flow `eco1`, sign-off `routing`, `drc` | pending |
-| equivalence | the ECO equal to the patched RTL | patched netlist differs from 1.0's at exactly the 11 expected points; patched netlist equal to the patched RTL; ECO netlist equal to the patched netlist; pending | 815 outputs, 17,598 registers | own `eco-compare`, `eco-equiv`, `eco-equiv-final`; sign-off `equiv`, `rtl` | pending |
-| bench | every run passes | 16 of 16 in CI | 16 of 16 | sign-off `bench` | pending |
-| coverage | 90% of lines and branches | pending | 99.82%, 97.46% | sign-off `coverage` | pending |
-| mutants | 85% of all, 70% of control | pending | 29 of 30, 19 of 20 | sign-off `mutants` | pending |
-| review faults | each planted rule fails its run | pending | 8 of 8 | sign-off `faults` | pending |
+| routing | no DRC | 0 router markers after the incremental route; sign-off 0 opens and shorts, wire length 769,564 um; DRC 0 violations in 72 of 357 windows | 0 markers, DRC 0 in 72 of 357 windows | flow `eco1`, sign-off `routing`, `drc` | met |
+| equivalence | the ECO equal to the patched RTL | patched netlist differs from 1.0's at exactly the 11 expected points; patched netlist equal to the patched RTL; ECO netlist equal to the patched netlist; sign-off `equiv` 6 of 6, `rtl` 6 of 6 | 815 outputs, 17,598 registers | own `eco-compare`, `eco-equiv`, `eco-equiv-final`; sign-off `equiv`, `rtl` | met |
+| bench | every run passes | 16 of 16, the discard segments included | 16 of 16 | sign-off `bench` | met |
+| coverage | 90% of lines and branches | 99.82% of lines, 97.46% of branches | 99.82%, 97.46% | sign-off `coverage` | met |
+| mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 (the two survivors of 1.0) | 29 of 30, 19 of 20 | sign-off `mutants` | met |
+| review faults | each planted rule fails its run | 3 of 8 in the whole run (the copies lacked the patched cases); 8 of 8 with `needs` in a run of that check alone | 8 of 8 | sign-off `faults` | not met in a whole run |
 
 ## Release 1.0: targets and results
 
@@ -132,7 +134,7 @@ ECO stage. Closed for release 1.0: the GDS is reproducible (run 009), its
 manifest is written again, and run record 008's sentence on the GDS is
 corrected.
 
-Open: release 1.1's sign-off run of run 010, and with it release 1.1's sign-off and tag.
+Open: release 1.1's sign-off: a whole run of signoff/ccv_eco1.toml with the `needs` fix, which would take about two and a half hours, and then the release run and tag of 1.1.
 
 Weaknesses found and not closed:
 
@@ -211,8 +213,11 @@ signoff/ccv_eco1.toml --only lock,design,bench`), the comparison of the
 patched synthesized netlist with 1.0's, and the whole ECO stage on the
 routed level through its incremental detailed route, with its gate. The
 ECO's later stages, views and own checks run only in `make signoff`.
-A clean checkout of cfb6609, the last commit that changes anything that CI
-runs, passed `.ci/run` with an empty HOME in 27 minutes on 8 threads.
+A clean checkout of cfb6609 passed `.ci/run` with an empty HOME in 27
+minutes on 8 threads. The only later change that CI reads is the `needs`
+entries of signoff/ccv_eco1.toml, with which `signoff run
+signoff/ccv_eco1.toml --only lock,design,bench` passed again (a whole CI run
+was not repeated).
 
 `make signoff` rebuilds both releases from a clean checkout: 1.0's level to
 GDS and its hand-off views, release 1.1's ECO on 1.0's final database with
@@ -222,7 +227,7 @@ an hour after 1.0's. Release 1.0 is held to its figures in runs/signoff.csv;
 1.1's run records its own there (`ECO_SIGNOFF_FLAGS`, `--record` by
 default). In run 010 the two levels took 26 minutes to both
 hand-offs and all own checks at 8 threads (the ECO stage 5 minutes of it),
-and each sign-off about two and a half hours at 8 threads (1.0's 2 hours 20 minutes, most of it in the per-port timing audit). `make handoff RUN=NAME` writes 1.0's hand-off in
+and each sign-off about two and a half hours at 8 threads, most of it in the per-port timing audit. `make handoff RUN=NAME` writes 1.0's hand-off in
 build/ccv/handoff and `make eco-handoff RUN=NAME` 1.1's in
 build/ccv_eco1/handoff: the GDS, the LEF abstract, the Liberty of each corner
 (each written in a session of its own), the scan-inserted netlist, the SPEF
