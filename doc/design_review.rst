@@ -12,10 +12,11 @@ changes, after the first fixes. E1 to E4 came from a review of the release
 The last column names the run in which that coverage last ran: run 008, the
 whole sign-off of commit 30e5aba from a clean checkout on 2026-12-24 (SIGNOFF
 PASS), with the own checks of ``make signoff`` and the slot-protocol model
-check that its record lists. E1 to E4 were covered first by run 010: its own
-checks on the ECO's database, netlist and chain order, and its sign-off of
-the ECO, whose bench, frozen and slack checks passed while the whole run
-failed on the review faults alone.
+check that its record lists. E1 to E4 were covered first by run 010, whose
+sign-off of the ECO failed on the review faults alone, and last by run 011,
+the whole ``make signoff`` of commit 7e3076d from a clean checkout on
+2026-12-25: its own checks on the ECO's database, netlist and chain order,
+and its sign-off of the ECO with the release bars (SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +232,7 @@ failed on the review faults alone.
        ECO's patch.
      - the ECO's ``make signoff`` with every own check on the ECO's database,
        netlist and chain order; run record 010
-     - run 010 (own checks, bench, frozen, slack; its whole sign-off failed on faults)
+     - run 011 (own checks and the ECO's sign-off, SIGNOFF PASS); first run 010
    * - E2
      - The patch held the RTL and tests only. The reference model reads
        cull-mode bits 0 to 4, so discard cases expect survivors. The TAP-map
@@ -246,7 +247,7 @@ failed on the review faults alone.
        ``+test=special_values`` segment 1, ``+test=topologies`` segments 8
        to 12, ``+test=resets`` segments 6 to 11, ``+test=tap_bist`` segments
        6 and 7), ``make eco-handoff`` with its TAP map, chain check
-     - run 010 (own checks, bench, frozen, slack; its whole sign-off failed on faults)
+     - run 011 (own checks and the ECO's sign-off, SIGNOFF PASS); first run 010
    * - E3
      - Discard placed beside the other cull-mode rules is skipped by the
        needs-clip override, which keeps a needs-clip triangle whatever the
@@ -258,7 +259,7 @@ failed on the review faults alone.
      - patched bench, ``+test=special_values`` segment 1: each NaN,
        infinity, W = 0, W = -0, W < 0, guard-band and one-plane reject
        corner with discard set, clear and toggled
-     - run 010 (own checks, bench, frozen, slack; its whole sign-off failed on faults)
+     - run 011 (own checks and the ECO's sign-off, SIGNOFF PASS); first run 010
    * - E4
      - Only a decision-stage bit was planned. The cull-mode bits pass a
        three-stage delay line from a register that the next packet
@@ -272,7 +273,7 @@ failed on the review faults alone.
      - patched bench, ``+test=configs`` segment 4: a cull-mode packet with
        and without discard, another packet the next cycle, then a strip; the
        frozen check; hold at FF
-     - run 010 (own checks, bench, frozen, slack; its whole sign-off failed on faults)
+     - run 011 (own checks and the ECO's sign-off, SIGNOFF PASS); first run 010
 
 Each fix of R15 to R20 is also held against the RTL. A copy of the RTL with
 the rule taken out must fail the run that covers it, with the failure that the

@@ -10,7 +10,9 @@ the floorplan in Hillock-CCV specification.
 
 These notes cover releases 1.0 and 1.1. Release 1.0 (tag ``v1.0``) was
 signed off by run 008 with ``SIGNOFF PASS`` at ``ccv``, also under the
-release bars. Release 1.1 is a functional ECO on 1.0's layout, and section
+release bars. Release 1.1 (tag ``v1.1``) was signed off by run 011 with
+``SIGNOFF PASS`` at ``ccv_eco1`` under the release bars. It is a functional
+ECO on 1.0's layout, and section
 Release 1.1 below gives what changes for the chip. Every figure here comes
 from run 008 unless it says otherwise.
 
@@ -425,10 +427,11 @@ The chain order view differs, so the tester must take it from 1.1's
 hand-off. The outline, pins, M7 bands, supply grid, port budgets, clocks,
 resets and BIST procedure are those of 1.0.
 
-The figures in these notes are 1.0's. Run 010 measured 1.1's: the same
-slack (+29.0 ps setup at SS, +5.0 ps hold at FF), drop (2.10% VDD, 2.34%
-VSS) and port skew, and 94.01 mW at the workload. Release 1.1 is not yet
-signed off (run 010).
+The figures in these notes are 1.0's. Runs 010 and 011 measured 1.1's on
+the same layout: the same slack (+29.0 ps setup at SS, +5.0 ps hold at FF),
+drop (2.10% VDD, 2.34% VSS, and at most 2.20% with the bump array moved half
+a pitch) and port skew, and 94.01 mW at the workload. Release 1.1 is signed
+off by run 011; its views' checksums are in its manifest from that run.
 
 Weaknesses
 ----------

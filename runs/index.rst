@@ -132,8 +132,19 @@ Runs
      - no new overflow; 52 nets rerouted incrementally
      - 0
      - 21,560 (15,239.8 cells, 6,320 macros)
+   * - release 1.1 sign-off and release run (run 011)
+     - 7e3076d
+     - both levels rebuilt byte for byte as run 010, every own check passed; ccv and ccv_eco1 SIGNOFF PASS with the release bars (faults 8 of 8, record 19 of 19 each)
+     - +29.0 (sign-off, SS)
+     - 0
+     - +5.0 (sign-off, FF)
+     - as run 010
+     - 0
+     - 21,560 (the same layout as run 010)
 
 runs/signoff.csv is generated: the sign-off command writes it with
-``--record``, which ``make signoff`` passes. It was committed unedited from
-run 005, and again from run 008, whose placement had moved the figures. A later whole run compares its main figures with it (within
-2%).
+``--record``, which ``make signoff`` passes for release 1.1 by default. It
+was committed unedited from run 005, again from run 008, whose placement had
+moved the figures, and from run 010, which added ``ccv_eco1``'s rows. A later
+whole run compares its main figures with it (within 2%); run 011 did so for
+both levels and left it unchanged.

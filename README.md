@@ -28,21 +28,34 @@ final DEF of the ECO by flow/ccv/eco1_picture.py (`make eco-picture`): the
 four new registers at the cull-mode copies, the discard term at the survive
 and flag registers, the IDCODE capture beside the TAP, and one hold buffer.
 
-**Status.** Release 1.0 is signed off (run 008, tag `v1.0`, and again in
-run 010 from the 1.1 tree). Release 1.1 is built, has passed every own check
-and 29 of the 30 sign-off checks that apply, but it is **not signed off**:
-its whole sign-off ended in SIGNOFF FAIL on `faults` alone.
+**Status.** Both releases are signed off. Release 1.1 is tag `v1.1`
+(commit 7e3076d), signed off by run 011 on 2026-12-25; release 1.0 is tag
+`v1.0`, signed off by run 008 and again by runs 010 and 011 from the 1.1
+tree.
 
-Release 1.1, the discard ECO, was built by run 010: `make signoff
-SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=7 RUN=010` from a clean
-checkout of commit ac542c4 on 2026-12-25. It rebuilt release 1.0 byte for
-byte, made 1.1 as an ECO on 1.0's final database (20 cells added, 52 nets
-rerouted, no 1.0 cell moved or removed, 0 router markers), wrote both
-hand-offs, and passed every own check of both releases: 1.1's on its own
-final database, netlist and chain order. Its two sign-off runs did not end
-(memory ran out where their peaks met, and then the session's shell was
-lost), so both sign-offs were started again on run 010's build with the
-same commands: `signoff run signoff/ccv_eco1.toml -j 8 --record` from 03:30 to 06:02 ended in **SIGNOFF FAIL**: 29 checks passed (frozen, equiv, rtl, bench, coverage, mutants, gatesim, slack, clocks, sdc, constrained, exceptions, ir, drc, lvs, routing and goals among them), four not applicable, and `faults` caught 3 of 8 (runs/010-signoff-excerpt-1.1.txt). The cause is in the configuration, not the design: the project is over 3 GB, so the fault copies left out built files over 1 MB, among them the patched tree's review_cases.exp (1.9 MB), so the covering run failed in the clean copy too. Each fault now names that file under `needs`, and `signoff run signoff/ccv_eco1.toml --only faults` on a build identical to run 010's (the same ECO DEF byte for byte) then passed 8 of 8. No whole run with that fix has been made, so release 1.1 is not signed off and has no tag.
+Run 011 (runs/011-release-1.1-signoff.rst) took commit 7e3076d from a clean
+checkout with an empty build folder through one `make signoff
+SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=7 RUN=011
+SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release` in 198 minutes. It
+rebuilt both levels, whose final DEFs and hand-off views are byte for byte
+run 010's, passed every own check of both releases (1.1's on its own final
+database, netlist and chain order), and ran the two sign-offs side by side
+with the release bars on:
+
+- `signoff run signoff/ccv_eco1.toml -j 7 --release`: **SIGNOFF PASS** at
+  `ccv_eco1`, 31 checks passed, three not applicable (antenna, rebuilt,
+  levels); frozen 5 of 5 with 20 cells added and 52 nets rerouted, faults 8
+  of 8, record 19 of 19 against the figures that run 010 recorded
+  (runs/011-signoff-excerpt-1.1.txt).
+- `signoff run signoff/ccv.toml -j 7 --release`: **SIGNOFF PASS** at `ccv`,
+  30 checks passed, four not applicable, record 19 of 19 against run 008's
+  figures (runs/011-signoff-excerpt-1.0.txt).
+
+Release 1.1's manifest is runs/011-handoff-manifest-1.1.txt. Run 010 had
+built the same layout first; its whole sign-off of 1.1 failed on `faults`
+alone (3 of 8: the sign-off's copies of a project over 3 GB lacked the
+patched tree's generated cases), which each fault's `needs` entry fixed
+before run 011.
 
 Release 1.0 is tag `v1.0`, commit 6db8a5f, signed off by run 008 on
 2026-12-24 and held to the release bars there (runs/008-release-excerpt.txt).
@@ -50,12 +63,14 @@ Its GDS is now written with zero header dates, so that a rebuild gives the
 same bytes: run 009 rebuilt 1.0 from a clean checkout, every view but the GDS
 had run 008's SHA-256, and the GDS's records equal run 008's apart from
 those dates. runs/009-handoff-manifest.txt is release 1.0's manifest from
-then on, and run 010 reproduced it for every view. Run 010 signed release 1.0 off again from the 1.1 tree: `signoff run signoff/ccv.toml -j 8` on its build ended in **SIGNOFF PASS** at `ccv` (30 checks passed, four not applicable, `record` 19 of 19 against runs/signoff.csv, faults 8 of 8; runs/010-signoff-excerpt-1.0.txt).
+then on, and runs 010 and 011 reproduced it for every view. Run 010 signed release 1.0 off again from the 1.1 tree: `signoff run signoff/ccv.toml -j 8` on its build ended in **SIGNOFF PASS** at `ccv` (30 checks passed, four not applicable, `record` 19 of 19 against runs/signoff.csv, faults 8 of 8; runs/010-signoff-excerpt-1.0.txt).
 
 ## Release 1.1: targets and results
 
 Every figure comes from run 010 (runs/010-release-1.1-eco.rst), on the ECO's
-final database, unless the row says otherwise. "Sign-off" names an item of
+final database, unless the row says otherwise. Run 011 rebuilt that layout
+byte for byte, passed the same own checks on it, and its sign-off, with the
+release bars, held each recorded figure equal to run 010's. "Sign-off" names an item of
 `signoff run signoff/ccv_eco1.toml`, "own" one of the project's checks in
 `make signoff`, and "flow" a report of the ECO stage.
 
@@ -67,7 +82,7 @@ final database, unless the row says otherwise. "Sign-off" names an item of
 | port budgets | 285 / 390 / 320 / 355 ps, test ports 40% of TCK | output setup +96.6 ps at SS, output hold +42.6 ps at FF | output setup +98.1 ps at SS, output hold +42.7 ps at FF | sign-off `slack`, `sdc` | met |
 | constraints | nothing unconstrained, every exception with a reason | 0 unconstrained endpoints in four modes; 18 exceptions over 5,208 endpoints | 18 exceptions over 5,204 endpoints | sign-off `constrained`, `exceptions` | met |
 | clock at the ports | port registers within the skew window | 15.6 ps from the mean at SS (limit 35.45); clock-pin slew 27.7 ps at TT; own check 15.0 ps at SS (limit 30) | 15.6 ps | sign-off `clocks`; own clock check | met |
-| static IR drop | 2.4% at the workload | 2.10% VDD, 2.34% VSS | 2.10% VDD, 2.34% VSS | sign-off `ir` | met |
+| static IR drop | 2.4% at the workload | 2.10% VDD, 2.34% VSS; array moved 25 um in x, y, both: at most 2.20% (run 011's record) | 2.10% VDD, 2.34% VSS | sign-off `ir` | met |
 | power | estimate | 94.01 mW at the workload, `func`, TT | 94.00 mW | sign-off `power` | measured |
 | strip, new vertices, survivors | 950 per kcycle each | 1,000 / 951 / 1,000 | 1,000 / 951 / 1,000 | sign-off `goals` | met |
 | die area | at most 33,308 um2 | 33,307.7 um2 | 33,307.7 um2 | sign-off `goals` | met |
@@ -86,13 +101,14 @@ final database, unless the row says otherwise. "Sign-off" names an item of
 | bench | every run passes | 16 of 16, the discard segments included | 16 of 16 | sign-off `bench` | met |
 | coverage | 90% of lines and branches | 99.82% of lines, 97.46% of branches | 99.82%, 97.46% | sign-off `coverage` | met |
 | mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 (the two survivors of 1.0) | 29 of 30, 19 of 20 | sign-off `mutants` | met |
-| review faults | each planted rule fails its run | 3 of 8 in the whole run (the copies lacked the patched cases); 8 of 8 with `needs` in a run of that check alone | 8 of 8 | sign-off `faults` | not met in a whole run |
+| review faults | each planted rule fails its run | 8 of 8 in run 011's whole run (run 010's caught 3 of 8: its copies lacked the patched cases) | 8 of 8 | sign-off `faults` | met |
 
 ## Release 1.0: targets and results
 
-These are run 008's figures, as release 1.0 was signed off. Run 010 rebuilt
-1.0 from the same tree as 1.1, byte for byte the same layout, and signed it
-off again with its figures held to runs/signoff.csv (record 19 of 19, every figure equal to run 008's).
+These are run 008's figures, as release 1.0 was signed off. Runs 010 and
+011 rebuilt 1.0 from the same tree as 1.1, byte for byte the same layout,
+and signed it off again with its figures held to runs/signoff.csv (record
+19 of 19, every figure equal to run 008's; run 011 with the release bars).
 
 | target | limit | run 008 | source | state |
 |---|---|---|---|---|
@@ -122,7 +138,12 @@ off again with its figures held to runs/signoff.csv (record 19 of 19, every figu
 
 ## Closed and open
 
-Closed for release 1.1 in run 010: the change specified in both releases'
+Closed for release 1.1 in run 011: its sign-off (SIGNOFF PASS at
+`ccv_eco1` with the release bars, from one `make signoff` on a clean
+checkout, with 1.0's SIGNOFF PASS from the same tree), its tag `v1.1`, its
+manifest from the release run (runs/011-handoff-manifest-1.1.txt), and the
+drop with the bump array moved on its layout. Closed for release 1.1 in run
+010: the change specified in both releases'
 documents; the patches (RTL, bench with discard cases, model and cases, own
 checks); the synthesis of the patched RTL and its comparison with 1.0's
 netlist; the ECO stage with its stitches, hold repair and incremental route;
@@ -134,7 +155,7 @@ ECO stage. Closed for release 1.0: the GDS is reproducible (run 009), its
 manifest is written again, and run record 008's sentence on the GDS is
 corrected.
 
-Open: release 1.1's sign-off: a whole run of signoff/ccv_eco1.toml with the `needs` fix, which would take about two and a half hours, and then the release run and tag of 1.1.
+Open: nothing of either release's targets. The weaknesses below stand.
 
 Weaknesses found and not closed:
 
@@ -191,8 +212,13 @@ Release 1.1 adds these:
   61.8% on 1.0's placed database).
 - The two sign-offs of run 010's `make signoff` were lost (memory where
   their peaks met, then the session's shell), and were run again on the same
-  build with the same commands; `make signoff` now waits 45 minutes between
-  them, which no whole run has used yet.
+  build with the same commands. `make signoff` now waits 45 minutes between
+  them, and run 011 ended both with it, but the stagger does not keep their
+  memory apart: where 1.0's timing audit met 1.1's parallel checks, 46 of
+  47 GB were in use and 8 GB went to the swap files added for the run. On
+  this machine without swap, the two runs side by side can still be ended
+  for memory; fewer threads for the second run or a longer stagger would
+  lower the peak, and neither was tried.
 
 ## Use
 
@@ -222,12 +248,15 @@ was not repeated).
 `make signoff` rebuilds both releases from a clean checkout: 1.0's level to
 GDS and its hand-off views, release 1.1's ECO on 1.0's final database with
 its own views, the own checks of each, held to signoff/pending under their
-own keys (1.1's as `eco1_NAME`), and then the two sign-off runs, 1.1's half
-an hour after 1.0's. Release 1.0 is held to its figures in runs/signoff.csv;
-1.1's run records its own there (`ECO_SIGNOFF_FLAGS`, `--record` by
-default). In run 010 the two levels took 26 minutes to both
-hand-offs and all own checks at 8 threads (the ECO stage 5 minutes of it),
-and each sign-off about two and a half hours at 8 threads, most of it in the per-port timing audit. `make handoff RUN=NAME` writes 1.0's hand-off in
+own keys (1.1's as `eco1_NAME`), and then the two sign-off runs, 1.1's 45
+minutes after 1.0's (`SIGNOFF_STAGGER`). Release 1.0 is held to its figures
+in runs/signoff.csv; 1.1's run records its own there by default
+(`ECO_SIGNOFF_FLAGS`, `--record`), which run 010 did. A release run passes
+`SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`, which holds both to
+the file and to the release bars (run 011). In run 011 the two levels took
+22 minutes to both hand-offs and all own checks at 8 threads, each
+sign-off a little over two hours at 7 threads, most of it in the per-port
+timing audit, and the whole `make signoff` 198 minutes. `make handoff RUN=NAME` writes 1.0's hand-off in
 build/ccv/handoff and `make eco-handoff RUN=NAME` 1.1's in
 build/ccv_eco1/handoff: the GDS, the LEF abstract, the Liberty of each corner
 (each written in a session of its own), the scan-inserted netlist, the SPEF
