@@ -1,6 +1,7 @@
 # Holds a ccv database to the cell-mix targets of the specification: SLVT cells under 28% of the
 # standard cells, and hold buffers under 7% of the cell area. Run in the router from the project
-# root with CHECK_DB naming the .odb. Hold buffers are the cells that hold repair names hold*.
+# root with CHECK_DB naming the .odb. Hold buffers are the cells that hold repair names hold*, and
+# those that the release 1.1 ECO stage adds for hold (eco1_hold*).
 # Prints one line a target and exits 1 if either is missed.
 
 set slvt_limit 28.0
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
         incr slvt
     }
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [string match eco1_hold* [$inst getName]]} {
         incr hold_count
         set hold_area [expr {$hold_area + $size}]
     }
