@@ -137,4 +137,5 @@ Not run or unchecked
 - The DRC of sign-off judges sampled windows (72 of 357), as in every run;
   no other draw was run on 1.1's layout.
 - The weaknesses listed in the README stand: among them the ECO's hold
-  buffer, not counted by the cell-mix check, and the second mutant draw.
+  buffer, not counted by the cell-mix check of commit 7e3076d (counted from
+  commit 7b2f4bc on), and the second mutant draw.

@@ -90,7 +90,7 @@ release bars, held each recorded figure equal to run 010's. "Sign-off" names an 
 | cells added | at most 31 (19 of the change, 12 hold buffers) | 20 | not applicable | sign-off `frozen`, `goals` | met |
 | nets rerouted | at most 80 | 52 | not applicable | sign-off `frozen`, `goals` | met |
 | SLVT share | under 28% of cells | 14.22% (14,580 of 102,561) | 14.22% | own `cell_mix` | met |
-| hold buffers | under 7% of cell area | 2.32% (4,517 buffers; the ECO's one buffer is not named as one and is not counted) | 2.32% | own `cell_mix` | met |
+| hold buffers | under 7% of cell area | 2.32% (4,517 buffers in runs 010 and 011, whose check did not count the ECO's one buffer; 4,518 with the check of commit 7b2f4bc on the same layout) | 2.32% | own `cell_mix` | met |
 | starting utilization | 62% | 61.7%, read on the final database | 61.8% on the placed database | own floorplan check | met |
 | pins | 1.0's | 0 pins off flow/ccv/pins.txt; LEF size and 1,142 pins equal 1.0's | 1,140 signal pins from the file | own floorplan check, `eco-lef-pins` | met |
 | M7 blockage | bands over the macros | 33.0% of M7 tracks in 53 bands | 33.0% | own floorplan check | met |
@@ -196,8 +196,10 @@ Release 1.1 adds these:
 - The proofs against the RTL in mode replace end without an answer (not with
   a counterexample) on 1.0's netlist and on a netlist with a third changed
   IDCODE bit, so their bad inputs are failures by time-out.
-- The ECO's hold buffer is named `eco1_hold_*`, which the cell-mix check
-  does not count as a hold buffer (one BUFx2).
+- The cell-mix check of the released tree (v1.1) did not count the ECO's
+  hold buffer, named `eco1_hold_*` (one BUFx2). The check counts it from
+  commit 7b2f4bc on (4,518 buffers, 2.32%, read on the development build, whose
+  ECO DEF is run 011's); no whole `make signoff` has run with it.
 - Another draw of the mutants (`--seed 2`) on the patched RTL caught 24 of
   30 (under the 85% bar), with nine survivors, all in 1.0's logic (tag
   lookup, retire, float compare, multiplier, delay lines, index queue, SRAM
