@@ -241,11 +241,8 @@ signoff/ccv_eco1.toml --only lock,design,bench`), the comparison of the
 patched synthesized netlist with 1.0's, and the whole ECO stage on the
 routed level through its incremental detailed route, with its gate. The
 ECO's later stages, views and own checks run only in `make signoff`.
-A clean checkout of cfb6609 passed `.ci/run` with an empty HOME in 27
-minutes on 8 threads. The only later change that CI reads is the `needs`
-entries of signoff/ccv_eco1.toml, with which `signoff run
-signoff/ccv_eco1.toml --only lock,design,bench` passed again (a whole CI run
-was not repeated).
+A clean checkout of c3eb289 passed `.ci/run` with an empty HOME in 24
+minutes on 8 threads; later commits change only the README.
 
 `make signoff` rebuilds both releases from a clean checkout: 1.0's level to
 GDS and its hand-off views, release 1.1's ECO on 1.0's final database with
