@@ -92,7 +92,7 @@ whose figures and worst paths are run 010's table's
 The two runs overlapped for 82 minutes. Where 1.0's timing audit met 1.1's
 parallel checks, memory use reached 46 GB with 8 GB in swap; the 45-minute
 stagger had not kept the peaks apart, since 1.0's mutants check ran for 37
-minutes. Both ended well inside the session: the whole ``make signoff``
+minutes. Both ended well inside six hours: the whole ``make signoff``
 took 198 minutes.
 
 Release 1.1 is signed off by this run. Its hand-off manifest from this run
