@@ -545,7 +545,11 @@ Update-DR. Registers shift least significant bit first.
 
 In release 1.0 the IDCODE is ``32'h1C5C_0001``.
 In release 1.1 the IDCODE is ``32'h2C5C_0001``.
-Only the version field differs, so that a tester can tell the two dies apart.
+In release 1.2 the IDCODE is ``32'h3C5C_0001``.
+Only the version field differs, so that a tester can tell the dies apart.
+From release 1.2 on, each version bit is captured from its own revision cell, a tie cell of
+the bit's value with a tie of the other value placed beside it, so that a metal-only change
+can step the version (release 1.3 moves one wire to read version 4).
 
 .. list-table::
    :header-rows: 1

@@ -70,6 +70,7 @@ class Config:
         self.clockwise_front = False
         self.zero_area_cull = True
         self.small_cull = False
+        self.discard = False
         self.samples = [(128, 128)]
         self.restart_enable = False
         self.restart_value = 0
@@ -92,6 +93,7 @@ class Config:
             self.clockwise_front = bool(field(2, 1))
             self.zero_area_cull = bool(field(3, 1))
             self.small_cull = bool(field(4, 1))
+            self.discard = bool(field(5, 1))
         elif kind == SAMPLE_PATTERN:
             count = field(64, 2) + 1
             self.samples = [(field(16 * s, 8), field(16 * s + 8, 8)) for s in range(count)]
@@ -256,6 +258,9 @@ class MappedVertex:
 
 def cull_triangle(corners, config):
     """Returns (survives, flags) for three mapped corners."""
+    if config.discard:
+        return False, 0
+
     if any(c.nan for c in corners):
         return False, 0
 

@@ -22,7 +22,7 @@ module ccv_tap (
   localparam logic [3:0]  IR_IDCODE  = 4'h1;
   localparam logic [3:0]  IR_SCAN    = 4'h8;
   localparam logic [3:0]  IR_BIST    = 4'h9;
-  localparam logic [31:0] IDCODE     = 32'h1C5C_0001;
+  localparam logic [31:0] IDCODE     = 32'h3C5C_0001;
   localparam logic [4:0]  NO_FAIL    = 5'd31;
 
   typedef enum logic [3:0] {
@@ -54,6 +54,14 @@ module ccv_tap (
   logic        status_pass;
   logic [4:0]  status_macro;
   logic [7:0]  bist_capture;
+  logic [3:0]  version;
+
+  // Version field, one revision cell a bit
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_version
+    ccv_revision_bit #(.VALUE(IDCODE[28 + bit_index])) u_revision (
+      .value(version[bit_index])
+    );
+  end
 
   // State transitions
   always_comb begin
@@ -144,7 +152,7 @@ module ccv_tap (
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE: dr_shift <= IDCODE;
+        IR_IDCODE: dr_shift <= {version, IDCODE[27:0]};
         IR_BIST:   dr_shift <= {24'd0, bist_capture};
         default:   dr_shift <= '0;
       endcase

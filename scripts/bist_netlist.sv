@@ -54,7 +54,7 @@ bind fakeram_256x128 bist_macro_activity #(.WORDS(256)) activity (
 module bist_netlist_tb;
 
   localparam logic [3:0]  IR_BIST   = 4'h9;
-  localparam logic [31:0] IDCODE    = 32'h1C5C_0001;
+  localparam logic [31:0] IDCODE    = 32'h3C5C_0001;
   localparam int          MAX_POLLS = 100;
 
   // Clocks

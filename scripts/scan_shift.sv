@@ -6,7 +6,7 @@ module scan_shift;
   localparam int CHAINS = 16;
   localparam realtime SHIFT_PERIOD = 4.0;
   localparam realtime TCK_PERIOD = 20.0;
-  localparam logic [31:0] IDCODE = 32'h1C5C_0001;
+  localparam logic [31:0] IDCODE = 32'h3C5C_0001;
   localparam logic [3:0] SCAN = 4'h8;
 
   logic clk = 1'b0;

@@ -6,9 +6,9 @@ Usage: tap_map.py [--rtl DIR] [--lanes N] [--netlist V] [--doc DIR] (-o MAP | --
 The map is read from the TAP's localparams and registers, the BIST controller and the macro
 wrappers' fail-bit connections. Anything there that the reader does not know stops it. With
 --doc, the instructions, register lengths, IDCODE and BIST bits must match the interface
-document, and each macro's number the formula of the specification's memory table. With
---netlist, every macro instance of the netlist must have exactly one number. --check compares
-MAP with the map of the RTL instead of writing it.
+document (the IDCODE that it gives for this release), and each macro's number the formula of
+the specification's memory table. With --netlist, every macro instance of the netlist must
+have exactly one number. --check compares MAP with the map of the RTL instead of writing it.
 """
 
 import argparse
@@ -17,6 +17,9 @@ import sys
 from pathlib import Path
 
 MACRO_MASTERS = ("fakeregfile_64x64", "fakeram_256x128")
+
+# The interface document gives the IDCODE of every release, so the check picks this tree's
+RELEASE = "1.2"
 
 # Captured BIST bits by their RTL expression, in the interface document's words
 BIST_FIELDS = {
@@ -343,9 +346,9 @@ def check_documents(doc, tap, lanes, numbers, no_fail):
         problems.append("BYPASS differs from the interface document")
     for name in documented:
         problems.append(f"documented instruction {name} is not in the RTL")
-    match = re.search(r"IDCODE is ``32'h([0-9A-F_]+)``", section)
+    match = re.search(rf"release\s+{re.escape(RELEASE)}\s+the\s+IDCODE\s+is\s+``32'h([0-9A-F_]+)``", section)
     if not match or int(match.group(1).replace("_", ""), 16) != tap["idcode"]:
-        problems.append("IDCODE differs from the interface document")
+        problems.append(f"IDCODE differs from the interface document's release {RELEASE} IDCODE")
     if tap["idcode"] & 1 != 1:
         problems.append("IDCODE bit 0 must be 1")
     captured = {bits: text for bits, _, text in rst_table(section, "BIST bits")}

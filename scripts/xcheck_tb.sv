@@ -269,7 +269,7 @@ module xcheck_tb;
 
     repeat (IDLE_CYCLES) @(posedge clk);
     read_idcode();
-    if (idcode !== 32'h1C5C_0001) begin
+    if (idcode !== 32'h3C5C_0001) begin
       errors++;
       $display("xcheck: IDCODE reads %h", idcode);
     end

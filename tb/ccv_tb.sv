@@ -1,6 +1,11 @@
 // Self-checking top-level testbench of ccv
 `timescale 1ns / 1ps
 
+// Case folder, relative to where the simulator runs
+`ifndef CCV_CASES
+`define CCV_CASES "tests/cases/"
+`endif
+
 module ccv_tb;
 
   // Specification figures
@@ -14,7 +19,7 @@ module ccv_tb;
   localparam int HELD_SURVIVORS = 4;
   localparam int LANE_ENTRIES = 16;
   localparam int TRST_PS = 20000;
-  localparam logic [31:0] IDCODE = 32'h1C5C_0001;
+  localparam logic [31:0] IDCODE = 32'h3C5C_0001;
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_SCAN = 4'h8;
   localparam logic [3:0] IR_BIST = 4'h9;
@@ -23,6 +28,8 @@ module ccv_tb;
   localparam int LANES = 1;
   localparam logic [4:0] FIRST_CULL_RECORD = 5'd0;
   localparam logic [4:0] FIRST_QUEUE_MACRO = 5'(3 * LANES + 12);
+  localparam logic [3:0] PACKET_CULL_MODE = 4'd2;
+  localparam int DISCARD_BIT = 5;
 
   // Bench limits
   localparam int COMMANDS = 16384;
@@ -30,6 +37,7 @@ module ccv_tb;
   localparam int TABLE_SIZE = 4096;
   localparam int FETCH_DEPTH = 128;
   localparam int QUIET_CYCLES = 64;
+  localparam int MISSING_CYCLES = 1000;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int BIST_POLLS = 200;
   localparam int HOLD_CYCLES = 32;
@@ -216,6 +224,8 @@ module ccv_tb;
   int segment_transfers = 0;
   bit scramble = 0;
   bit driver_valid = 0;
+  bit discard_set = 0;
+  bit command_discard [COMMANDS];
   logic         driver_config = 0;
   logic [2:0]   driver_count = 0;
   logic [127:0] driver_data = 0;
@@ -274,11 +284,15 @@ module ccv_tb;
       driver_valid = 0;
       pause_cycles = 0;
       gap_cycles = 0;
+      discard_set = 0;
       if (driver_enable && first_access)
         driver_next();
     end else if (driver_enable) begin
       if (cmd_valid && cmd_ready) begin
         command_time[command_pointer] = cycle;
+        if (cmd_config && cmd_data[127:124] == PACKET_CULL_MODE)
+          discard_set = cmd_data[DISCARD_BIT];
+        command_discard[command_pointer] = discard_set;
         record = command_memory[command_pointer];
         if (record[152]) begin
           window_start_time = cycle;
@@ -528,6 +542,15 @@ module ccv_tb;
       if (tri_valid && !tri_offered) begin
         tri_offered = 1;
         tri_appear = cycle;
+
+        // A triangle can only come from a command already taken. While discard
+        // is set, one that no survivor accounts for is a discarded triangle.
+        expected = expected_memory[expected_pointer];
+        command = int'(expected[791:776]);
+        if (expected[775:773] != KIND_TRIANGLE || command >= command_pointer)
+          fail($sformatf("tri_valid with no survivor due (discard %0s, %0d commands taken, next survivor %s)",
+                         discard_set ? "set" : "clear", command_pointer,
+                         expected[775:773] == KIND_TRIANGLE ? $sformatf("from command %0d", command) : "none"));
       end
       if (!tri_ready)
         segment_ready_low = 1;
@@ -549,6 +572,8 @@ module ccv_tb;
         end
 
         command = int'(expected[791:776]);
+        if (command_discard[command])
+          fail($sformatf("the expected file holds a survivor of command %0d, taken while discard was set", command));
         if (trace)
           $display("triangle %0d from command %0d sent at %0d, transferred at %0d (%0d edges), hit %b",
                    received, command, command_time[command], cycle, cycle - command_time[command], expected[772]);
@@ -598,32 +623,41 @@ module ccv_tb;
   // Behind a stalled tri port the block holds the survivor at the port, three
   // more survivors and LANE_ENTRIES entries after them. Until the commands
   // taken form one entry more than that, a held command waits on something
-  // that has room, which may last only while the pipeline settles.
+  // that has room, which may last only while the pipeline settles. With fewer
+  // survivors due before the segment ends the count runs from the last of
+  // them, and with none (discard) every entry taken can leave.
   int hold_run = 0;
   int hold_worst = 0;
   int holds_checked = 0;
+  int holds_unheld = 0;
 
   always @(posedge clk) begin
-    int last;
+    int due;
     int held;
     bit known;
     logic [799:0] survivor;
     known = 0;
     held = 0;
-    last = expected_pointer + HELD_SURVIVORS - 1;
     if (!scramble && rst_n && driver_enable && cmd_valid && !cmd_ready && !tri_ready &&
-        command_memory[command_pointer][157] && last < TRIANGLES) begin
+        command_memory[command_pointer][157]) begin
       known = 1;
-      for (int k = expected_pointer; k <= last; k++)
-        if (expected_memory[k][775:773] != KIND_TRIANGLE)
-          known = 0;
-      survivor = expected_memory[last];
-      held = entries_before[int'(survivor[791:776])] + int'(survivor[793:792]) + 1 + LANE_ENTRIES;
+      due = 0;
+      while (due < HELD_SURVIVORS && expected_pointer + due < TRIANGLES &&
+             expected_memory[expected_pointer + due][775:773] == KIND_TRIANGLE)
+        due++;
+      if (due == 0) begin
+        held = entries_before[command_pointer];
+      end else begin
+        survivor = expected_memory[expected_pointer + due - 1];
+        held = entries_before[int'(survivor[791:776])] + int'(survivor[793:792]) + 1 + LANE_ENTRIES;
+      end
     end
     if (known && entries_before[command_pointer] <= held) begin
       hold_run++;
       if (hold_run == 1)
         holds_checked++;
+      if (hold_run == 1 && due == 0)
+        holds_unheld++;
       if (hold_run > hold_worst)
         hold_worst = hold_run;
       if (hold_run > HOLD_CYCLES)
@@ -968,16 +1002,29 @@ module ccv_tb;
     driver_at_segment = 0;
   endtask
 
+  // A survivor still expected long after the segment's last command and
+  // vertex, with nothing on tri, was culled or lost (discard left set, say).
   task automatic drain();
     int quiet;
+    int missing;
     quiet = 0;
+    missing = 0;
     while (quiet < QUIET_CYCLES) begin
       @(posedge clk);
-      if (driver_at_segment && fetch_count == 0 && !tri_valid &&
-          expected_memory[expected_pointer][775:773] == KIND_SEGMENT)
-        quiet++;
-      else
+      if (driver_at_segment && fetch_count == 0 && !tri_valid) begin
+        if (expected_memory[expected_pointer][775:773] == KIND_SEGMENT) begin
+          quiet++;
+        end else begin
+          quiet = 0;
+          missing++;
+          if (missing > MISSING_CYCLES)
+            fail($sformatf("segment drained with survivors still expected, the next from command %0d",
+                           int'(expected_memory[expected_pointer][791:776])));
+        end
+      end else begin
         quiet = 0;
+        missing = 0;
+      end
     end
     if (int'(expected_memory[expected_pointer][791:776]) != segment_number)
       fail($sformatf("expected file out of step at segment %0d", segment_number));
@@ -1326,6 +1373,8 @@ module ccv_tb;
       expected_memory[k] = {24'b0, KIND_END, 773'b0};
     for (int k = 0; k < FETCH_DEPTH; k++)
       fetch_busy[k] = 0;
+    for (int k = 0; k < COMMANDS; k++)
+      command_discard[k] = 0;
 
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
@@ -1336,7 +1385,7 @@ module ccv_tb;
       clk_high_ps = int'(period_ns * 500.0);
       clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
     end
-    base = {"tests/cases/", test_name};
+    base = {`CCV_CASES, test_name};
     if (test_name != "bist_fault") begin
       $readmemh({base, ".cmd"}, command_memory);
       $readmemh({base, ".vtx"}, vertex_memory);
@@ -1390,7 +1439,8 @@ module ccv_tb;
       $display("hit triangles checked %0d, worst %0d edges, %0d behind a busy port", hit_checked, hit_worst,
                hit_queued);
     if (holds_checked > 0)
-      $display("cmd held behind tri with room %0d times, at most %0d cycles", holds_checked, hold_worst);
+      $display("cmd held behind tri with room %0d times (%0d with no survivor due), at most %0d cycles", holds_checked,
+               holds_unheld, hold_worst);
     $display("triangles %0d, misses %0d, cycles %0d", received, misses, cycle);
     report_figures();
     finished = 1;

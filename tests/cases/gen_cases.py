@@ -94,8 +94,9 @@ def scissor(x_min, y_min, x_max, y_max, enable=True):
     return data | int(enable) << 64 | model.SCISSOR << 124
 
 
-def cull_mode(back=False, front=False, clockwise=False, zero=True, small=False):
+def cull_mode(back=False, front=False, clockwise=False, zero=True, small=False, discard=False):
     data = int(back) | int(front) << 1 | int(clockwise) << 2 | int(zero) << 3 | int(small) << 4
+    data |= int(discard) << 5
     return data | model.CULL_MODE << 124
 
 
@@ -546,6 +547,62 @@ def topologies():
         strips += alternating_strip(case, corners, 2) + [R]
     case.beats(strips, sizes=(1, 2, 3, 4))
     case.end_segment(DRAIN)
+
+    # raster setup stalled while discard is set, first with no survivor held,
+    # then with survivors ahead of the discarded entries and after them
+    case.packet(cull_mode(zero=False, discard=True))
+    case.packet(topology(model.STRIP))
+    case.start_hits()
+    case.hold_triangles(400)
+    strips = []
+    for _ in range(16):
+        strips += [rng.choice(corners) for _ in range(rng.randrange(3, 9))] + [R]
+    case.beats(strips, sizes=(1, 2, 3, 4))
+    case.end_segment(DRAIN)
+
+    case.packet(cull_mode(zero=False))
+    case.packet(topology(model.LIST))
+    case.start_hits()
+    case.hold_triangles(400)
+    case.beats(sum((rng.sample(corners, 3) for _ in range(6)), []))
+    case.packet(cull_mode(zero=False, discard=True))
+    case.beats(sum((rng.sample(corners, 3) for _ in range(40)), []) + [R] + corners[:2] + [R])
+    case.packet(cull_mode(zero=False))
+    case.beats(sum((rng.sample(corners, 3) for _ in range(12)), []))
+    case.end_segment(DRAIN)
+
+    # mark-only entries, restarts and fans while discarding. Every vertex is
+    # taken by a list first, so that it holds a ring slot and not only an anchor.
+    case.profile(OUT_OF_ORDER)
+    case.packet(cull_mode(back=True, zero=True, discard=True))
+    case.packet(topology(model.LIST))
+    released = [case.inside(i) for i in case.fresh_indices(40)]
+    case.beats(released, sizes=(1, 2, 3, 4))
+    for kind in (model.LIST, model.STRIP, model.FAN):
+        case.packet(topology(kind))
+        a, b, c, d, e = rng.sample(released, 5)
+        case.beats([a, R, b, c, R, R, d, R, a, b, c, d, e, R, a, b, R, e], sizes=(1, 2, 3, 4))
+        case.beats(random_stream(case, released, 60, restart_rate=0.15), sizes=(1, 2, 3, 4))
+    case.packet(topology(model.FAN))
+    fans = rng.sample(released, 30) + [R]
+    for _ in range(10):
+        fans += rng.sample(released, 3) + [R]
+    case.beats(fans, sizes=(1, 2, 3, 4))
+    case.packet(topology(model.LIST))
+    case.end_segment(DRAIN)
+
+    # the same slots hit with discard off, held to the hit bound, then enough
+    # misses to reuse every slot
+    case.profile(FULL_RATE)
+    case.packet(cull_mode(zero=False))
+    case.packet(topology(model.LIST))
+    case.start_hits()
+    case.beats(sum((rng.sample(released, 3) for _ in range(30)), []))
+    case.end_segment(DRAIN)
+    case.packet(topology(model.FAN))
+    case.beats([case.inside(i) for i in case.fresh_indices(90)] + [R] + rng.sample(released, 6) + [R])
+    case.packet(topology(model.LIST))
+    case.end_segment(DRAIN)
     return case
 
 
@@ -628,6 +685,45 @@ def configs():
             case.beat([base] + others)
         case.packet(cull_mode(back=False, zero=False, small=False))
         case.beat([rng.choice(small_pool) for _ in range(3)])
+    case.end_segment(DRAIN)
+
+    # discard between consecutive triangles of one strip, back to back and with gaps
+    case.packet(viewport(480.0, 270.0, 480.0, 270.0))
+    case.packet(scissor(0, 0, 0, 0, False))
+    case.packet(sample_pattern([(128, 128)]))
+    case.packet(restart_index(RESTART))
+    for profile in (FULL_RATE, RANDOM_STALLS):
+        case.profile(profile)
+        case.packet(cull_mode(zero=False))
+        case.packet(topology(model.STRIP))
+        stream = [rng.choice(pool) for _ in range(50)]
+        case.beat(stream[:2])
+        for index in stream[2:]:
+            case.beat([index])
+            case.packet(cull_mode(back=rng.random() < 0.25, clockwise=rng.random() < 0.5, zero=False,
+                                  discard=rng.random() < 0.5))
+    case.end_segment(DRAIN)
+
+    # a cull-mode packet followed in the next cycle by another packet, then a strip
+    case.profile(FULL_RATE)
+    followers = (
+        scissor(-10, -10, 1000, 600),
+        sample_pattern([(64, 192), (192, 64)]),
+        rng.getrandbits(124) | 9 << 124,
+        restart_index(RESTART),
+        topology(model.STRIP),
+        viewport(480.0, 270.0, 480.0, 270.0),
+        cull_mode(zero=False),
+        cull_mode(zero=False, discard=True),
+        scissor(0, 0, 960, 540),
+    )
+    for follower in followers:
+        for discard in (True, False):
+            case.packet(topology(model.STRIP))
+            case.packet(cull_mode(zero=False, discard=discard))
+            case.packet(follower)
+            case.beats([rng.choice(pool) for _ in range(10)])
+    case.packet(cull_mode(zero=False))
     case.end_segment(DRAIN)
     return case
 
@@ -969,6 +1065,23 @@ def special_values():
             for vertex in vertices:
                 case.beats([vertex] + rng.sample(normal, 2))
     case.end_segment(DRAIN)
+
+    # discard ahead of every other rule: each special corner and each trivial
+    # reject with discard set, without it, and with discard toggled per triangle
+    hard = special + outside
+    screen_viewport(case)
+    case.packet(topology(model.LIST))
+    for discard in (True, False):
+        case.packet(cull_mode(back=False, zero=True, discard=discard))
+        for vertex in hard:
+            case.beat([vertex] + rng.sample(normal, 2))
+    for vertex in hard:
+        a, b = rng.sample(normal, 2)
+        case.packet(cull_mode(back=False, zero=True, discard=True))
+        case.beat([a, vertex, b])
+        case.packet(cull_mode(back=False, zero=True))
+        case.beat([a, b, vertex])
+    case.end_segment(DRAIN)
     return case
 
 
@@ -994,6 +1107,19 @@ def resets():
         common_setup(case)
         traffic(case, pool, 400)
         case.end_segment(action)
+
+    # resets with discard set. The segment after each sends no cull-mode
+    # packet, because discard must read 0 once the reset ends.
+    for action in (RESET_MID, RESET_AFTER, BOTH_AFTER):
+        screen_viewport(case)
+        case.packet(cull_mode(back=True, zero=True, discard=True))
+        case.packet(restart_index(RESTART))
+        traffic(case, pool, 150)
+        case.end_segment(action)
+        screen_viewport(case)
+        case.packet(restart_index(RESTART))
+        traffic(case, pool, 150)
+        case.end_segment(DRAIN)
     return case
 
 
@@ -1014,6 +1140,15 @@ def tap_bist():
     case.beats(strip[3:] + [RESTART], sizes=(1,))
     case.end_segment(BIST_FINISH)
     traffic(case, pool, 200)
+    case.end_segment(DRAIN)
+
+    # BIST with discard set, which it keeps
+    case.packet(cull_mode(back=True, zero=True, discard=True))
+    traffic(case, pool, 150)
+    case.end_segment(BIST_AFTER)
+    traffic(case, pool, 150)
+    case.packet(cull_mode(back=True, zero=True))
+    traffic(case, pool, 150)
     case.end_segment(DRAIN)
     return case
 

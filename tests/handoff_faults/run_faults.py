@@ -82,6 +82,18 @@ def main():
                                "--doc", options.doc, "-o", str(out / "rtl_code_map.txt")],
                   r"BIST code A in the RTL, 9 in the document"))
 
+    # RTL that still carries release 1.1's IDCODE
+    old_rtl = out / "rtl_idcode"
+    shutil.copytree(options.rtl, old_rtl)
+    old_tap = old_rtl / "ccv_tap.sv"
+    old_text = old_tap.read_text()
+    if "IDCODE     = 32'h3C5C_0001;" not in old_text:
+        raise SystemExit("FAIL faults: ccv_tap.sv lacks the IDCODE that the bad copy changes")
+    old_tap.write_text(old_text.replace("IDCODE     = 32'h3C5C_0001;", "IDCODE     = 32'h2C5C_0001;"))
+    cases.append(("rtl_idcode", [sys.executable, str(SCRIPTS / "tap_map.py"), "--rtl", str(old_rtl),
+                                 "--doc", options.doc, "-o", str(out / "rtl_idcode_map.txt")],
+                  r"IDCODE differs from the interface document's release 1\.2 IDCODE"))
+
     failed = False
     for name, command, expected in cases:
         status, output = run(command, out / f"{name}.log")
