@@ -58,6 +58,11 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # The RTL's own clock gates stay, also those whose enable is constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Both ties of every revision bit stay, with their nets, so that the version is captured from the
+# tie's net and not from a constant.
+set_dont_touch [get_cells -hierarchical {*u_revision*u_high *u_revision*u_low}]
+set_dont_touch [get_nets -hierarchical {*u_revision*high *u_revision*low}]
+
 set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
 synthesize {*}$env(SYNTH_OPTIONS)
 
