@@ -77,6 +77,7 @@ proc open_corners {database {corners {}}} {
     read_corner_libraries $corners
     define_mode_scenes
     source $::platform/setRC.tcl
+    keep_fixed_cells
     run_hook setup
 }
 

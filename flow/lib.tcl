@@ -54,11 +54,63 @@ proc open_stage {database} {
     read_db $database
     read_libraries SS
     read_constraints
+    keep_fixed_cells
     run_hook setup
 }
 
 proc save_stage {} {
+    count_spares
     write_db $::stage_dir/$::design.odb
+}
+
+# Spare cells of the database
+proc spare_cells_now {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set inst
+    }
+}
+
+# Spare gates with their tie nets, and the revision ties with both their nets, are dont_touch by
+# name in every stage, since a Verilog netlist carries no such mark. Spare flops stay free, because
+# a dont_touch flop stops the tree builder. Their clock pins are tied, so they join no tree.
+proc keep_fixed_cells {} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {([string match spare_* $name] && ![string match SDF* [[$inst getMaster] getName]])
+            || [string match *u_revision.u_* $name]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[string match spare_*_low $name] || [string match *u_revision.high $name]
+            || [string match *u_revision.low $name]} {
+            $net setDoNotTouch 1
+        }
+    }
+    puts "keep: $kept spare gates and revision ties dont_touch"
+}
+
+# Spares after each stage from placement on, against the count that placement made
+proc count_spares {} {
+    set plan $::build/place/spares/count.txt
+    set count [llength [spare_cells_now]]
+    set file [open $::reports/spares.txt w]
+    puts $file "spares: $count cells"
+    close $file
+    puts "spares: $count cells after $::stage"
+    if {$::stage ni {floorplan pdn} && [file exists $plan]} {
+        set file [open $plan]
+        lassign [gets $file] clusters expected
+        close $file
+        if {$count != $expected} {
+            error "spares: $count cells after $::stage, where placement made $expected in $clusters clusters"
+        }
+    }
 }
 
 proc report_timing_summary {name} {

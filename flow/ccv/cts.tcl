@@ -32,6 +32,7 @@ proc macro_pin_side {iterm} {
 set gate_places {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {[string match spare_* [$gate getName]]} continue
     set output [$gate findITerm GCLK]
     set sinks [lsearch -all -inline -not [[$output getNet] getITerms] $output]
     if {![llength $sinks]} continue

@@ -6,6 +6,7 @@ read_libraries SS
 read_verilog $::env(FLOW_INPUT)
 link_design $design
 read_constraints
+keep_fixed_cells
 run_hook setup
 
 set block [ord::get_db_block]

@@ -41,6 +41,27 @@ if {[file exists flow/scan/stitch.tcl]} {
 }
 run_hook place
 
+# Each revision bit's unused tie goes beside the tie in use, since global placement leaves a cell
+# without loads wherever density puts it
+set revision_ties [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*u_revision)\.u_(high|low)$} [$inst getName] -> bit value]} {
+        dict set revision_ties $bit $value $inst
+    }
+}
+dict for {bit ties} $revision_ties {
+    set high [dict get $ties high]
+    set low [dict get $ties low]
+    set high_loads [llength [[[$high findITerm H] getNet] getITerms]]
+    lassign [expr {$high_loads > 1 ? [list $high $low] : [list $low $high]}] used other
+    lassign [$used getLocation] x y
+    $other setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+}
+
+# Spare-cell clusters, after the stitch so that they join no chain, and before repair and legal
+# placement, which treat them as placed cells
+source flow/$design/spares.tcl
+
 # Slew, capacitance and fanout, a first setup repair, then legal places
 estimate_parasitics -placement
 repair_design

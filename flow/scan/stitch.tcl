@@ -95,6 +95,45 @@ set untangle 12.0
 set longest 15.0
 set strips [scan_order_chains $elements $blocks $chains $band_height $gap_width $untangle $longest]
 
+# Even flop counts. A synchronizer travels as one element of two flops, so strips of even element
+# counts can differ by more than one flop. A strip ends at the south edge beside the start of the
+# next one, so elements move across that boundary until the running count meets the even share.
+proc strip_flops {strip} {
+  set count 0
+  foreach element $strip {
+    incr count [llength [dict get $::members $element]]
+  }
+  return $count
+}
+set total_flops 0
+foreach strip $strips {
+  incr total_flops [strip_flops $strip]
+}
+set running 0
+for {set i 0} {$i < $chains - 1} {incr i} {
+  set goal [expr {($i + 1) * $total_flops / $chains}]
+  set current [lindex $strips $i]
+  set next [lindex $strips [expr {$i + 1}]]
+  set count [expr {$running + [strip_flops $current]}]
+  while {$count > $goal} {
+    set size [llength [dict get $members [lindex $current end]]]
+    if {$count - $size < $goal - 1} break
+    set next [linsert $next 0 [lindex $current end]]
+    set current [lrange $current 0 end-1]
+    incr count -$size
+  }
+  while {$count < $goal} {
+    set size [llength [dict get $members [lindex $next 0]]]
+    if {$count + $size > $goal + 1} break
+    lappend current [lindex $next 0]
+    set next [lrange $next 1 end]
+    incr count $size
+  }
+  lset strips $i $current
+  lset strips [expr {$i + 1}] $next
+  set running $count
+}
+
 # Strips are numbered west to east. Where the scan ports are placed already,
 # chain i takes the strip whose place matches that of scan_in[i].
 set ports {}
