@@ -49,14 +49,9 @@ endef
 PIN_FILE := flow/$(DESIGN)/pins.txt
 PINS := flow/pins.tcl $(wildcard $(PIN_FILE))
 
-# ECO_RELEASE (set by eco/eco.mk when it runs this Makefile in the patched tree) takes the level
-# from the ECO's database on: the stages up to the ECO are not defined then, so that nothing
-# can lay out the patched netlist afresh.
-ifeq ($(ECO_RELEASE),)
 $(eval $(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(SCAN_SWAP) $(PINS)))
 $(eval $(call stage,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
-$(eval $(call stage,place,$(BUILD)/pdn/$(DESIGN).odb,$(SCAN_STITCH)))
-endif
+$(eval $(call stage,place,$(BUILD)/pdn/$(DESIGN).odb,$(SCAN_STITCH) flow/$(DESIGN)/spares.tcl))
 
 # Static IR drop of the grid at the estimated peak load
 ir: $(BUILD)/ir/reports/ir.txt
@@ -82,10 +77,8 @@ ir-offsets: $(BUILD)/pdn/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/flow/early
 
-# Floorplan targets of the placed design and the flow's settings. An ECO's layout has no placement
-# stage of its own: it is checked on its final database, against the synthesized netlist that the
-# floorplan was made for (CHECK_NETLIST).
-CHECK_STAGE := $(if $(ECO_RELEASE),final,place)
+# Floorplan targets of the placed design and the flow's settings
+CHECK_STAGE := place
 CHECK_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 check: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 	CHECK_DB=$(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb CHECK_NETLIST=$(CHECK_NETLIST) \
@@ -111,7 +104,6 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 -include tools/checks.mk
 include tools/sims.mk
 -include ci.mk
-include eco/eco.mk
 
 # Protocol models of the slot protocol, outside CI
 .PHONY: model
@@ -159,8 +151,7 @@ handoff: gds views $(HANDOFF_SDC) $(TAP_MAP)
 	cp $(HANDOFF_SDC) $(TAP_MAP) $(HANDOFF)/
 	$(call check_sdc,$(HANDOFF)/$(DESIGN).v,$(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC))))
 	$(call check_tap_map,$(HANDOFF)/$(DESIGN).v,$(HANDOFF)/$(notdir $(TAP_MAP)))
-	python3 scripts/handoff_manifest.py --run '$(RUN)' $(if $(MANIFEST_REPO),--repo $(MANIFEST_REPO)) \
-	    $(if $(ECO_RELEASE),--release '$(ECO_RELEASE): the patched tree on the ECO database') $(HANDOFF)
+	python3 scripts/handoff_manifest.py --run '$(RUN)' $(if $(MANIFEST_REPO),--repo $(MANIFEST_REPO)) $(HANDOFF)
 
 # The hand-off SDC and TAP map of the final layout, then both checks on bad copies of their inputs
 check-handoff: $(HANDOFF_SDC) $(TAP_MAP)
@@ -177,24 +168,16 @@ check-picture: picture
 	python3 tests/picture_faults/run_faults.py --def $(BUILD)/final/$(DESIGN).def \
 	    --outline $(BUILD)/floorplan/reports/outline.txt --platform $(PLATFORM_DIR) --out $(BUILD)/picture_faults
 
-# Whole sign-off of both releases from a clean checkout: the ccv level to GDS with its views and
-# the release 1.1 ECO on its final database, the project's own checks of each, held to
-# signoff/pending under their own keys, and then the two sign-off runs side by side. Release 1.0
-# is held to its figures in runs/signoff.csv; the ECO's run records its own there
-# (ECO_SIGNOFF_FLAGS). A release run passes --release in both.
+# Whole sign-off from a clean checkout: the ccv level to GDS with its views and hand-off, the
+# project's own checks, each held to signoff/pending under its own key, then one sign-off run. Its
+# figures are held to runs/signoff.csv; a release run passes --release, and a run that records the
+# figures anew passes --record.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= --record
-
-# The second run starts once the first's parallel checks are over and only its per-port timing
-# audit runs, so that the two memory peaks of about 25 GB never meet. Those checks took 32 to 36
-# minutes at seven threads; with a stagger of 30 minutes the peaks met and the kernel ended the
-# first run (run 010).
-SIGNOFF_STAGGER ?= 2700
 OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
 	review_faults:review-faults equivalence:equiv-final check_faults:check-faults \
-	check_picture:check-picture view_faults:view-faults
+	check_picture:check-picture view_faults:view-faults check_handoff:check-handoff
 .PHONY: own-checks signoff
 own-checks: handoff
 	status=0; for entry in $(OWN_CHECKS); do \
@@ -205,13 +188,9 @@ own-checks: handoff
 signoff:
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	mkdir -p build/signoff; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 & first=$$!; \
-	sleep $(SIGNOFF_STAGGER); \
-	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) > build/signoff/$(ECO).log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	cat build/signoff/$(DESIGN).log build/signoff/$(ECO).log; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 || status=1; \
+	cat build/signoff/$(DESIGN).log; \
 	exit $$status
 
 # The two view comparisons on bad copies of small views (tests/view_faults)

@@ -1,8 +1,7 @@
 # Continuous integration: the function checks with coverage, the review rules against bad copies
 # of the RTL, the flow at full size through detailed routing and the ECO stage, the early
-# constraint run on the placed design, the equivalence proofs, the gates, and the own layout
-# checks on bad copies of their inputs; for release 1.1, the patched bench and the functional ECO
-# on the routed level through its incremental detailed route, with its gate
+# constraint run on the placed design, the equivalence proofs, the gates, the spare and revision
+# checks of the routed level, and the own layout checks on bad copies of their inputs
 
 CI_OUT := build/ci
 CI_LAST := final
@@ -11,21 +10,9 @@ CI_THREADS := 8
 # The thread count is one of each stage's inputs, so every make call here names the same one
 CI_SETTINGS := SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 
-.PHONY: ci ci-function ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults check-chains \
-	ci-eco-function ci-eco-layout
+.PHONY: ci ci-function ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults check-chains
 
-ci: ci-function ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults ci-eco-function ci-eco-layout
-
-# Release 1.1: the patched tree's bench and the comparison of its synthesized netlist with 1.0's,
-# then the ECO stage on the routed level and its gate
-ci-eco-function: ci-layout
-	$(MAKE) eco-tree
-	signoff run signoff/$(ECO).toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/eco1-function
-	$(MAKE) eco-compare $(CI_SETTINGS)
-
-ci-eco-layout: ci-layout
-	$(MAKE) eco1 $(CI_SETTINGS)
-	python3 scripts/flow_gate.py signoff/pending $(ECO_BUILD)/eco/reports/eco1.txt $(ECO_BUILD)/eco/reports/eco1_drc.rpt
+ci: ci-function ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function

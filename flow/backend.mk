@@ -17,13 +17,10 @@ gds: $(BUILD)/final/$(DESIGN).gds
 views: $(VIEWS)
 picture: $(BUILD)/final/$(DESIGN).png
 
-# In an ECO release the ECO's database stands for the eco stage, written by eco/eco.mk.
-ifeq ($(ECO_RELEASE),)
 $(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb,$(BACKEND)))
 $(eval $(call stage,grt,$(BUILD)/cts/$(DESIGN).odb,$(BACKEND)))
 $(eval $(call stage,route,$(BUILD)/grt/$(DESIGN).odb,$(BACKEND)))
 $(eval $(call stage,eco,$(BUILD)/route/$(DESIGN).odb,$(BACKEND)))
-endif
 $(eval $(call stage,final,$(BUILD)/eco/$(DESIGN).odb,$(BACKEND)))
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb ;
 
