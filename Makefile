@@ -161,6 +161,12 @@ check-handoff: $(HANDOFF_SDC) $(TAP_MAP)
 	    --netlist $(BUILD)/final/$(DESIGN).v --platform $(PLATFORM_DIR) --macros '$(HANDOFF_MACROS)' \
 	    --out $(BUILD)/handoff_faults
 
+# The LEF's size and pins held to release 1.1's, so that the chip top keeps its floorplan and pins.
+# The reference is written from 1.1's hand-off LEF by scripts/lef_pin_abstract.py.
+.PHONY: lef-pins
+lef-pins:
+	python3 scripts/lef_pins_same.py flow/$(DESIGN)/release_1.1_pins.lef $(BUILD)/views/$(DESIGN).lef
+
 # The README picture and the floorplan figure, drawn from the final DEF, then both scripts on bad
 # copies of their inputs: each must stop for its own fault (tests/picture_faults)
 .PHONY: check-picture
@@ -177,7 +183,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_tree:check-clock \
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
 	review_faults:review-faults equivalence:equiv-final check_faults:check-faults \
-	check_picture:check-picture view_faults:view-faults check_handoff:check-handoff
+	check_picture:check-picture view_faults:view-faults check_handoff:check-handoff \
+	lef_pins:lef-pins
 .PHONY: own-checks signoff
 own-checks: handoff
 	status=0; for entry in $(OWN_CHECKS); do \
