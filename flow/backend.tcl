@@ -18,6 +18,10 @@ set macro_clock_cell BUFx16f_ASAP7_75t_SL
 # Hold slack kept in hand by every repair, for what routing and extraction change
 set hold_margin 5
 
+# Setup slack that the repairs behind the tree aim for. With none, release 1.2's fresh placement
+# left the tag lookup at +1 ps after routing, where release 1.0's had ended at +29 ps.
+set setup_margin 10
+
 # The macros have a typical view alone, so the same file serves every corner.
 proc read_corner_libraries {corners} {
     define_corners {*}[dict keys $corners]

@@ -258,7 +258,7 @@ puts [format "cts: SLVT %.1f%% of %d cells before the repair" [expr {100.0 * $sl
 if {$slvt > 0.25 * $cells} {
     set_dont_use *_ASAP7_75t_SL
 }
-repair_timing -setup_margin 0 -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

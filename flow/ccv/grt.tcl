@@ -18,7 +18,7 @@ report_corners routes
 # Repair on the global routes; the cells it moves or adds are routed again
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 0 -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

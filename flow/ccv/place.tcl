@@ -26,9 +26,16 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -density 0.60
 report_timing_summary global_place
 
-# Scan chains, stitched by where the flops now stand. No global placement follows, because an
-# incremental one moved stitched flops apart (stitches from 40 to 130 um); repair and legal
-# placement move cells only a little.
+# Slew, capacitance and fanout, a first setup repair, then legal places
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+
+# Scan chains, stitched by the legal places of the flops. No global placement follows, because an
+# incremental one moved stitched flops apart (stitches from 40 to 130 um). Stitched on the global
+# placement instead, a flop that legal placement then moved out of a macro channel made a stitch
+# of 34 um.
 # The scan ports join their chains only now, and scan_en is held by case analysis in this mode,
 # which buffer_ports passes over, so each gets its buffer here.
 if {[file exists flow/scan/stitch.tcl]} {
@@ -58,11 +65,12 @@ dict for {bit ties} $revision_ties {
     $other setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
 }
 
-# Spare-cell clusters, after the stitch so that they join no chain, and before repair and legal
-# placement, which treat them as placed cells
+# Spare-cell clusters, after the stitch so that they join no chain, and before the last repair and
+# legal placement, which treat them as placed cells
 source flow/$design/spares.tcl
 
-# Slew, capacitance and fanout, a first setup repair, then legal places
+# The scan nets, the port buffers and the spares take their places, and a second repair mends what
+# the stitch and the spares moved
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -26,8 +26,8 @@ set spare_cells {
 # are planned for 16 um on a diamond lattice, which leaves 4 um for the spread of a cluster and
 # for legalization.
 set reach 16.0
-set lattice 15.0
-set probe_step 5.0
+set lattice 16.0
+set probe_step 2.5
 
 # Standard-cell area: the rows, less the macros with their halos
 set halo 1.08
@@ -38,44 +38,94 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
         [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
 }
+# Free stretches of each row: the row, less the macros with their halos
 set row_pitch 0.270
 set row_base [um [[$block getCoreArea] yMin]]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set index [expr {int(floor(([um [$box yMin]] - $row_base) / $row_pitch + 0.5))}]
-    lappend row_spans($index) [list [um [$box xMin]] [um [$box xMax]]]
+    set row_y0 [um [$box yMin]]
+    set row_y1 [um [$box yMax]]
+    set index [expr {int(floor(($row_y0 - $row_base) / $row_pitch + 0.5))}]
+    set stretches [list [list [um [$box xMin]] [um [$box xMax]]]]
+    foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$my1 <= $row_y0 || $my0 >= $row_y1} continue
+        set cut {}
+        foreach stretch $stretches {
+            lassign $stretch x0 x1
+            if {$mx1 <= $x0 || $mx0 >= $x1} {
+                lappend cut $stretch
+                continue
+            }
+            if {$mx0 > $x0} {
+                lappend cut [list $x0 $mx0]
+            }
+            if {$mx1 < $x1} {
+                lappend cut [list $mx1 $x1]
+            }
+        }
+        set stretches $cut
+    }
+    lappend free($index) {*}$stretches
+}
+
+proc row_of {y} {
+    expr {int(floor(($y - $::row_base) / $::row_pitch))}
 }
 
 proc in_rows {x y} {
-    set index [expr {int(floor(($y - $::row_base) / $::row_pitch))}]
-    if {![info exists ::row_spans($index)]} {
+    set index [row_of $y]
+    if {![info exists ::free($index)]} {
         return 0
     }
-    foreach span $::row_spans($index) {
-        lassign $span x0 x1
+    foreach stretch $::free($index) {
+        lassign $stretch x0 x1
         if {$x >= $x0 && $x <= $x1} {
-            foreach macro $::macro_boxes {
-                lassign $macro mx0 my0 mx1 my1
-                if {$x >= $mx0 && $x <= $mx1 && $y >= $my0 && $y <= $my1} {
-                    return 0
-                }
-            }
             return 1
         }
     }
     return 0
 }
 
-# A cluster spans about 6 um by 1 um, so its centre needs that much room in the rows
+# A cluster takes about 8.6 um of row: three rows of 3 um where there is room, else six of 1.5 um,
+# else a column of 1.35 um (the scan flop's width) for the narrow channels between macros
+set shapes {{3 3.2} {6 1.7} {7 1.4}}
+
+# The shape and centre of a cluster near a point, moved across to fit its rows, or nothing
 proc cluster_fits {x y} {
-    foreach dx {-3.5 0 3.5} {
-        foreach dy {-0.6 0 0.6} {
-            if {![in_rows [expr {$x + $dx}] [expr {$y + $dy}]]} {
-                return 0
+    set centre_row [row_of $y]
+    foreach shape $::shapes {
+        lassign $shape rows width
+        set first [expr {$centre_row - $rows / 2}]
+        set low -Inf
+        set high Inf
+        set fits 1
+        for {set index $first} {$index < $first + $rows} {incr index} {
+            set found 0
+            if {[info exists ::free($index)]} {
+                foreach stretch $::free($index) {
+                    lassign $stretch x0 x1
+                    if {$x >= $x0 - $width && $x <= $x1 + $width} {
+                        set low [expr {max($low, $x0)}]
+                        set high [expr {min($high, $x1)}]
+                        set found 1
+                        break
+                    }
+                }
+            }
+            if {!$found} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits && $high - $low >= $width} {
+            set fitted_x [expr {min(max($x, $low + $width / 2), $high - $width / 2)}]
+            if {abs($fitted_x - $x) <= $width} {
+                return [list $fitted_x $y $rows $width]
             }
         }
     }
-    return 1
+    return {}
 }
 
 set core [$block getCoreArea]
@@ -91,9 +141,10 @@ proc nearest_fit {x y distance} {
     for {set dy -$distance} {$dy <= $distance} {set dy [expr {$dy + 0.5}]} {
         for {set dx -$distance} {$dx <= $distance} {set dx [expr {$dx + 0.5}]} {
             set step [expr {abs($dx) + abs($dy)}]
-            if {$step <= $distance && $step < $best_distance
-                && [cluster_fits [expr {$x + $dx}] [expr {$y + $dy}]]} {
-                set best [list [expr {$x + $dx}] [expr {$y + $dy}]]
+            if {$step > $distance || $step >= $best_distance} continue
+            set place [cluster_fits [expr {$x + $dx}] [expr {$y + $dy}]]
+            if {[llength $place]} {
+                set best $place
                 set best_distance $step
             }
         }
@@ -117,18 +168,24 @@ for {set y [expr {$core_y0 + $lattice / 2}]} {$y < $core_y1} {set y [expr {$y + 
 }
 set lattice_clusters [llength $centres]
 
-# Probe points of the rows on a 5 um grid
+# Probe points of the rows on a 2.5 um grid from the corner of the core, which holds the points of
+# a 5 um grid from the corner or from its middle, and reaches into the channels between macros
 set probes {}
-for {set y [expr {$core_y0 + $probe_step / 2}]} {$y < $core_y1} {set y [expr {$y + $probe_step}]} {
-    for {set x [expr {$core_x0 + $probe_step / 2}]} {$x < $core_x1} {set x [expr {$x + $probe_step}]} {
+for {set y $core_y0} {$y <= $core_y1} {set y [expr {$y + $probe_step}]} {
+    for {set x $core_x0} {$x <= $core_x1} {set x [expr {$x + $probe_step}]} {
         if {[in_rows $x $y]} {
             lappend probes [list $x $y]
         }
     }
 }
 
+# A cluster in more than three rows spreads further, and legal placement moves its cells along
+# the channel, so its reach is planned 3.5 um shorter
 proc covers {centre points reach} {
-    lassign $centre cx cy
+    lassign $centre cx cy rows
+    if {$rows ne "" && $rows > 3} {
+        set reach [expr {$reach - 3.5}]
+    }
     set count 0
     foreach point $points {
         lassign $point px py
@@ -165,14 +222,13 @@ while {[llength $open]} {
     set best {}
     set best_count 0
     for {set dy -$reach} {$dy <= $reach} {set dy [expr {$dy + 1.0}]} {
-        for {set dx -$reach} {$dx <= $reach} {set dx [expr {$dx + 1.0}]} {
+        for {set dx -$reach} {$dx <= $reach} {set dx [expr {$dx + 0.5}]} {
             if {abs($dx) + abs($dy) > $reach} continue
-            set x [expr {$px + $dx}]
-            set y [expr {$py + $dy}]
-            if {![cluster_fits $x $y]} continue
-            set count [covers [list $x $y] $open $reach]
+            set place [cluster_fits [expr {$px + $dx}] [expr {$py + $dy}]]
+            if {![llength $place]} continue
+            set count [covers $place $open $reach]
             if {$count > $best_count} {
-                set best [list $x $y]
+                set best $place
                 set best_count $count
             }
         }
@@ -184,8 +240,8 @@ while {[llength $open]} {
     set open [uncovered $probes $centres $reach]
 }
 
-# Cells of each cluster in three rows around its centre, inputs on the cluster's low tie and
-# outputs open; legal placement then finds their sites nearby
+# Cells of each cluster in the rows of its shape around its centre, inputs on the cluster's low
+# tie and outputs open; legal placement then finds their sites nearby
 set site [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.270 * $dbu)}]
 set spare_dir $stage_dir/spares
@@ -193,7 +249,7 @@ file mkdir $spare_dir
 set plan [open $spare_dir/plan.txt w]
 set cluster_index 0
 foreach centre $centres {
-    lassign $centre cx cy
+    lassign $centre cx cy rows width
     set cluster [format "c%02d" $cluster_index]
     puts $plan [format "%s %.3f %.3f" $cluster $cx $cy]
     set members {}
@@ -205,20 +261,18 @@ foreach centre $centres {
         }
     }
 
-    # Rows below, at and above the centre, each about a third of the cluster's width
-    set total 0
-    foreach inst $members {
-        incr total [[$inst getMaster] getWidth]
-    }
-    set row_width [expr {$total / 3 + $site}]
-    set base_y [expr {(round($cy * $dbu) / $row_height - 1) * $row_height}]
+    set row_width [expr {round($width * $dbu)}]
+    set base_y [expr {round($row_base * $dbu) + ([row_of $cy] - $rows / 2) * $row_height}]
     set start_x [expr {(round($cx * $dbu) - $row_width / 2) / $site * $site}]
     set x $start_x
     set line 0
     foreach inst $members {
-        if {$x - $start_x + [[$inst getMaster] getWidth] > $row_width && $line < 2} {
+        if {$x > $start_x && $x - $start_x + [[$inst getMaster] getWidth] > $row_width} {
             incr line
             set x $start_x
+        }
+        if {$line >= $rows} {
+            error "spares: cluster $cluster needs more than $rows rows of $width um"
         }
         $inst setLocation $x [expr {$base_y + $line * $row_height}]
         $inst setPlacementStatus PLACED
