@@ -98,6 +98,23 @@ if not all(macros.values()):
     print("picture: a unit has no macro")
     sys.exit(1)
 
+# Spare-cell clusters, each as the box around its cells with a margin of 1 um, so that it shows
+# at this scale
+spare_layer = layout.layer(330, 0, "spares")
+clusters = {}
+for inst in top.each_inst():
+    name = inst.property("name") or ""
+    match = re.match(r"^spare_(c\d+)_", name)
+    if match:
+        box = inst.dbbox()
+        clusters[match.group(1)] = clusters[match.group(1)] + box if match.group(1) in clusters else box
+for box in clusters.values():
+    top.shapes(spare_layer).insert(box.enlarged(1.0, 1.0))
+print("picture: %d spare-cell clusters" % len(clusters))
+if not clusters:
+    print("picture: no spare cells")
+    sys.exit(1)
+
 # Pins by interface, each drawn as a mark 1.5 um deep into the die so that it shows at this scale
 interfaces = [
     ("commands and misses, west", ("cmd_", "miss_"), "#c0392b"),
@@ -133,7 +150,7 @@ if pins == 0:
 # Legend under the die
 legend_y = die.bottom - 5.0
 columns = [
-    [(macro_layers[unit], title) for unit, _, _, _, title in units],
+    [(macro_layers[unit], title) for unit, _, _, _, title in units] + [(spare_layer, "spare-cell clusters")],
     [(layer, title) for layer, (title, _, _) in zip(pin_layers, interfaces)],
 ]
 entries = [(column, row, layer, title) for column, items in enumerate(columns) for row, (layer, title) in enumerate(items)]
@@ -174,6 +191,7 @@ show(die_layer, "#ffffff", frame="#606060", width=1)
 show(cell_layer, "#c4c4c4")
 for unit, _, _, colour, _ in units:
     show(macro_layers[unit], colour, frame="#202020", width=1)
+show(spare_layer, "#e0218a", frame="#202020", width=1)
 for layer, (_, _, colour) in zip(pin_layers, interfaces):
     show(layer, colour)
 show(label_layer, "#000000")
