@@ -167,6 +167,7 @@ module bist_netlist_tb;
 
   // Test sequence
   logic [31:0] captured;
+  logic [31:0] expected_idcode;
   int          polls;
   realtime     requested;
   realtime     finished;
@@ -188,9 +189,12 @@ module bist_netlist_tb;
     tap_move(1'b0);
 
     // IDCODE is the instruction after reset
+    if (!$value$plusargs("idcode=%h", expected_idcode))
+      expected_idcode = IDCODE;
     tap_data(32, 32'd0, captured);
-    if (captured !== IDCODE)
-      $fatal(1, "bist_netlist: FAIL, IDCODE %h, expected %h", captured, IDCODE);
+    if (captured !== expected_idcode)
+      $fatal(1, "bist_netlist: FAIL, IDCODE %h, expected %h", captured, expected_idcode);
+    $display("bist_netlist: IDCODE reads %h", captured);
 
     // Request and poll until done
     tap_instruction(IR_BIST);

@@ -128,6 +128,7 @@ module scan_shift;
 
   initial begin
     logic [31:0] captured;
+    logic [31:0] expected_idcode;
     logic [CHAINS-1:0] pattern [];
     logic [CHAINS-1:0] observed [];
     int cycles;
@@ -146,9 +147,11 @@ module scan_shift;
     for (int i = 0; i < 5; i++)
       tck_move(1'b1);
     tck_move(1'b0);
+    if (!$value$plusargs("idcode=%h", expected_idcode))
+      expected_idcode = IDCODE;
     tap_shift(1'b0, 32, '0, captured);
-    if (captured !== IDCODE) begin
-      $error("scan_shift: IDCODE reads %h, expected %h", captured, IDCODE);
+    if (captured !== expected_idcode) begin
+      $error("scan_shift: IDCODE reads %h, expected %h", captured, expected_idcode);
       failures++;
     end
     tap_shift(1'b1, 4, 32'(SCAN), captured);

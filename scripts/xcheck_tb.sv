@@ -222,6 +222,7 @@ module xcheck_tb;
   endtask
 
   logic [31:0] idcode;
+  logic [31:0] expected_idcode;
 
   task automatic read_idcode();
     tap_step(1'b0, 1'b0);
@@ -268,11 +269,16 @@ module xcheck_tb;
     traffic    = 1;
 
     repeat (IDLE_CYCLES) @(posedge clk);
+    // The release's IDCODE unless the netlist's revision cells give another version
+    if (!$value$plusargs("idcode=%h", expected_idcode))
+      expected_idcode = 32'h3C5C_0001;
     read_idcode();
-    if (idcode !== 32'h3C5C_0001) begin
+    if (idcode !== expected_idcode) begin
       errors++;
-      $display("xcheck: IDCODE reads %h", idcode);
+      $display("xcheck: IDCODE reads %h, expected %h", idcode, expected_idcode);
     end
+    else
+      $display("xcheck: IDCODE reads %h", idcode);
 
     // Cull mode with zero-area cull, list topology, then two triangles sharing an edge
     send(1'b1, 3'd0, {4'd2, 119'd0, 5'b01000});
