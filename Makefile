@@ -106,6 +106,18 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 	$(call run_stage,scripts/check_cell_mix.tcl,$(BUILD)/$(STAGE)/reports/cell_mix.txt); \
 	status=$$?; grep -E "pass|FAIL|check_cell_mix" $(BUILD)/$(STAGE)/reports/cell_mix.txt; exit $$status
 
+# Revision cells of the final layout: each IDCODE version bit captured from its own tie, the other
+# tie unloaded beside it, and the RTL's version; then the check on bad copies of the layout
+REVISION_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+REVISION_DEF ?= $(BUILD)/final/$(DESIGN).def
+.PHONY: check-revision check-revision-faults
+check-revision:
+	python3 scripts/check_revision.py --netlist $(REVISION_NETLIST) --def $(REVISION_DEF) --platform $(PLATFORM_DIR)
+
+check-revision-faults:
+	python3 tests/revision_faults/run_faults.py --netlist $(REVISION_NETLIST) --def $(REVISION_DEF) \
+	    --platform $(PLATFORM_DIR) --out $(BUILD)/revision_faults
+
 # Stages from the clock tree on
 -include flow/backend.mk
 -include tools/checks.mk
