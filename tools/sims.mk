@@ -10,6 +10,10 @@ SIMS_THREADS ?= 4
 SIMS_TIMEOUT ?= 600
 SIMS_SEED ?= 1
 
+# The benches expect the IDCODE that the netlist's revision cells give, or SIMS_IDCODE (hex)
+SIMS_IDCODE ?=
+sim_idcode = $(if $(SIMS_IDCODE),echo $(SIMS_IDCODE),python3 scripts/revision_cells.py --netlist $(1) --platform $(PLATFORM_DIR) --idcode)
+
 # $(call sim_run,BENCH,TOP,NETLIST,FOLDER,PREFIX,VERDICT,PLUSARGS)
 sim_run = python3 tools/sims/run.py --netlist $(3) --bench $(1) --top $(2) --out $(4) \
 	--prefix '$(5)' --verdict '$(6)' --flow-home $(FLOW_HOME) --seed $(SIMS_SEED) \
@@ -24,8 +28,9 @@ SCAN_OUT ?= $(SIMS_OUT)/scan_shift
 scan-shift:
 	@rm -rf $(SCAN_OUT); status=0; \
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --view '$(SCAN_CHAIN_DIR)' --out $(SCAN_OUT) || status=1; \
-	if [ -f $(SCAN_OUT)/chains.txt ]; then \
-	  $(call sim_run,scripts/scan_shift.sv,scan_shift,$(SCAN_NETLIST),$(SCAN_OUT),scan_shift:,scan_shift: PASS,+chains=$(abspath $(SCAN_OUT))/chains.txt) || status=1; \
+	idcode=$$($(call sim_idcode,$(SCAN_NETLIST))) || status=1; \
+	if [ -f $(SCAN_OUT)/chains.txt ] && [ -n "$$idcode" ]; then \
+	  $(call sim_run,scripts/scan_shift.sv,scan_shift,$(SCAN_NETLIST),$(SCAN_OUT),scan_shift:,scan_shift: PASS,+chains=$(abspath $(SCAN_OUT))/chains.txt +idcode=$$idcode) || status=1; \
 	else status=1; fi; \
 	[ $$status -eq 0 ] && echo "scan-shift: pass" || echo "scan-shift: FAIL"; exit $$status
 
@@ -34,14 +39,16 @@ BIST_OUT ?= $(SIMS_OUT)/bist_netlist
 
 bist-netlist:
 	@rm -rf $(BIST_OUT)
-	@$(call sim_run,scripts/bist_netlist.sv,bist_netlist_tb,$(BIST_NETLIST),$(BIST_OUT),bist_netlist:,bist_netlist: PASS)
+	@idcode=$$($(call sim_idcode,$(BIST_NETLIST))) || { echo "bist_netlist: FAIL, no IDCODE from the revision cells"; exit 1; }; \
+	$(call sim_run,scripts/bist_netlist.sv,bist_netlist_tb,$(BIST_NETLIST),$(BIST_OUT),bist_netlist:,bist_netlist: PASS,+idcode=$$idcode)
 
 XCHECK_NETLIST ?= $(SIMS_NETLIST)
 XCHECK_OUT ?= $(SIMS_OUT)/xcheck
 
 xcheck:
 	@rm -rf $(XCHECK_OUT)
-	@$(call sim_run,scripts/xcheck_tb.sv,xcheck_tb,$(XCHECK_NETLIST),$(XCHECK_OUT),xcheck:,xcheck: pass)
+	@idcode=$$($(call sim_idcode,$(XCHECK_NETLIST))) || { echo "xcheck: FAIL, no IDCODE from the revision cells"; exit 1; }; \
+	$(call sim_run,scripts/xcheck_tb.sv,xcheck_tb,$(XCHECK_NETLIST),$(XCHECK_OUT),xcheck:,xcheck: pass,+idcode=$$idcode)
 
 # Each check must fail on its own bad copy of the netlist
 FAULTS_OUT ?= $(SIMS_OUT)/faults
