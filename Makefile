@@ -110,13 +110,38 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 # tie unloaded beside it, and the RTL's version; then the check on bad copies of the layout
 REVISION_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 REVISION_DEF ?= $(BUILD)/final/$(DESIGN).def
-.PHONY: check-revision check-revision-faults
+.PHONY: check-revision check-revision-faults revision-wire
 check-revision:
 	python3 scripts/check_revision.py --netlist $(REVISION_NETLIST) --def $(REVISION_DEF) --platform $(PLATFORM_DIR)
 
 check-revision-faults:
 	python3 tests/revision_faults/run_faults.py --netlist $(REVISION_NETLIST) --def $(REVISION_DEF) \
 	    --platform $(PLATFORM_DIR) --out $(BUILD)/revision_faults
+
+# Netlist TAP runs on copies of the final netlist with version wires moved to the other tie, each
+# entry as BITS:EXPECTED:READ. Moving bit 2 alone reads 7, and the three wires of a change from 3
+# to 4 read 4. The last run expects 4 from bit 2 alone and must fail.
+REVISION_WIRE := $(BUILD)/revision_wire
+REVISION_MOVES := 2:7:7 0,1,2:4:4 2:4:7
+revision-wire:
+	@rm -rf $(REVISION_WIRE) && mkdir -p $(REVISION_WIRE)
+	@idcode=$$(python3 scripts/revision_cells.py --netlist $(REVISION_NETLIST) --platform $(PLATFORM_DIR) --idcode) || exit 1; \
+	low=$$(echo $${idcode#?} | tr A-F a-f); status=0; \
+	for move in $(REVISION_MOVES); do \
+	  set -- $$(echo $$move | tr : ' '); copy=$(REVISION_WIRE)/bits_$$(echo $$1 | tr , _).v; \
+	  run=$(REVISION_WIRE)/bits_$$(echo $$1 | tr , _)_expect_$$2; \
+	  [ -f $$copy ] || python3 scripts/revision_cells.py --netlist $(REVISION_NETLIST) --platform $(PLATFORM_DIR) \
+	      --move $$1 -o $$copy || exit 1; \
+	  version=$$(python3 scripts/revision_cells.py --netlist $$copy --platform $(PLATFORM_DIR) --version); \
+	  $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$$copy XCHECK_OUT=$$run SIMS_IDCODE=$$2$$low > $$run.log 2>&1; \
+	  result=$$?; line="xcheck: IDCODE reads $$3$$low"; [ $$2 = $$3 ] || line="$$line, expected $$2$$low"; \
+	  if [ "$$version" != $$3 ]; then echo "revision-wire: bits $$1 moved give version '$$version' in the netlist, not $$3"; status=1; \
+	  elif ! grep -q -F -- "$$line" $$run.log; then echo "revision-wire: bits $$1 moved, no '$$line' ($$run.log)"; status=1; \
+	  elif [ $$2 = $$3 ] && [ $$result -ne 0 ]; then echo "revision-wire: bits $$1 moved, the run failed ($$run.log)"; status=1; \
+	  elif [ $$2 != $$3 ] && [ $$result -eq 0 ]; then echo "revision-wire: bits $$1 moved, the run passed expecting $$2"; status=1; \
+	  else echo "revision-wire: bits $$1 moved, expecting version $$2: $$line, run $$([ $$result -eq 0 ] && echo passed || echo failed) as it must"; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "revision-wire: pass" || echo "revision-wire: FAIL"; exit $$status
 
 # Stages from the clock tree on
 -include flow/backend.mk
