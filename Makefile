@@ -168,11 +168,12 @@ $(HANDOFF_SDC) &: $(BUILD)/sdc/inputs.sha
 	    $(call run_script,flow/$(DESIGN)/sdc.tcl,$(BUILD)/sdc/reports/sdc_$$mode.log) || exit 1; \
 	done
 
-# TAP register map from the RTL, held to the interface document and the specification
+# TAP register map from the RTL and the final netlist, whose revision cells give the IDCODE
+# version, held to the interface document and the specification
 TAP_MAP := $(BUILD)/tap/$(DESIGN)_tap_map.txt
 TAP_LANES := $(if $(LANES),--lanes $(LANES))
-$(TAP_MAP): $(RTL) scripts/tap_map.py doc/interface.rst doc/plan.rst
-	python3 scripts/tap_map.py $(TAP_LANES) --doc doc -o $@
+$(TAP_MAP): $(RTL) scripts/tap_map.py scripts/revision_cells.py doc/interface.rst doc/plan.rst $(BUILD)/final/$(DESIGN).v
+	python3 scripts/tap_map.py $(TAP_LANES) --doc doc --netlist $(BUILD)/final/$(DESIGN).v --platform $(PLATFORM_DIR) -o $@
 
 # $(call check_sdc,NETLIST,SDC_FILES): each file alone in a fresh timing session, against what the
 # layout session applied
@@ -181,7 +182,7 @@ check_sdc = python3 scripts/check_handoff_sdc.py --netlist $(1) --platform $(PLA
 	--macros '$(HANDOFF_MACROS)' --applied $(BUILD)/sdc --log $(BUILD)/sdc/reports/check.log $(2)
 
 # $(call check_tap_map,NETLIST,MAP)
-check_tap_map = python3 scripts/tap_map.py $(TAP_LANES) --doc doc --netlist $(1) --check $(2)
+check_tap_map = python3 scripts/tap_map.py $(TAP_LANES) --doc doc --netlist $(1) --platform $(PLATFORM_DIR) --check $(2)
 
 # Hand-off set beside the views: GDS, scan-inserted netlist, parasitics, constraints, chain order,
 # the resolved SDC of each mode, the TAP map and a manifest (RUN=NAME names the run in it)

@@ -12,6 +12,8 @@ import sys
 from pathlib import Path
 
 SCRIPTS = Path(__file__).resolve().parents[2] / "scripts"
+sys.path.insert(0, str(SCRIPTS))
+import revision_cells  # noqa: E402
 
 
 def sdc_faults(source):
@@ -68,7 +70,21 @@ def main():
         raise SystemExit("FAIL faults: the map lacks the BIST row that the bad copy changes")
     bad_map.write_text(map_text.replace("4'h9    BIST", "4'hA    BIST"))
     cases.append(("map_edited", [sys.executable, str(SCRIPTS / "tap_map.py"), "--rtl", options.rtl,
+                                 "--netlist", options.netlist, "--platform", options.platform,
                                  "--check", str(bad_map)], r"map has '4'hA +BIST"))
+
+    # Netlist whose version bit 2 wire was moved to the other tie, as a metal change would
+    moved = out / "netlist_version.v"
+    try:
+        netlist = revision_cells.Netlist(options.netlist, revision_cells.Library(options.platform))
+        revision_cells.move_wires(netlist, [2], moved)
+        version = revision_cells.version(revision_cells.read_bits(netlist))
+    except (revision_cells.RevisionError, OSError) as error:
+        raise SystemExit(f"FAIL faults: the netlist's version wire could not be moved: {error}")
+    cases.append(("netlist_version", [sys.executable, str(SCRIPTS / "tap_map.py"), "--rtl", options.rtl,
+                                      "--netlist", str(moved), "--platform", options.platform,
+                                      "--check", options.map],
+                  rf"version 4'h{version:X} in the map, 4'h{version ^ 4:X} in the netlist's revision cells"))
 
     # RTL whose BIST code left the documented one
     rtl = out / "rtl_copy"
