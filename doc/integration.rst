@@ -244,7 +244,9 @@ The chip reaches the block's TAP through ``jtag_*``. The instruction codes,
 the data registers, the IDCODE and the BIST status bits are in Hillock-CCV
 interface (section Test access port), and the hand-off's TAP
 register map view gives the same, written from the RTL's parameters and
-held to that section in CI. ``jtag_tdo`` has no enable and is low outside
+held to that section in CI. Its IDCODE version is read from the final
+netlist, from the tie that each version bit's capture is wired to, so that
+the map of a metal change gives the version that the die will shift out. ``jtag_tdo`` has no enable and is low outside
 the shift states, so a chip that chains several TAPs drives its own pad
 enable.
 
@@ -399,7 +401,8 @@ written by scripts/handoff_manifest.py and must not be edited.
      - ccv_tap_map.txt
      - instruction codes, the length and fields of every data register,
        IDCODE, the BIST status bits and the failing-macro numbering, written
-       from the RTL's parameters and held to Hillock-CCV interface (section
+       from the RTL's parameters (the IDCODE version from the netlist's
+       revision cells) and held to Hillock-CCV interface (section
        Test access port) and to the netlist's macros
 
 Release 1.1's views are written the same way from the ECO's final database,

@@ -548,8 +548,10 @@ In release 1.1 the IDCODE is ``32'h2C5C_0001``.
 In release 1.2 the IDCODE is ``32'h3C5C_0001``.
 Only the version field differs, so that a tester can tell the dies apart.
 From release 1.2 on, each version bit is captured from its own revision cell, a tie cell of
-the bit's value with a tie of the other value placed beside it, so that a metal-only change
-can step the version (release 1.3 moves one wire to read version 4).
+the bit's value with a tie of the other value placed beside it (within 5 um, Manhattan,
+between cell origins), so that a metal-only change can step the version. Version 3 is
+``4'b0011`` and version 4 is ``4'b0100``, so release 1.3 moves the wires of bits 0, 1
+and 2 (moving bit 2 alone would give version 7).
 
 .. list-table::
    :header-rows: 1

@@ -260,7 +260,8 @@ build/ccv/handoff and `make eco-handoff RUN=NAME` 1.1's in
 build/ccv_eco1/handoff: the GDS, the LEF abstract, the Liberty of each corner
 (each written in a session of its own), the scan-inserted netlist, the SPEF
 of each corner, the SDC of each mode with every value resolved, the chain
-order, the TAP register map (generated from the RTL) and MANIFEST.txt with
+order, the TAP register map (generated from the RTL, its IDCODE version from the
+netlist's revision cells) and MANIFEST.txt with
 each view's sha256, the commit and the run's name. `make ir-offsets` runs the
 sign-off's drop check with the bump array moved half a pitch in x, y and
 both.
