@@ -99,6 +99,43 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 	$(call run_stage,scripts/check_cell_mix.tcl,$(BUILD)/$(STAGE)/reports/cell_mix.txt); \
 	status=$$?; grep -E "pass|FAIL|check_cell_mix" $(BUILD)/$(STAGE)/reports/cell_mix.txt; exit $$status
 
+# Revision cells of the final layout: each IDCODE version bit captured from its own tie, the other
+# tie unloaded beside it, and the RTL's version; then the check on bad copies of the layout
+REVISION_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+REVISION_DEF ?= $(BUILD)/final/$(DESIGN).def
+.PHONY: check-revision check-revision-faults revision-wire
+check-revision:
+	python3 scripts/check_revision.py --netlist $(REVISION_NETLIST) --def $(REVISION_DEF) --platform $(PLATFORM_DIR)
+
+check-revision-faults:
+	python3 tests/revision_faults/run_faults.py --netlist $(REVISION_NETLIST) --def $(REVISION_DEF) \
+	    --platform $(PLATFORM_DIR) --out $(BUILD)/revision_faults
+
+# Netlist TAP runs on copies of the final netlist with version wires moved to the other tie, each
+# entry as BITS:EXPECTED:READ. Moving bit 2 alone reads 7, and the three wires of a change from 3
+# to 4 read 4. The last run expects 4 from bit 2 alone and must fail.
+REVISION_WIRE := $(BUILD)/revision_wire
+REVISION_MOVES := 2:7:7 0,1,2:4:4 2:4:7
+revision-wire:
+	@rm -rf $(REVISION_WIRE) && mkdir -p $(REVISION_WIRE)
+	@idcode=$$(python3 scripts/revision_cells.py --netlist $(REVISION_NETLIST) --platform $(PLATFORM_DIR) --idcode) || exit 1; \
+	low=$$(echo $${idcode#?} | tr A-F a-f); status=0; \
+	for move in $(REVISION_MOVES); do \
+	  set -- $$(echo $$move | tr : ' '); copy=$(REVISION_WIRE)/bits_$$(echo $$1 | tr , _).v; \
+	  run=$(REVISION_WIRE)/bits_$$(echo $$1 | tr , _)_expect_$$2; \
+	  [ -f $$copy ] || python3 scripts/revision_cells.py --netlist $(REVISION_NETLIST) --platform $(PLATFORM_DIR) \
+	      --move $$1 -o $$copy || exit 1; \
+	  version=$$(python3 scripts/revision_cells.py --netlist $$copy --platform $(PLATFORM_DIR) --version); \
+	  $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$$copy XCHECK_OUT=$$run SIMS_IDCODE=$$2$$low > $$run.log 2>&1; \
+	  result=$$?; line="xcheck: IDCODE reads $$3$$low"; [ $$2 = $$3 ] || line="$$line, expected $$2$$low"; \
+	  if [ "$$version" != $$3 ]; then echo "revision-wire: bits $$1 moved give version '$$version' in the netlist, not $$3"; status=1; \
+	  elif ! grep -q -F -- "$$line" $$run.log; then echo "revision-wire: bits $$1 moved, no '$$line' ($$run.log)"; status=1; \
+	  elif [ $$2 = $$3 ] && [ $$result -ne 0 ]; then echo "revision-wire: bits $$1 moved, the run failed ($$run.log)"; status=1; \
+	  elif [ $$2 != $$3 ] && [ $$result -eq 0 ]; then echo "revision-wire: bits $$1 moved, the run passed expecting $$2"; status=1; \
+	  else echo "revision-wire: bits $$1 moved, expecting version $$2: $$line, run $$([ $$result -eq 0 ] && echo passed || echo failed) as it must"; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "revision-wire: pass" || echo "revision-wire: FAIL"; exit $$status
+
 # Stages from the clock tree on
 -include flow/backend.mk
 -include tools/checks.mk
@@ -123,11 +160,12 @@ $(HANDOFF_SDC) &: $(BUILD)/sdc/inputs.sha
 	    $(call run_script,flow/$(DESIGN)/sdc.tcl,$(BUILD)/sdc/reports/sdc_$$mode.log) || exit 1; \
 	done
 
-# TAP register map from the RTL, held to the interface document and the specification
+# TAP register map from the RTL and the final netlist, whose revision cells give the IDCODE
+# version, held to the interface document and the specification
 TAP_MAP := $(BUILD)/tap/$(DESIGN)_tap_map.txt
 TAP_LANES := $(if $(LANES),--lanes $(LANES))
-$(TAP_MAP): $(RTL) scripts/tap_map.py doc/interface.rst doc/plan.rst
-	python3 scripts/tap_map.py $(TAP_LANES) --doc doc -o $@
+$(TAP_MAP): $(RTL) scripts/tap_map.py scripts/revision_cells.py doc/interface.rst doc/plan.rst $(BUILD)/final/$(DESIGN).v
+	python3 scripts/tap_map.py $(TAP_LANES) --doc doc --netlist $(BUILD)/final/$(DESIGN).v --platform $(PLATFORM_DIR) -o $@
 
 # $(call check_sdc,NETLIST,SDC_FILES): each file alone in a fresh timing session, against what the
 # layout session applied
@@ -136,7 +174,7 @@ check_sdc = python3 scripts/check_handoff_sdc.py --netlist $(1) --platform $(PLA
 	--macros '$(HANDOFF_MACROS)' --applied $(BUILD)/sdc --log $(BUILD)/sdc/reports/check.log $(2)
 
 # $(call check_tap_map,NETLIST,MAP)
-check_tap_map = python3 scripts/tap_map.py $(TAP_LANES) --doc doc --netlist $(1) --check $(2)
+check_tap_map = python3 scripts/tap_map.py $(TAP_LANES) --doc doc --netlist $(1) --platform $(PLATFORM_DIR) --check $(2)
 
 # Hand-off set beside the views: GDS, scan-inserted netlist, parasitics, constraints, chain order,
 # the resolved SDC of each mode, the TAP map and a manifest (RUN=NAME names the run in it)
