@@ -106,6 +106,49 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 	$(call run_stage,scripts/check_cell_mix.tcl,$(BUILD)/$(STAGE)/reports/cell_mix.txt); \
 	status=$$?; grep -E "pass|FAIL|check_cell_mix" $(BUILD)/$(STAGE)/reports/cell_mix.txt; exit $$status
 
+# Spare cells of the final layout against the placement's cluster plan, the spare map of the
+# hand-off, and the final netlist without its spares, which the equivalence proof reads once the
+# check has shown them unconnected
+SPARES := $(BUILD)/spares
+SPARE_PLAN := $(BUILD)/place/spares/plan.txt
+SPARE_MAP := $(SPARES)/$(DESIGN)_spare_map.txt
+SPARELESS_NETLIST := $(SPARES)/$(DESIGN)_without_spares.v
+.PHONY: check-spares spare-map check-spares-faults
+check-spares: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(SPARES)
+	CHECK_DB=$< CHECK_PLAN=$(SPARE_PLAN) \
+	$(call run_script,scripts/check_spares.tcl,$(SPARES)/check_spares.txt); \
+	status=$$?; grep -E "pass|FAIL|check_spares" $(SPARES)/check_spares.txt; exit $$status
+
+spare-map: $(SPARE_MAP)
+$(SPARE_MAP): $(BUILD)/final/$(DESIGN).def scripts/spare_map.py
+	python3 scripts/spare_map.py $< -o $@
+
+$(SPARELESS_NETLIST): check-spares $(BUILD)/final/$(DESIGN).v scripts/strip_spares.py
+	python3 scripts/strip_spares.py $(BUILD)/final/$(DESIGN).v -o $@
+
+# The spare check on a bad copy of the final database for each fault it must find, the map on a
+# DEF without spares and the netlist copy on a spare output that drives a register
+SPARE_FAULTS := $(BUILD)/spare_faults
+SPARE_FAULT_KINDS := cluster untied output clock chain far
+check-spares-faults: $(BUILD)/final/$(DESIGN).odb
+	rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
+	CHECK_DB=$< CHECK_PLAN=$(SPARE_PLAN) $(call run_script,scripts/check_spares.tcl,$(SPARE_FAULTS)/base.txt); true
+	for kind in $(SPARE_FAULT_KINDS); do \
+	    FAULT_KIND=$$kind FAULT_IN=$< FAULT_PLAN=$(SPARE_PLAN) FAULT_OUT=$(SPARE_FAULTS)/$$kind.odb \
+	    FAULT_OUT_PLAN=$(SPARE_FAULTS)/$$kind.plan FAULT_OUT_NETLIST=$(SPARE_FAULTS)/$$kind.v \
+	    $(call run_script,tests/spare_faults/make_bad.tcl,$(SPARE_FAULTS)/make_$$kind.log) || exit 1; \
+	    [ -f $(SPARE_FAULTS)/$$kind.plan ] || cp $(SPARE_PLAN) $(SPARE_FAULTS)/$$kind.plan; \
+	    CHECK_DB=$(SPARE_FAULTS)/$$kind.odb CHECK_PLAN=$(SPARE_FAULTS)/$$kind.plan \
+	    $(call run_script,scripts/check_spares.tcl,$(SPARE_FAULTS)/$$kind.txt); echo $$? > $(SPARE_FAULTS)/$$kind.status; \
+	done
+	grep -v '^ *- spare_' $(BUILD)/final/$(DESIGN).def > $(SPARE_FAULTS)/map_empty.def
+	python3 scripts/spare_map.py $(SPARE_FAULTS)/map_empty.def -o $(SPARE_FAULTS)/map_empty.map \
+	    > $(SPARE_FAULTS)/map_empty.txt 2>&1; echo $$? > $(SPARE_FAULTS)/map_empty.status
+	python3 scripts/strip_spares.py $(SPARE_FAULTS)/output.v -o $(SPARE_FAULTS)/strip_output.out \
+	    > $(SPARE_FAULTS)/strip_output.txt 2>&1; echo $$? > $(SPARE_FAULTS)/strip_output.status
+	python3 tests/spare_faults/judge.py $(SPARE_FAULTS)
+
 # Stages from the clock tree on
 -include flow/backend.mk
 -include tools/checks.mk
