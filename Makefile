@@ -268,7 +268,8 @@ FAULTS := $(BUILD)/check_faults
 .PHONY: check-faults
 check-faults: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb $(SPEF)
 	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
-	for entry in floorplan:place:odb routed:final:odb cell_mix:final:odb clock:final:odb chains:place:def; do \
+	for entry in floorplan:place:odb routed:final:odb cell_mix:final:odb clock:final:odb chains:place:def \
+	    spare_chain:place:def; do \
 	    set -- $$(echo $$entry | tr : ' '); \
 	    FAULT_KIND=$$1 FAULT_IN=$(BUILD)/$$2/$(DESIGN).odb FAULT_OUT=$(FAULTS)/$$1.$$3 \
 	    $(call run_stage,tests/check_faults/make_bad.tcl,$(FAULTS)/make_$$1.log) || exit 1; \
@@ -283,6 +284,8 @@ check-faults: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb $(SPEF)
 	$(call run_stage,scripts/check_clock.tcl,$(FAULTS)/clock.txt); echo $$? > $(FAULTS)/clock.status
 	CHAINS_DEF=$(FAULTS)/chains.def CHAINS_DIR=$(BUILD)/place/scan \
 	openroad -no_init -exit scripts/check_chains.tcl > $(FAULTS)/chains.txt 2>&1; echo $$? > $(FAULTS)/chains.status
+	CHAINS_DEF=$(FAULTS)/spare_chain.def CHAINS_DIR=$(BUILD)/place/scan \
+	openroad -no_init -exit scripts/check_chains.tcl > $(FAULTS)/spare_chain.txt 2>&1; echo $$? > $(FAULTS)/spare_chain.status
 	printf 'worst slack max -3.0\nworst slack min 5.0\n' > $(FAULTS)/setup.rpt
 	printf 'worst slack max 3.0\nworst slack min -1.0\n' > $(FAULTS)/hold.rpt
 	printf 'worst slack max 3.0\nworst slack min 5.0\n' > $(FAULTS)/clean.rpt

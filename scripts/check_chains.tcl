@@ -259,9 +259,25 @@ for {set chain 0} {$chain < $scan_in_count} {incr chain} {
   }
 }
 
+# Spare flops are scan flops of the layout's spare clusters, which join no chain
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || ![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr spare_flops
+  if {[dict exists $seen $name]} {
+    fail "spare flop $name is in chain [dict get $seen $name]"
+  }
+}
+
 # every clk flop in exactly one chain
 set missing 0
 foreach name [dict keys $clk_flops] {
+  if {[string match spare_* $name]} {
+    continue
+  }
   if {![dict exists $seen $name]} {
     incr missing
     if {$missing <= 10} {
@@ -320,6 +336,7 @@ if {[llength $lengths] > 0} {
   puts [format "FIGURE scan_chain_spread_pct %.2f" $spread]
   puts [format "FIGURE scan_longest_stitch_um %.1f" $longest_stitch]
   puts [format "FIGURE scan_lockups %d" $lockups]
+  puts [format "FIGURE scan_spare_flops %d" $spare_flops]
   puts [format "FIGURE scan_synchronizers %d" [dict size $first_stages]]
   puts [format "FIGURE scan_enable_sinks %d" $enable_sinks]
   puts [format "FIGURE scan_enable_buffers %d" $enable_buffers]

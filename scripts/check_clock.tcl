@@ -192,10 +192,12 @@ verdict macros [expr {$count > 0 && $worst <= $window}] \
     [format "%d macro clock pins at most %.1f ps from the register mean (limit %.1f)%s" $count $worst $window \
     [expr {$worst_name ne "" ? ", $worst_name" : ""}]]
 
-# Clock-pin slew: judged at the typical corner, reported at the others
+# Clock-pin slew: judged at the typical corner, reported at the others. The spare flops' clock
+# pins sit on their clusters' tie nets and take no clock.
 set slew 0.0
 set slew_pin ""
 foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} continue
     set value [get_property $pin slew_max]
     if {$value ne "" && $value > $slew} {
         set slew $value

@@ -134,8 +134,17 @@ def main():
     (out / "chains").mkdir(parents=True, exist_ok=True)
 
     cells = read_netlist(args.netlist)
-    scan_flops = sum(kind(master) == "flop" for master, _ in cells.values())
+    spares = {name for name, (master, _) in cells.items() if kind(master) == "flop" and name.startswith("spare_")}
+    scan_flops = sum(kind(master) == "flop" for master, _ in cells.values()) - len(spares)
     chains, problems = trace(cells)
+
+    # Spare flops of the layout join no chain
+    stitched_spares = 0
+    for chain, elements in enumerate(chains):
+        for name, _, _ in elements:
+            if name in spares:
+                stitched_spares += 1
+                problems.append(f"chain {chain}: holds spare flip-flop {name}")
 
     # Chain order view of the netlist, with the polarity of each stitch
     for chain, elements in enumerate(chains):
@@ -145,7 +154,7 @@ def main():
             for name, master, inverted in elements:
                 file.write(f"{name} {master} {inverted}\n")
 
-    stitched = sum(len(elements) - 1 for elements in chains)
+    stitched = sum(len(elements) - 1 for elements in chains) - stitched_spares
     if stitched != scan_flops:
         problems.append(f"{scan_flops - stitched} of {scan_flops} scan flip-flops are in no chain")
 
@@ -179,7 +188,8 @@ def main():
     lengths = [len(elements) - 1 for elements in chains]
     source = f"the view in {args.view}" if args.view else "the netlist's own connectivity"
     print(f"scan_shift: {len(chains)} chains traced in the netlist, {min(lengths)} to {max(lengths)} "
-          f"flip-flops, {stitched} of {scan_flops} scan flip-flops stitched; lengths from {source}")
+          f"flip-flops, {stitched} of {scan_flops} scan flip-flops stitched, {len(spares)} spare flip-flops "
+          f"apart; lengths from {source}")
     if args.view:
         print(f"scan_shift: view and netlist {'agree' if differences == 0 else f'differ in {differences} chains'}")
     for problem in problems[:40]:

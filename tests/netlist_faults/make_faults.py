@@ -123,9 +123,21 @@ def main():
     netlist.write(out / "xcheck_unreset.v", f"{register} holds its value without reset",
                   ["xcheck: vtx_credit is unknown"])
 
-    for name in ("scan_swap", "scan_break", "bist_stuck", "xcheck_unreset"):
+    # A spare flip-flop stitched in ahead of flop 300 of chain 5, clocked like it
+    netlist = Netlist(args.netlist)
+    follower = chains[5][300][0]
+    pins = cells[follower][1]
+    netlist.wires.append("fault_spare")
+    netlist.set_pin(follower, "SI", "fault_spare")
+    netlist.cells.append(f"SDFHx1_ASAP7_75t_R spare_fault_flop (.CLK({pins['CLK']}), .D({pins['SI']}), "
+                         f".SE({pins['SE']}), .SI({pins['SI']}), .QN(fault_spare))")
+    netlist.write(out / "scan_spare.v", f"spare flip-flop stitched in ahead of {follower}",
+                  ["chain 5: holds spare flip-flop spare_fault_flop"])
+
+    for name in ("scan_swap", "scan_break", "bist_stuck", "xcheck_unreset", "scan_spare"):
         print(f"make_faults: wrote {out / name}.v")
-    print(f"make_faults: swapped {first} and {second}, opened {broken}, stuck {macro} bit 17, unreset {register}")
+    print(f"make_faults: swapped {first} and {second}, opened {broken}, stuck {macro} bit 17, unreset {register}, "
+          f"spare ahead of {follower}")
     return 0
 
 
