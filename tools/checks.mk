@@ -25,11 +25,16 @@ equiv: $(EQUIV_NETLIST)
 	  $(if $(EQUIV_AGAINST),--against $(EQUIV_AGAINST)) $(if $(EQUIV_SOURCES),--sources $(EQUIV_SOURCES))
 
 # The final netlist in two proofs: the synthesized netlist against the RTL, then the final
-# netlist, chains stitched and scan_en held low, against the synthesized one
+# netlist, chains stitched and scan_en held low, against the synthesized one. The second proof
+# reads a copy without the spare cells, because the spare flops have no partner and a proof with
+# paired registers gives no answer then. The copy is written only after the spare check has shown
+# the spares unconnected.
 .PHONY: equiv-final
 equiv-final:
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/synth/$(DESIGN).v EQUIV_AGAINST= EQUIV_SCAN=
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v EQUIV_AGAINST=$(BUILD)/synth/$(DESIGN).v EQUIV_SCAN=1
+	$(MAKE) $(SPARELESS_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(SPARELESS_NETLIST) EQUIV_WORK=build/equiv/final \
+	    EQUIV_AGAINST=$(BUILD)/synth/$(DESIGN).v EQUIV_SCAN=1
 
 # $(call compare_netlists,GOLDEN,NETLIST,EXPECTED,FOLDER): every point where NETLIST differs from
 # GOLDEN, proved register by register, and held to the list in EXPECTED

@@ -45,7 +45,8 @@ xcheck:
 
 # Each check must fail on its own bad copy of the netlist
 FAULTS_OUT ?= $(SIMS_OUT)/faults
-FAULT_RUNS := scan-shift:scan_swap scan-shift:scan_break bist-netlist:bist_stuck xcheck:xcheck_unreset
+FAULT_RUNS := scan-shift:scan_swap scan-shift:scan_break scan-shift:scan_spare bist-netlist:bist_stuck \
+	xcheck:xcheck_unreset
 
 .PHONY: sims-faults
 sims-faults:
