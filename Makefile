@@ -107,8 +107,10 @@ cell_mix: $(BUILD)/$(STAGE)/$(DESIGN).odb
 	status=$$?; grep -E "pass|FAIL|check_cell_mix" $(BUILD)/$(STAGE)/reports/cell_mix.txt; exit $$status
 
 # Spare cells of the final layout against the placement's cluster plan, the spare map of the
-# hand-off, and the final netlist without its spares, which the equivalence proof reads once the
-# check has shown them unconnected
+# hand-off, and the final netlist without its spares for the equivalence proof. The copy is
+# refused when a net of a spare reaches any other cell or a port, so that the proof never drops
+# a spare that a fix has connected. It does not wait for the whole check, whose reach items say
+# nothing of the logic.
 SPARES := $(BUILD)/spares
 SPARE_PLAN := $(BUILD)/place/spares/plan.txt
 SPARE_MAP := $(SPARES)/$(DESIGN)_spare_map.txt
@@ -124,7 +126,7 @@ spare-map: $(SPARE_MAP)
 $(SPARE_MAP): $(BUILD)/final/$(DESIGN).def scripts/spare_map.py
 	python3 scripts/spare_map.py $< -o $@
 
-$(SPARELESS_NETLIST): check-spares $(BUILD)/final/$(DESIGN).v scripts/strip_spares.py
+$(SPARELESS_NETLIST): $(BUILD)/final/$(DESIGN).v scripts/strip_spares.py
 	python3 scripts/strip_spares.py $(BUILD)/final/$(DESIGN).v -o $@
 
 # The spare check on a bad copy of the final database for each fault it must find, the map on a
