@@ -26,9 +26,8 @@ equiv: $(EQUIV_NETLIST)
 
 # The final netlist in two proofs: the synthesized netlist against the RTL, then the final
 # netlist, chains stitched and scan_en held low, against the synthesized one. The second proof
-# reads a copy without the spare cells, because the spare flops have no partner and a proof with
-# paired registers gives no answer then. The copy is written only after the spare check has shown
-# the spares unconnected.
+# reads a copy without the spare cells, whose flops and clock gates have no partner. The copy is
+# refused when a net of a spare reaches any other cell or a port.
 .PHONY: equiv-final
 equiv-final:
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/synth/$(DESIGN).v EQUIV_AGAINST= EQUIV_SCAN=
