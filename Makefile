@@ -136,6 +136,51 @@ revision-wire:
 	done; \
 	[ $$status -eq 0 ] && echo "revision-wire: pass" || echo "revision-wire: FAIL"; exit $$status
 
+# Spare cells of the final layout against the placement's cluster plan, the spare map of the
+# hand-off, and the final netlist without its spares for the equivalence proof. The copy is
+# refused when a net of a spare reaches any other cell or a port, so that the proof never drops
+# a spare that a fix has connected. It does not wait for the whole check, whose reach items say
+# nothing of the logic.
+SPARES := $(BUILD)/spares
+SPARE_PLAN := $(BUILD)/place/spares/plan.txt
+SPARE_MAP := $(SPARES)/$(DESIGN)_spare_map.txt
+SPARELESS_NETLIST := $(SPARES)/$(DESIGN)_without_spares.v
+.PHONY: check-spares spare-map check-spares-faults
+check-spares: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(SPARES)
+	CHECK_DB=$< CHECK_PLAN=$(SPARE_PLAN) \
+	$(call run_script,scripts/check_spares.tcl,$(SPARES)/check_spares.txt); \
+	status=$$?; grep -E "pass|FAIL|check_spares" $(SPARES)/check_spares.txt; exit $$status
+
+spare-map: $(SPARE_MAP)
+$(SPARE_MAP): $(BUILD)/final/$(DESIGN).def scripts/spare_map.py
+	python3 scripts/spare_map.py $< -o $@
+
+$(SPARELESS_NETLIST): $(BUILD)/final/$(DESIGN).v scripts/strip_spares.py
+	python3 scripts/strip_spares.py $(BUILD)/final/$(DESIGN).v -o $@
+
+# The spare check on a bad copy of the final database for each fault it must find, the map on a
+# DEF without spares and the netlist copy on a spare output that drives a register
+SPARE_FAULTS := $(BUILD)/spare_faults
+SPARE_FAULT_KINDS := cluster untied output clock chain far
+check-spares-faults: $(BUILD)/final/$(DESIGN).odb
+	rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
+	CHECK_DB=$< CHECK_PLAN=$(SPARE_PLAN) $(call run_script,scripts/check_spares.tcl,$(SPARE_FAULTS)/base.txt); true
+	for kind in $(SPARE_FAULT_KINDS); do \
+	    FAULT_KIND=$$kind FAULT_IN=$< FAULT_PLAN=$(SPARE_PLAN) FAULT_OUT=$(SPARE_FAULTS)/$$kind.odb \
+	    FAULT_OUT_PLAN=$(SPARE_FAULTS)/$$kind.plan FAULT_OUT_NETLIST=$(SPARE_FAULTS)/$$kind.v \
+	    $(call run_script,tests/spare_faults/make_bad.tcl,$(SPARE_FAULTS)/make_$$kind.log) || exit 1; \
+	    [ -f $(SPARE_FAULTS)/$$kind.plan ] || cp $(SPARE_PLAN) $(SPARE_FAULTS)/$$kind.plan; \
+	    CHECK_DB=$(SPARE_FAULTS)/$$kind.odb CHECK_PLAN=$(SPARE_FAULTS)/$$kind.plan \
+	    $(call run_script,scripts/check_spares.tcl,$(SPARE_FAULTS)/$$kind.txt); echo $$? > $(SPARE_FAULTS)/$$kind.status; \
+	done
+	grep -v '^ *- spare_' $(BUILD)/final/$(DESIGN).def > $(SPARE_FAULTS)/map_empty.def
+	python3 scripts/spare_map.py $(SPARE_FAULTS)/map_empty.def -o $(SPARE_FAULTS)/map_empty.map \
+	    > $(SPARE_FAULTS)/map_empty.txt 2>&1; echo $$? > $(SPARE_FAULTS)/map_empty.status
+	python3 scripts/strip_spares.py $(SPARE_FAULTS)/output.v -o $(SPARE_FAULTS)/strip_output.out \
+	    > $(SPARE_FAULTS)/strip_output.txt 2>&1; echo $$? > $(SPARE_FAULTS)/strip_output.status
+	python3 tests/spare_faults/judge.py $(SPARE_FAULTS)
+
 # Stages from the clock tree on
 -include flow/backend.mk
 -include tools/checks.mk
@@ -249,7 +294,8 @@ FAULTS := $(BUILD)/check_faults
 .PHONY: check-faults
 check-faults: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb $(SPEF)
 	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
-	for entry in floorplan:place:odb routed:final:odb cell_mix:final:odb clock:final:odb chains:place:def; do \
+	for entry in floorplan:place:odb routed:final:odb cell_mix:final:odb clock:final:odb chains:place:def \
+	    spare_chain:place:def; do \
 	    set -- $$(echo $$entry | tr : ' '); \
 	    FAULT_KIND=$$1 FAULT_IN=$(BUILD)/$$2/$(DESIGN).odb FAULT_OUT=$(FAULTS)/$$1.$$3 \
 	    $(call run_stage,tests/check_faults/make_bad.tcl,$(FAULTS)/make_$$1.log) || exit 1; \
@@ -264,6 +310,8 @@ check-faults: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb $(SPEF)
 	$(call run_stage,scripts/check_clock.tcl,$(FAULTS)/clock.txt); echo $$? > $(FAULTS)/clock.status
 	CHAINS_DEF=$(FAULTS)/chains.def CHAINS_DIR=$(BUILD)/place/scan \
 	openroad -no_init -exit scripts/check_chains.tcl > $(FAULTS)/chains.txt 2>&1; echo $$? > $(FAULTS)/chains.status
+	CHAINS_DEF=$(FAULTS)/spare_chain.def CHAINS_DIR=$(BUILD)/place/scan \
+	openroad -no_init -exit scripts/check_chains.tcl > $(FAULTS)/spare_chain.txt 2>&1; echo $$? > $(FAULTS)/spare_chain.status
 	printf 'worst slack max -3.0\nworst slack min 5.0\n' > $(FAULTS)/setup.rpt
 	printf 'worst slack max 3.0\nworst slack min -1.0\n' > $(FAULTS)/hold.rpt
 	printf 'worst slack max 3.0\nworst slack min 5.0\n' > $(FAULTS)/clean.rpt

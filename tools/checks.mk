@@ -25,11 +25,15 @@ equiv: $(EQUIV_NETLIST)
 	  $(if $(EQUIV_AGAINST),--against $(EQUIV_AGAINST)) $(if $(EQUIV_SOURCES),--sources $(EQUIV_SOURCES))
 
 # The final netlist in two proofs: the synthesized netlist against the RTL, then the final
-# netlist, chains stitched and scan_en held low, against the synthesized one
+# netlist, chains stitched and scan_en held low, against the synthesized one. The second proof
+# reads a copy without the spare cells, whose flops and clock gates have no partner. The copy is
+# refused when a net of a spare reaches any other cell or a port.
 .PHONY: equiv-final
 equiv-final:
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/synth/$(DESIGN).v EQUIV_AGAINST= EQUIV_SCAN=
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v EQUIV_AGAINST=$(BUILD)/synth/$(DESIGN).v EQUIV_SCAN=1
+	$(MAKE) $(SPARELESS_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(SPARELESS_NETLIST) EQUIV_WORK=build/equiv/final \
+	    EQUIV_AGAINST=$(BUILD)/synth/$(DESIGN).v EQUIV_SCAN=1
 
 # $(call compare_netlists,GOLDEN,NETLIST,EXPECTED,FOLDER): every point where NETLIST differs from
 # GOLDEN, proved register by register, and held to the list in EXPECTED
