@@ -214,10 +214,12 @@ A triangle's three records, in corner order 0, 1 and 2, are tested by the
 rules below in turn. The first rule that applies decides, and a culled
 triangle leaves with ``rout_survive`` low and ``rout_flags`` zero.
 
-In release 1.1 the cull mode's discard bit comes ahead of every rule. While
-it is set, the triangle is culled and none of the rules below is applied, so
-a triangle that rule 3 would pass with needs-clip set is culled too. The bit
-is ignored in release 1.0.
+From release 1.1 on, the cull mode's discard bit comes ahead of every rule.
+While it is set, the triangle is culled and none of the rules below is
+applied, so a triangle that rule 3 would pass with needs-clip set is culled
+too. The bit is ignored in release 1.0. Release 1.1 added it as an ECO, and
+release 1.2 has it as ordinary RTL with the same result, so nothing on this
+page differs between 1.1 and 1.2.
 
 1. A corner has nan set: culled.
 2. The AND of the three corners' bits 5:0 is not zero: culled (trivial
@@ -346,8 +348,8 @@ following results.
      - 0x0 (zero area)
 
 With back-face cull on, A B C is culled and A C B survives with flags 0x2.
-With discard set in release 1.1, every triangle of the table is culled, A B G
-and A B F included.
+With discard set (releases 1.1 and 1.2), every triangle of the table is
+culled, A B G and A B F included.
 For the small-primitive test, take one sample at (128, 128) and a triangle
 with x in 2586 to 2662 and y in 2586 to 2662 (10.10 to 10.40 pixels). Then
 ``floor((2662 - 128) / 256) = 9`` and ``ceil((2586 - 128) / 256) = 10``, so no

@@ -313,7 +313,7 @@ the release mark, and nothing of it appears on ``tri``. Discard changes
 together with the other cull-mode bits, between the same two triangles, also
 when another packet follows the cull-mode packet at once. Release 1.0
 ignores bit 5, as it does every unused bit, so a source that sets it loses
-every triangle on 1.1 while the bit is set.
+every triangle on 1.1 and 1.2 while the bit is set.
 
 Triangle bus
 ------------
@@ -547,9 +547,15 @@ In release 1.0 the IDCODE is ``32'h1C5C_0001``.
 In release 1.1 the IDCODE is ``32'h2C5C_0001``.
 In release 1.2 the IDCODE is ``32'h3C5C_0001``.
 Only the version field differs, so that a tester can tell the dies apart.
-From release 1.2 on, each version bit is captured from its own revision cell, a tie cell of
-the bit's value with a tie of the other value placed beside it, so that a metal-only change
-can step the version (release 1.3 moves one wire to read version 4).
+Release 1.2 is built afresh from the RTL with the function of 1.1, and against
+1.1 it changes nothing at the ports but the IDCODE.
+
+From release 1.2 on, the four version bits are captured from revision cells
+rather than from a constant. Each revision cell holds a tie-high and a
+tie-low cell side by side, and the bit's capture input is wired to the tie of
+its value. A metal-only change steps the version by moving the wire of each
+bit that changes to the other tie. For example, version 3 (``4'b0011``) to
+version 4 (``4'b0100``) moves the wires of bits 0, 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -558,20 +564,25 @@ can step the version (release 1.3 moves one wire to read version 4).
      - field
      - release 1.0
      - release 1.1
+     - release 1.2
    * - 31:28
      - version
      - ``4'h1``
      - ``4'h2``
+     - ``4'h3``, from the revision cells
    * - 27:12
      - part number
+     - ``16'hC5C0``
      - ``16'hC5C0``
      - ``16'hC5C0``
    * - 11:1
      - manufacturer identity
      - ``11'h000``
      - ``11'h000``
+     - ``11'h000``
    * - 0
      - fixed
+     - 1
      - 1
      - 1
 

@@ -15,6 +15,13 @@ parameter, ``LANES`` (planned 2, accepted 1 to 3). It runs on one core clock
 specified in Hillock-CCV interface. The number formats, the vertex unit and
 the cull rules are specified bit for bit in Hillock-CCV arithmetic.
 
+This is the specification of release 1.2, the base that goes to tapeout.
+Release 1.0 was the first signed-off level, and release 1.1 added one
+function, the discard bit, as an ECO on 1.0's routed layout (section Release
+1.1 ECO). Release 1.2 builds 1.1's function afresh from the RTL, with spare
+cells and a metal-programmable IDCODE version in its placement (section
+Release 1.2).
+
 Units and data flow
 -------------------
 
@@ -67,7 +74,7 @@ drives them out on the east edge.
    * - cull unit (per lane)
      - ``ccv_cull_unit``
      - trivial reject, signed-area back-face and zero-area culls, scissor,
-       small-primitive test, discard (release 1.1)
+       small-primitive test, discard (from release 1.1)
    * - lane
      - ``ccv_lane``
      - one vertex unit, one cull unit, three cull-record macros and the
@@ -84,9 +91,9 @@ drives them out on the east edge.
      - IEEE 1149.1 controller with IDCODE, BYPASS, SCAN and BIST
    * - wrappers
      - ``ccv_rf_64x64``, ``ccv_sram_256x128``, ``ccv_clock_gate``,
-       ``ccv_sync``
+       ``ccv_sync``, ``ccv_revision_bit``
      - the macros with their BIST port, the ICG cell, the two-flop
-       synchronizer
+       synchronizer, the tie pair of one IDCODE version bit
 
 The multipliers, the reciprocal and the signed area are modules of their own.
 Every top port that is not a clock is registered next to its pin.
@@ -345,9 +352,9 @@ Hillock-CCV interface (section Configuration packets).
 The cull mode is held in four places in each lane's cull unit: the stage-1
 configuration register, which every packet overwrites, the three stages of
 the cull-mode delay line (stages 2 to 4) and the decision stage's own copy.
-Release 1.1 adds the discard bit to each of the last four, one register a
-copy, so that discard applies between the same two triangles as the other
-cull-mode bits. Taking discard straight from the stage-1 register at the
+Release 1.1 added the discard bit to each of the last four, one register a
+copy, and release 1.2 has the same registers in its RTL, so that discard
+applies between the same two triangles as the other cull-mode bits. Taking discard straight from the stage-1 register at the
 decision would not do, because a packet right behind a cull-mode packet
 overwrites that register a cycle later. A cull-mode packet with discard
 followed at once by a scissor packet would then decide with discard 0.
@@ -526,6 +533,8 @@ Test
 
 Sixteen scan chains hold every ``clk`` flip-flop. Flops are swapped to scan
 flops after the floorplan and stitched by placement after global placement.
+Spare flops have their clock pins tied, so they are not on ``clk``, and they
+stay out of the chains until a metal fix uses them (section Release 1.2).
 Each chain is a strip of the die that starts and ends at the south edge and
 bends around the macro columns. Chain lengths stay within 1% of each other
 and no stitch is longer than 30 um. At about 14,000 flops a chain holds about
@@ -549,8 +558,10 @@ cycle, about 2,560 cycles).
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instructions and data registers (IDCODE, BYPASS, SCAN and the 8-bit BIST
 register) are given in Hillock-CCV interface (section Test access port). The
-IDCODE's version field (bits 31:28) is 1 in release 1.0 and 2 in release 1.1,
-so that a tester can tell the two dies apart.
+IDCODE's version field (bits 31:28) is 1 in release 1.0, 2 in release 1.1
+and 3 in release 1.2, so that a tester can tell the dies apart. From release
+1.2 on, the version is captured from four revision cells, so that a metal fix
+can change it (section Release 1.2).
 
 Floorplan
 ---------
@@ -895,12 +906,13 @@ rerouted.
      - 1,095
      - 1,095
 
-The RTL and scripts of 1.0 stay as they are, so that ``make`` still rebuilds
-1.0's database and sign-off unchanged. Every change to the RTL, testbench,
-test cases, reference model and own checks is a patch in eco/ccv_eco1/, and
-``make eco-tree`` applies the patches in order to a copy of the tree in
-build/ccv_eco1/tree. The own checks of the copy expect the new IDCODE, for
-one. The documents state both releases.
+In the tree of tag ``v1.1`` the RTL and scripts of 1.0 stay as they are, so
+that ``make`` rebuilds 1.0's database and sign-off unchanged. Every change to
+the RTL, testbench, test cases, reference model and own checks is a patch in
+eco/ccv_eco1/ of that tree, and ``make eco-tree`` applies the patches in
+order to a copy of the tree in build/ccv_eco1/tree. The own checks of the
+copy expect the new IDCODE, for one. Both releases are rebuilt from that tag
+(section Release 1.2).
 
 Before the ECO, the patched RTL is synthesized and compared with 1.0's
 synthesized netlist, so that the proof of the ECO's netlist against the
@@ -926,3 +938,157 @@ frozen, since the new flops join its leaf nets. Its own targets are the cells
 added and the nets rerouted. Release 1.1 goes out when its whole sign-off
 passes, every own check passes on the ECO's final database, netlist and chain
 order, and the 1.0 level built from the same tree still signs off.
+
+Release 1.2
+-----------
+
+Release 1.1 is the block as the chip integrates it today, but its base
+layers hold no spare cells, so a fix found after tapeout would need a whole
+new mask set. Release 1.2 is the base that goes to tapeout. It has 1.1's
+function, built afresh from the RTL, with spare-cell clusters placed among
+the logic and an IDCODE version that a metal-only change can step, so that
+later fixes (the first would be release 1.3) need new metal masks only. The
+ports, pins, outline, macro places, floorplan, bump array and M7 bands are
+those of 1.0 and 1.1, and every target of 1.0 must be met again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - discard
+     - ECO cells on 1.0's layout, from a patch of the RTL
+     - ordinary RTL, synthesized with the rest
+   * - IDCODE
+     - ``32'h2C5C_0001``, a constant
+     - ``32'h3C5C_0001``, version from four revision cells
+   * - layout
+     - 1.0's, with 20 cells added and 52 nets rerouted
+     - placed and routed anew on the same floorplan
+   * - spare cells
+     - none
+     - [[FIGURE: clusters of 1.2]] clusters of 16 cells
+   * - scan flops (``LANES`` = 1)
+     - 17,514, in six chains of 1,094 and ten of 1,095
+     - [[FIGURE: scan flops and chain lengths of 1.2]]
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The TAP captures IDCODE bit ``28 + b`` from revision cell ``b``
+(``ccv_revision_bit`` in ``g_version[b]`` of ``ccv_tap``). Each revision
+cell holds a ``TIEHIx1`` and a ``TIELOx1`` and passes on the net of the tie
+that matches its bit. The other tie drives nothing and is placed beside it.
+A metal fix steps the version by moving the wire of each changing bit from
+one tie to the other, as the example in Hillock-CCV interface (section Test
+access port) shows.
+
+Left alone, synthesis would fold the constant into the capture logic and
+drop the ties. Equivalence, the bench and the four-state run would all still
+pass, and the fault would show only when a metal fix moved a wire and the
+IDCODE stayed. So both ties and both nets of every revision cell are
+dont_touch in synthesis, and the layout sets dont_touch on them by name at
+every stage, since a Verilog netlist carries none. The unconnected tie is
+placed explicitly. An own check reads the final database and traces each
+version bit's capture input to its tie, with a tie of the other value
+beside it. The TAP register map and the netlist TAP tests read the version
+from these cells rather than from the TAP's parameter, so that they give a
+die's version after a metal fix too.
+
+Spare cells
+~~~~~~~~~~~
+
+Every point of the standard-cell rows, judged on a 5 um grid, must lie
+within 20 um (Manhattan) of a spare of each type. Spare cells are placed in
+clusters on a lattice over the standard-cell area to meet that. Lattice rows
+are 15 um apart, clusters are 30 um apart within a row, and every other row
+is offset by 15 um. In coordinates turned by 45 degrees this is a square
+lattice of 30 um pitch, so no point lies more than 15 um from a lattice
+point, and the other 5 um cover the spread of a cluster's cells. The lattice
+gives about 60 clusters. Where a lattice point falls on a macro or its halo,
+or the rows beside a macro stack or the core edge would be out of reach,
+extra clusters are placed in those channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count in a cluster
+     - typical use in a fix
+   * - ``SDFHx1``
+     - 2
+     - a new register, of the design's own scan flop type
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - small logic changes
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     - a select, a compare bit
+   * - ``BUFx12f``
+     - 1
+     - a buffer strong enough for a long net
+   * - ``BUFx2``
+     - 1
+     - a hold buffer, of the kind hold repair uses
+   * - ``ICGx1``
+     - 1
+     - a clock gate for new registers
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's constants
+
+A cluster takes 8.6 um of row (2.32 um2). Every spare is RVT (``_R``),
+because most of the logic and every hold buffer is RVT, so a spare can stand
+in for the cell it replaces without changing the threshold mix, and RVT
+idles at the lowest leakage. At about 60 clusters the spares are about 1% of
+the block's cells.
+
+Every spare input is tied low to its cluster's ``TIELOx1`` net and every
+output is left open. The flops' and the clock gate's clock pins are tied
+too, so that they join no clock tree, and the spare flops join no scan chain.
+Instance names start with ``spare_`` and give the cluster and the cell. The
+gates are dont_touch, set by name at every stage. The flops are not, because
+a dont_touch flop stops the clock-tree builder. The clock-tree, repair,
+chain and own scripts pass over ``spare_*`` cells. The clock-tree stage in
+particular reads the output net of every clock gate, which a spare's lacks.
+
+The clusters are created after the scan stitch and before repair and legal
+placement. Created earlier, they would have no nets during the
+timing-driven placement, which scatters such cells by density. Repair and
+the placer can also remove or move cells without fanout, so the spares are
+counted after every stage. An own check reads the final database and fails
+on a cluster that is missing, a spare input that is not tied, a spare
+output that is connected, a spare flop on a clock net or in a chain, or a
+grid point farther than 20 um from a spare of each type.
+
+A metal fix that uses a spare flop clocks it from its nearest leaf net and
+stitches it into a chain, first into the chains of 1,094 flops. The longest
+chain may then grow to 1,096 flops, still within 1%, so the integration
+notes give the shift count of each release. A spare used as a hold buffer
+is counted with hold repair's buffers by the cell-mix check.
+
+Checks with spares
+~~~~~~~~~~~~~~~~~~
+
+The equivalence proofs pair registers, and a spare flop has no partner and
+no reader. The proofs therefore read the final netlist without the
+``spare_*`` cells, once the spare check has shown them unconnected, as the
+scan outputs are already left out.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The flow runs on the same floorplan, pin file, macro places and blockages,
+inside the frozen outline, and starting utilization is read at the
+floorplan as before. The grid's straps may be strengthened if the fresh
+placement's drop needs it, since the VSS drop had 0.06 points of margin in
+1.0. Figures of 1.0 are the reference, and a margin that shrinks is listed
+in the run record with its cause. A check holds the LEF's pins to 1.1's.
+
+Release 1.2 is the ``ccv`` level. signoff/ccv.toml signs it off against the
+same locked limits, and its figures are recorded anew in runs/signoff.csv.
+signoff/ccv_eco1.limits.toml stays in the tree because the lock check wants
+every locked file. Releases 1.0 and 1.1 are rebuilt from tag ``v1.1``,
+which reproduced both byte for byte in runs 010 and 011. A build of tag
+``v1.0`` writes dated GDS headers and cannot match 1.0's manifest.
