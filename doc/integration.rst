@@ -8,13 +8,15 @@ reset and JTAG on the south. These notes list what the chip must provide and
 what it gets. Ports and protocols are specified in Hillock-CCV interface, and
 the floorplan in Hillock-CCV specification.
 
-These notes cover releases 1.0 and 1.1. Release 1.0 (tag ``v1.0``) was
+These notes cover releases 1.0, 1.1 and 1.2. Release 1.0 (tag ``v1.0``) was
 signed off by run 008 with ``SIGNOFF PASS`` at ``ccv``, also under the
 release bars. Release 1.1 (tag ``v1.1``) was signed off by run 011 with
 ``SIGNOFF PASS`` at ``ccv_eco1`` under the release bars. It is a functional
-ECO on 1.0's layout, and section
-Release 1.1 below gives what changes for the chip. Every figure here comes
-from run 008 unless it says otherwise.
+ECO on 1.0's layout, and section Release 1.1 below gives what changes for
+the chip. Release 1.2 is the base that goes to tapeout: 1.1's function
+built afresh from the RTL, with spare cells, on the same floorplan and pins.
+Section Release 1.2 gives what the chip must do again. Every figure here
+comes from run 008 unless it says otherwise.
 
 Clocks and modes
 ----------------
@@ -260,9 +262,16 @@ enable.
    * - 1.1
      - ``32'h2C5C_0001``
      - 2
+   * - 1.2
+     - ``32'h3C5C_0001``
+     - 3
 
 The part number (``16'hC5C0``) and the manufacturer field (0) are the same in
-both releases.
+every release. From release 1.2 on, the version bits come from revision
+cells, which a metal fix can rewire, so a later die may read a higher
+version from the same base layers. The TAP register map of each hand-off
+reads the version from those cells and gives the version of its own
+release.
 
 Scan
 ~~~~
@@ -273,16 +282,17 @@ Scan
    * - item
      - value
    * - chains
-     - 16, ``scan_in[i]`` to ``scan_out[i]``, 1,094 or 1,095 flops each
-       (17,510 in all, 17,514 in release 1.1), every ``clk`` flop; the TAP's
-       flops are not in a chain
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, every ``clk`` flop (lengths
+       by release below); the TAP's flops and the spare flops are not in a
+       chain
    * - test mode
      - load SCAN (``4'h8``) through the TAP and leave it in Run-Test/Idle;
        test mode holds while SCAN is the instruction, also across shifts,
        since the TAP is outside the chains
    * - shift
-     - ``scan_en`` high, ``clk`` at 4 ns (250 MHz), 1,095 cycles to load or
-       unload every chain; ``scan_out`` changes after the rising edge
+     - ``scan_en`` high, ``clk`` at 4 ns (250 MHz), the release's shift
+       count (below) to load or unload every chain; ``scan_out`` changes
+       after the rising edge
    * - capture
      - ``scan_en`` low, launch and capture edges of ``clk`` at 709 ps
        (1.41 GHz)
@@ -296,6 +306,34 @@ Scan
      - every clock gate is open while ``scan_en`` is high
    * - lockup latches
      - none: every chain flop is clocked by the rising edge of ``clk``
+
+The shift count is the length of the longest chain, and the tester must
+take it from the release that it tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - flops in the chains
+     - chain lengths
+     - shift cycles
+   * - 1.0
+     - 17,510
+     - ten of 1,094, six of 1,095
+     - 1,095
+   * - 1.1
+     - 17,514
+     - six of 1,094, ten of 1,095 (the ECO's four flops went into chains of
+       1,094)
+     - 1,095
+   * - 1.2
+     - [[FIGURE: scan flops of 1.2]]
+     - [[FIGURE: chain lengths of 1.2]]
+     - [[FIGURE: shift cycles of 1.2]]
+
+A metal fix on 1.2 (the first would be release 1.3) that uses spare flops
+stitches them into the chains of 1,094 flops first, but the longest chain
+may reach 1,096 flops, and that release's notes give its own count.
 
 BIST
 ~~~~
@@ -399,12 +437,20 @@ written by scripts/handoff_manifest.py and must not be edited.
      - ccv_tap_map.txt
      - instruction codes, the length and fields of every data register,
        IDCODE, the BIST status bits and the failing-macro numbering, written
-       from the RTL's parameters and held to Hillock-CCV interface (section
-       Test access port) and to the netlist's macros
+       from the RTL's parameters (from release 1.2 on, the version from the
+       revision cells) and held to Hillock-CCV interface (section Test
+       access port) and to the netlist's macros
+   * - spare map (from release 1.2)
+     - [[FIGURE: file name of the spare map]]
+     - every spare cell's name, type and placed location, by cluster
 
-Release 1.1's views are written the same way from the ECO's final database,
-not from a new layout of the patched RTL, so they keep 1.0's outline, pins,
-placement and M7 bands.
+Releases 1.0 and 1.1 are rebuilt from tag ``v1.1``. On a clean checkout of
+that tag, ``make handoff eco-handoff SYNTH_THREADS=8 PNR_THREADS=8`` writes
+1.0's views into build/ccv/handoff and 1.1's, from the ECO's final database,
+into build/ccv_eco1/handoff. The thread counts are inputs of the layout
+stages, so they must be those of runs 010 and 011, which reproduced both
+manifests this way. Release 1.1's views keep 1.0's outline, pins,
+placement and M7 bands, since its layout is 1.0's with the ECO's cells.
 
 Release 1.1
 -----------
@@ -432,6 +478,48 @@ the same layout: the same slack (+29.0 ps setup at SS, +5.0 ps hold at FF),
 drop (2.10% VDD, 2.34% VSS, and at most 2.20% with the bump array moved half
 a pitch) and port skew, and 94.01 mW at the workload. Release 1.1 is signed
 off by run 011; its views' checksums are in its manifest from that run.
+
+Release 1.2
+-----------
+
+Release 1.2 has 1.1's function and IDCODE version 3, and is placed and
+routed anew from the RTL with spare-cell clusters among the logic. The
+chip keeps its own floorplan for it. The outline, the pins (the LEF's pins
+equal 1.1's, which a check holds), the M7 bands, the bump array, the port
+budgets, the clocks, the resets and the BIST procedure are those of 1.0 and
+1.1.
+
+The chip must time the block again with 1.2's Liberty, SPEF and SDC views
+and must not reuse 1.1's. A new placement has a new clock tree, so the
+insertion delay that the Liberty views carry and the clock-to-output of the
+port registers move, even though the budgets do not. The chain order view
+differs as well, and the shift count is the one given for 1.2 under Scan.
+
+The spares take no part in the function. Their inputs are tied, their
+outputs are open, their flops are on no clock and in no chain, and they
+never reach a port. The spare map in the hand-off gives where each one is,
+so that a later metal fix can be planned from it. A metal fix changes only
+metal and via layers, keeps the LEF's pins, and steps the IDCODE's version
+through the revision cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 008)
+     - release 1.2 ([[FIGURE: run]])
+   * - setup slack at SS
+     - +29.0 ps
+     - [[FIGURE: setup slack of 1.2]]
+   * - hold slack at FF
+     - +5.0 ps
+     - [[FIGURE: hold slack of 1.2]]
+   * - static drop, VDD and VSS
+     - 2.10%, 2.34%
+     - [[FIGURE: drop of 1.2]]
+   * - power at the workload
+     - 94.00 mW
+     - [[FIGURE: power of 1.2]]
 
 Weaknesses
 ----------
@@ -465,6 +553,10 @@ Weaknesses
        ends without an answer after 600 s
      - the final netlist is proved equal to the synthesized one, and that
        one to the RTL
+   * - From release 1.2 the equivalence proofs read the final netlist
+       without the spare cells
+     - that the spares are unconnected rests on the block's own spare
+       check, not on a proof
    * - The back-pressure bound (Hillock-CCV interface, section
        Back-pressure) is checked at one lane only
      - a derivative with more lanes needs the bench run at its lane count
