@@ -8,7 +8,9 @@ failing case, with the fix that Hillock-CCV specification now carries and the
 test or run that covers it. R1 to R14 came from the first pass. R15 to R20
 came from a second pass over the slot protocol, the flags and the mode
 changes, after the first fixes. E1 to E4 came from a review of the release
-1.1 ECO plan against the released RTL and scripts. No requirement was eased.
+1.1 ECO plan against the released RTL and scripts, and S1 to S5 (section
+Release 1.2 plan) from a review of the tapeout base with spare cells. No
+requirement was eased.
 The last column names the run in which that coverage last ran: run 008, the
 whole sign-off of commit 30e5aba from a clean checkout on 2026-12-24 (SIGNOFF
 PASS), with the own checks of ``make signoff`` and the slot-protocol model
@@ -282,3 +284,92 @@ R17 and R20 have two such copies, one for each half of the fix. Taking out
 only one condition of the BIST start (no primitive open, or every slot free)
 is not shown by any run, because in the RTL either condition alone keeps BIST
 waiting in those cases.
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (1.1's function built afresh from the RTL, with
+spare cells and a metal-programmable IDCODE version) was read against the
+requirements and the released project, and each fault below was checked
+against the files that it cites. Hillock-CCV specification (section Release
+1.2) carries the fixes. The last column names the run in which that
+coverage last ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 25 14 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - last run
+   * - S1
+     - The 1.1 patch was to be taken into the RTL, bench, model and cases
+       only. The netlist BIST, scan-shift and four-state tests still expect
+       ``32'h1C5C_0001`` and stop on 1.2's netlist. The TAP map reads the
+       TAP's parameter, so after a metal fix it would give version 3 for a
+       die that reads 4.
+     - serious
+     - The whole patch is taken in, the own checks expect
+       ``32'h3C5C_0001``, and the TAP map and the netlist TAP tests read the
+       version from the revision cells.
+     - own ``bist-netlist``, ``scan-shift`` and ``xcheck`` on 1.2's final
+       netlist; the TAP map in 1.2's hand-off
+     - [[FIGURE: run]]
+   * - S2
+     - Synthesis builds the IDCODE capture on the constant and keeps a tie
+       that drives nothing, or drops the other tie. Equivalence, the bench
+       and the four-state run all still pass, and the fault shows only when
+       a metal fix moves a wire and the IDCODE does not change.
+     - serious
+     - Both ties of every revision cell and their nets are dont_touch in
+       synthesis and by name at every layout stage. An own check traces each
+       version bit's capture input to its tie, with the other tie beside it.
+     - revision check on the final database (``make check-revision``) and
+       its bad inputs (``make check-revision-faults``); a copy of the final
+       netlist with one bit's wire moved to the other tie, whose netlist TAP
+       test must read the changed version (``make revision-wire``)
+     - [[FIGURE: run]]
+   * - S3
+     - The proof of the final netlist pairs registers and refuses unread
+       ones, so about 120 spare flops with no partner and no reader fail the
+       equivalence step of CI on every landing.
+     - serious
+     - The proofs read the final netlist without the ``spare_*`` cells,
+       once the spare check has shown them unconnected.
+     - the final netlist proved without spare cells after the spare check;
+       sign-off ``equiv`` and ``rtl`` on 1.2
+     - [[FIGURE: run]]
+   * - S4
+     - The clock-tree stage reads the output net of every clock gate, and a
+       spare clock gate's open output has none, so the stage stops. Spares
+       created before the incremental timing-driven placement have no nets
+       and are scattered by density.
+     - serious
+     - Spares are created after the scan stitch and before repair and legal
+       placement. The clock-tree, repair, chain and own scripts pass over
+       ``spare_*`` cells.
+     - the flow through routing in CI; spare check on the final database
+       (``make check-spares``), with the 5-um grid and the 20-um reach
+     - [[FIGURE: run]]
+   * - S5
+     - 17,514 flops make six chains of 1,094 and ten of 1,095, so stitching
+       spare flops only into chains of 1,094 serves six flops at most, and
+       only where such a chain passes within 30 um. A fix with four
+       registers in one lane then makes a chain of 1,096, and the shift
+       count in the integration notes is wrong.
+     - serious
+     - A metal fix stitches into chains of 1,094 first and may reach 1,096,
+       within 1%. The integration notes give the shift count of each
+       release.
+     - chain check on 1.2's final database; shift counts in Hillock-CCV
+       integration notes (section Scan)
+     - [[FIGURE: run]]
+
+Smaller points were taken into the plan too. The reach is judged on a 5-um
+grid, with extra clusters beside the macro stacks. Each cluster holds a
+small buffer of the kind hold repair uses, counted as a hold buffer if a fix
+uses it. The unconnected tie of each revision cell is placed explicitly, and
+the chip times the block again with 1.2's views.
