@@ -448,8 +448,8 @@ Releases 1.0 and 1.1 are rebuilt from tag ``v1.1``. On a clean checkout of
 that tag, ``make handoff eco-handoff SYNTH_THREADS=8 PNR_THREADS=8`` writes
 1.0's views into build/ccv/handoff and 1.1's, from the ECO's final database,
 into build/ccv_eco1/handoff. The thread counts are inputs of the layout
-stages, so they must be those of runs 010 and 011, which reproduced both
-manifests this way. Release 1.1's views keep 1.0's outline, pins,
+stages and must be those of runs 010 and 011, whose builds of that commit
+reproduced both manifests. Release 1.1's views keep 1.0's outline, pins,
 placement and M7 bands, since its layout is 1.0's with the ECO's cells.
 
 Release 1.1
@@ -482,9 +482,9 @@ off by run 011; its views' checksums are in its manifest from that run.
 Release 1.2
 -----------
 
-Release 1.2 has 1.1's function and IDCODE version 3, and is placed and
-routed anew from the RTL with spare-cell clusters among the logic. The
-chip keeps its own floorplan for it. The outline, the pins (the LEF's pins
+Release 1.2 has the function of 1.1 and IDCODE version 3. It is placed
+and routed anew from the RTL, with spare-cell clusters among the logic, and
+the chip keeps its own floorplan for it. The outline, the pins (the LEF's pins
 equal 1.1's, which a check holds), the M7 bands, the bump array, the port
 budgets, the clocks, the resets and the BIST procedure are those of 1.0 and
 1.1.
