@@ -354,9 +354,10 @@ configuration register, which every packet overwrites, the three stages of
 the cull-mode delay line (stages 2 to 4) and the decision stage's own copy.
 Release 1.1 added the discard bit to each of the last four, one register a
 copy, and release 1.2 has the same registers in its RTL, so that discard
-applies between the same two triangles as the other cull-mode bits. Taking discard straight from the stage-1 register at the
-decision would not do, because a packet right behind a cull-mode packet
-overwrites that register a cycle later. A cull-mode packet with discard
+applies between the same two triangles as the other cull-mode bits.
+Taking discard straight from the stage-1 register at the decision would
+not do, because a packet right behind a cull-mode packet overwrites that
+register a cycle later. A cull-mode packet with discard
 followed at once by a scissor packet would then decide with discard 0.
 
 Slot reads and writes
