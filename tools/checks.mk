@@ -34,8 +34,3 @@ equiv-final:
 	$(MAKE) $(SPARELESS_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(SPARELESS_NETLIST) EQUIV_WORK=build/equiv/final \
 	    EQUIV_AGAINST=$(BUILD)/synth/$(DESIGN).v EQUIV_SCAN=1
-
-# $(call compare_netlists,GOLDEN,NETLIST,EXPECTED,FOLDER): every point where NETLIST differs from
-# GOLDEN, proved register by register, and held to the list in EXPECTED
-compare_netlists = python3 tools/eqcheck/compare.py --golden $(1) --netlist $(2) --expect $(3) \
-	--work $(4) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
