@@ -222,16 +222,16 @@ check_sdc = python3 scripts/check_handoff_sdc.py --netlist $(1) --platform $(PLA
 check_tap_map = python3 scripts/tap_map.py $(TAP_LANES) --doc doc --netlist $(1) --platform $(PLATFORM_DIR) --check $(2)
 
 # Hand-off set beside the views: GDS, scan-inserted netlist, parasitics, constraints, chain order,
-# the resolved SDC of each mode, the TAP map and a manifest (RUN=NAME names the run in it)
+# the resolved SDC of each mode, the TAP map, the spare map and a manifest (RUN=NAME names the run in it)
 HANDOFF := $(BUILD)/handoff
 RUN ?=
 .PHONY: handoff signoff check-handoff
-handoff: gds views $(HANDOFF_SDC) $(TAP_MAP)
+handoff: gds views $(HANDOFF_SDC) $(TAP_MAP) $(SPARE_MAP)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/scan
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(VIEWS) $(SPEF) $(HANDOFF)/
 	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
 	cp $(BUILD)/place/scan/*.txt $(BUILD)/place/scan/chains.rpt $(HANDOFF)/scan/
-	cp $(HANDOFF_SDC) $(TAP_MAP) $(HANDOFF)/
+	cp $(HANDOFF_SDC) $(TAP_MAP) $(SPARE_MAP) $(HANDOFF)/
 	$(call check_sdc,$(HANDOFF)/$(DESIGN).v,$(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC))))
 	$(call check_tap_map,$(HANDOFF)/$(DESIGN).v,$(HANDOFF)/$(notdir $(TAP_MAP)))
 	python3 scripts/handoff_manifest.py --run '$(RUN)' $(if $(MANIFEST_REPO),--repo $(MANIFEST_REPO)) $(HANDOFF)
@@ -267,7 +267,8 @@ OWN_CHECKS := floorplan:check cell_mix:cell_mix scan_chains:check-chains clock_t
 	scan_shift:scan-shift bist_netlist:bist-netlist xcheck:xcheck sims_faults:sims-faults \
 	review_faults:review-faults equivalence:equiv-final check_faults:check-faults \
 	check_picture:check-picture view_faults:view-faults check_handoff:check-handoff \
-	lef_pins:lef-pins
+	lef_pins:lef-pins spares:check-spares spares_faults:check-spares-faults revision:check-revision \
+	revision_faults:check-revision-faults revision_wire:revision-wire
 .PHONY: own-checks signoff
 own-checks: handoff
 	status=0; for entry in $(OWN_CHECKS); do \

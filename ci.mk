@@ -22,6 +22,7 @@ ci-review:
 
 ci-layout:
 	$(MAKE) $(CI_LAST) check cell_mix STAGE=$(CI_LAST) $(CI_SETTINGS)
+	$(MAKE) check-spares check-revision $(CI_SETTINGS)
 	python3 scripts/flow_gate.py signoff/pending --check scan_chains $(MAKE) check-chains $(CI_SETTINGS)
 	$(MAKE) check-handoff $(CI_SETTINGS)
 
@@ -34,7 +35,7 @@ ci-equiv: ci-layout
 
 # The own layout checks, the gate and the picture scripts, each on a bad copy of its input
 ci-check-faults: ci-layout
-	$(MAKE) check-faults check-picture view-faults $(CI_SETTINGS)
+	$(MAKE) check-faults check-picture view-faults check-spares-faults check-revision-faults $(CI_SETTINGS)
 
 # Timing after the ECO stage, and the router's markers of its own detailed route where it ran one
 ci-gate: ci-layout
