@@ -518,4 +518,14 @@ module ccv_cull_unit #(
   assign rout_slots   = carry[STAGES].slots;
   assign rout_tag     = carry[STAGES].tag;
 
+  // Checks
+  // The lane holds the kind and payload of its last entry. While that was a
+  // packet and nothing new is valid, the payload equals what the registers
+  // already hold, so a load without the valid term would change nothing.
+  always_ff @(posedge clk) begin
+    if (!core_reset && entry_kind == KIND_CONFIG && !entry_valid) begin
+      assert (entry_config_type == config_type_1 && entry_config_data == config_data_1);
+    end
+  end
+
 endmodule

@@ -264,4 +264,13 @@ module ccv_index_queue (
     end
   end
 
+  // Outside BIST the SRAMs read only when the queue asks, so their read data
+  // moves only in the cycle after do_read. An extra read changes no output and
+  // shows only here.
+  always_ff @(posedge clk) begin
+    if (!core_reset && !$past(core_reset) && !bist_en && !$past(bist_en) && !read_pending) begin
+      assert (read_data[0] == $past(read_data[0]) && read_data[1] == $past(read_data[1]));
+    end
+  end
+
 endmodule

@@ -207,6 +207,25 @@ module ccv_mbist #(
     end
   end
 
+  // completed takes the request only as the drain ends, so it is low through
+  // the drain. Set any earlier, it reaches no port unless the request falls in
+  // the last two drain cycles.
+  always_ff @(posedge clk) begin
+    if (!core_reset && state == DRAIN) begin
+      assert (!completed);
+    end
+  end
+
+  // The compare of a read reaches fail_registered two cycles after its check
+  // pulse, so the last reads of a run report in the drain and must be recorded
+  // there. No stuck-at fault shows first in those reads, so the bench cannot.
+  always_ff @(posedge clk) begin
+    if (!core_reset && !$past(core_reset) && !$past(core_reset, 2) && request_synced
+        && $past(rf_bist_check || sram_bist_check, 2)) begin
+      assert (recording);
+    end
+  end
+
   // A 1R1W returns X when one address is read and written in one cycle
   always_ff @(posedge clk) begin
     if (!core_reset && rf_bist_rd_en && rf_bist_wr_en)

@@ -167,4 +167,13 @@ module ccv_mbist_march #(
     end
   end
 
+  // Checks
+  // The address rests at zero, or at the top after a whole run. Every start
+  // reloads it, so a wrong rest value reaches no output and only this check shows it.
+  always_ff @(posedge clk) begin
+    if (!core_reset && !running) begin
+      assert (address == '0 || &address);
+    end
+  end
+
 endmodule

@@ -154,6 +154,14 @@ module ccv_retire #(
     end
   end
 
+  // At one lane turn stays zero whatever the count, so this check is what
+  // shows a wrong taken_count there.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (int'(taken_count) == $countones(taken));
+    end
+  end
+
   // Merge register
   logic        merge_valid;
   logic        merge_has_survivor;

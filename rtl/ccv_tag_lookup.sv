@@ -1003,6 +1003,10 @@ module ccv_tag_lookup (
       fan_anchors: assert (!is_beat || (fan_anchor & fan_start) == (fan_start & fan_plan(first_pending, topology == TOPOLOGY_FAN, anchor_next, live, entry_restart)[7:4]));
       stale_flags: assert (stale_copy == {4{entry_stale}});
       copy_kept: assert (!entry_valid || entry_copy == entry_data);
+      // A beat that passed the exact check goes in the next cycle. Without that
+      // path it waits for slots that it does not need, which costs only time.
+      exact_taken: assert (!(is_beat && any_processed && queue_room && miss_room && !bist_active && exact_ready
+                             && processed == exact_processed) || go);
     end
     if (!core_reset && go) begin
       for (int j = 0; j < 4; j++) begin

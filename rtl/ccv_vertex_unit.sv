@@ -567,4 +567,13 @@ module ccv_vertex_unit (
                         carry[STAGES].position,
                         reciprocal_15, depth_15};
 
+  // Checks
+  // The cull unit reads only the six plane bits of the outcode, so a wrong
+  // guard-band bit in the record shows only here: a mapped vertex lies inside the guard band.
+  always_ff @(posedge clk) begin
+    if (!core_reset && vout_valid) begin
+      assert (!flags_15[3] || outcode_15[9:6] == '0);
+    end
+  end
+
 endmodule
