@@ -15,6 +15,7 @@ module ccv_tb;
   localparam int RESET_CYCLES = 4;
   localparam int RESET_ENTRY = 4;
   localparam int RESET_EXIT = 3;
+  localparam int SCAN_RESET_EXIT = 1;
   localparam int CREDIT_RETURN = 4;
   localparam int HELD_SURVIVORS = 4;
   localparam int LANE_ENTRIES = 16;
@@ -30,6 +31,7 @@ module ccv_tb;
   localparam logic [4:0] FIRST_QUEUE_MACRO = 5'(3 * LANES + 12);
   localparam logic [3:0] PACKET_CULL_MODE = 4'd2;
   localparam int DISCARD_BIT = 5;
+  localparam int FIGURE_GOAL = 950;
 
   // Bench limits
   localparam int COMMANDS = 16384;
@@ -61,6 +63,7 @@ module ccv_tb;
   localparam int BIST_FINISH = 7;
   localparam int BOTH_MID = 8;
   localparam int CROSSINGS = 9;
+  localparam int BIST_RACE = 10;
 
   // Stimulus profiles
   localparam int FULL_RATE = 0;
@@ -698,6 +701,8 @@ module ccv_tb;
       if (credits_expected) begin
         if (vtx_credit)
           credit_run++;
+        else if (test_mode_expected && credit_run == 0 && since_release > SCAN_RESET_EXIT)
+          fail($sformatf("no vertex credit %0d edges after rst_n rose with SCAN selected", since_release + 1));
         else if (credit_run > 0 && credit_run < CREDITS)
           fail($sformatf("only %0d credits in a row after reset", credit_run));
         if (credit_run == CREDITS)
@@ -725,6 +730,7 @@ module ccv_tb;
 
   // JTAG driver, stepping on the falling edge and sampling on the rising edge
   event dr_update;
+  event dr_update_state;
   int update_phase_ps = -1;
 
   task automatic tck_step(input logic tms, input logic tdi, input bit shifting, output logic tdo);
@@ -794,6 +800,7 @@ module ccv_tb;
       tck_step_at_phase(1, update_phase_ps);
     else
       tck_step(1, 0, 0, tdo);
+    -> dr_update_state;
 
     // the update register loads on this falling edge
     @(negedge jtag_tck);
@@ -1104,6 +1111,10 @@ module ccv_tb;
           tap_reset_in_traffic(end_record);
           drain();
         end
+        BIST_RACE: begin
+          bist_race(int'(command_memory[end_record][151:140]));
+          drain();
+        end
         default: drain();
       endcase
 
@@ -1142,6 +1153,11 @@ module ccv_tb;
           end
         end
         CROSSINGS: crossings();
+        BIST_RACE: begin
+          check_bist_length = 0;
+          bist_wait(held_port);
+          check_bist_length = 1;
+        end
         default: ;
       endcase
       check_tap_after(action);
@@ -1149,6 +1165,39 @@ module ccv_tb;
       segment_number++;
     end
     driver_enable = 0;
+  endtask
+
+  // The segment's first command is released the given number of clk edges
+  // after the TAP enters Update-DR, half a TCK period before the request
+  // rises, so that over a sweep of delays it meets the request as the core
+  // turns quiet.
+  task automatic bist_race(input int delay);
+    int received_before;
+    int low_run;
+    received_before = received;
+    driver_hold = 1;
+    update_phase_ps = $urandom_range(clk_high_ps + clk_low_ps - 1);
+    fork
+      bist_request();
+      begin
+        @(dr_update_state);
+        repeat (delay) @(posedge clk);
+        driver_hold = 0;
+      end
+    join
+    update_phase_ps = -1;
+
+    // A run starts only on a quiet core, so a command taken before it is
+    // served first and cmd_ready never stays low for a run in between.
+    while (segment_transfers == 0)
+      @(posedge clk);
+    low_run = 0;
+    while (received == received_before) begin
+      @(posedge clk);
+      low_run = cmd_ready ? 0 : low_run + 1;
+      if (low_run > QUIET_CYCLES)
+        fail("a BIST run started before the command taken ahead of it was served");
+    end
   endtask
 
   // TCK to clk transfers
@@ -1334,7 +1383,13 @@ module ccv_tb;
     driver_valid = 0;
   endtask
 
-  // Figures
+  // Figures, each held to its goal
+  task automatic report_figure(input string name, input longint value);
+    $display("FIGURE %s %0d", name, value);
+    if (value < FIGURE_GOAL)
+      fail($sformatf("%s is %0d, under the goal of %0d", name, value, FIGURE_GOAL));
+  endtask
+
   task automatic report_figures();
     longint cycles;
     longint triangles;
@@ -1345,14 +1400,14 @@ module ccv_tb;
       triangles = 0;
       for (int k = window_first_command + 1; k <= window_last_command; k++)
         triangles += longint'(command_memory[k][151:136]);
-      $display("FIGURE strip_triangles_per_kcycle %0d", triangles * 1000 / cycles);
+      report_figure("strip_triangles_per_kcycle", triangles * 1000 / cycles);
       $display("FIGURE cycles %0d", cycle);
     end
     if (test_name == "unique")
-      $display("FIGURE new_vertices_per_kcycle %0d", longint'(window_misses) * 1000 / cycles);
+      report_figure("new_vertices_per_kcycle", longint'(window_misses) * 1000 / cycles);
     if (test_name == "survivors" && last_window_transfer > first_window_transfer)
-      $display("FIGURE survivors_per_kcycle %0d",
-               longint'(window_survivors - 1) * 1000 / (last_window_transfer - first_window_transfer));
+      report_figure("survivors_per_kcycle",
+                    longint'(window_survivors - 1) * 1000 / (last_window_transfer - first_window_transfer));
   endtask
 
   // Main sequence

@@ -31,6 +31,7 @@ BIST_OPEN = 6
 BIST_FINISH = 7
 BOTH_MID = 8
 CROSSINGS = 9
+BIST_RACE = 10
 
 # Segment actions after which the block starts from reset
 RESETS = (RESET_MID, RESET_AFTER, BOTH_AFTER, BOTH_MID, CROSSINGS)
@@ -181,10 +182,11 @@ class Case:
             result.append(index)
         return result
 
-    def alias_indices(self, count):
+    def alias_indices(self, count, fast=False):
         """New indices on table entries already written: the same position
-        under another upper half, and so another handle."""
-        entries = sorted(self.table)
+        under another upper half, and so another handle. With fast, only
+        entries that return after the plain round trip."""
+        entries = sorted(e for e in self.table if not (fast and e in self.latency))
         result = []
         while len(result) < count:
             index = self.rng.choice(entries) | self.rng.getrandbits(20) << 12
@@ -283,7 +285,7 @@ class Case:
 
     def end_segment(self, action=DRAIN, arg=0):
         # BIST starts only once the open primitive has ended.
-        if action in (BIST_AFTER, BIST_FINISH, CROSSINGS) and self.model.open:
+        if action in (BIST_AFTER, BIST_FINISH, CROSSINGS, BIST_RACE) and self.model.open:
             self.packet(topology(self.model.config.topology))
         self.record(SEGMENT, action | arg << 4)
         self.expected.append(("segment", self.segment))
@@ -293,7 +295,7 @@ class Case:
             self.model.reset()
             self.clear_entries()
             self.cold()
-        if action in (BIST_AFTER, BIST_FINISH):
+        if action in (BIST_AFTER, BIST_FINISH, BIST_RACE):
             self.cold()
 
     # hit bookkeeping for the latency check
@@ -944,7 +946,88 @@ def review_cases():
                 previous = [i for i in beat if i != R] or previous
             case.beat([R])
         case.end_segment(DRAIN)
+
+    # a slot renewed by a hit on the previous beat, at every pair of positions
+    for position in range(4):
+        for previous_position in range(4):
+            slot = (3 + 4 * (4 * position + previous_position - 3)) % 62
+            early_release_lap(case, slot, previous_position, position)
+
+    tag_sweep(case)
     return case
+
+
+def early_release_lap(case, slot, previous_position, position):
+    """An index allocated into a given slot at one position of a beat and hit
+    at another position of the next beat, by the previous-beat compare. The
+    hit renews the slot. Its triangle then waits on a slow vertex while the
+    ring laps, so a slot freed by the older occurrence is taken again before
+    the triangle reads it."""
+    R = RESTART
+    case.end_segment(RESET_AFTER)
+    case.profile(FULL_RATE)
+    screen_viewport(case)
+    case.packet(cull_mode(zero=False))
+    case.packet(restart_index(R))
+    case.packet(topology(model.LIST))
+    # A slow first filler keeps a miss out through the pause, so that cmd_ready
+    # stays high and the two beats meet in the lookup back to back.
+    fillers = (slot - 3) % 62 + 1
+    slow = case.inside(case.fresh_indices(1)[0])
+    case.latency[slow & 0xFFF] = 200
+    case.beats([slow] + case.alias_indices(fillers - 1, fast=True) + [R])
+    case.pause(20)
+    a, b, d, e, f = (case.inside(i) for i in case.fresh_indices(5))
+    case.latency[e & 0xFFF] = 600
+    if previous_position == 0:
+        case.beat([R, R, a, b])
+    elif previous_position == 1:
+        case.beat([R, R, R, a])
+    if previous_position >= 2:
+        first = [R] * (previous_position - 2) + [a, b, d]
+    elif previous_position == 1:
+        first = [b, d]
+    else:
+        first = [d]
+    case.beat(first + [R] * (3 - previous_position))
+    second = [R] * position + [d, e, f, R]
+    case.beat(second[:4])
+    case.beats(second[4:])
+    case.beats(case.alias_indices(62, fast=True) + [R])
+    case.end_segment(DRAIN)
+
+
+def tag_sweep(case):
+    """Every ring slot written from every beat position, each tag then hit."""
+    R = RESTART
+    case.end_segment(RESET_AFTER)
+    case.profile(FULL_RATE)
+    screen_viewport(case)
+    case.packet(cull_mode(zero=False))
+    case.packet(restart_index(R))
+    case.packet(topology(model.LIST))
+    allocated = 0
+    covered = set()
+    round_number = 0
+    while len(covered) < 4 * 62:
+        shift = round_number % 3 + 1
+        news = case.alias_indices(shift + 36)
+        case.beat(news[:shift])
+        for k in range(shift):
+            covered.add(((allocated + k) % 62, k))
+        allocated += shift
+        for k in range(36):
+            covered.add(((allocated + k) % 62, k % 4))
+        case.beats(news[shift:] + [R])
+        allocated += 36
+        case.end_segment(DRAIN)
+        case.packet(topology(model.LIST))
+        case.start_hits()
+        hits = news[shift:]
+        case.rng.shuffle(hits)
+        case.beats(hits)
+        case.end_segment(DRAIN)
+        round_number += 1
 
 
 def special_values():
@@ -1082,7 +1165,53 @@ def special_values():
         case.packet(cull_mode(back=False, zero=True))
         case.beat([a, b, vertex])
     case.end_segment(DRAIN)
+
+    # zeros of either sign, flushed denormals and negative W on both sides of
+    # each plane compare, with two corners outside that plane alone, so the
+    # first corner decides the trivial reject
+    zeros = (0, negative_zero, denormal, negative_zero | denormal)
+    components = zeros + (0.5, -0.5, 2.0, -2.0)
+    fresh = iter(case.fresh_indices(6 * len(components) * (len(zeros) + 2)))
+    case.packet(cull_mode(zero=False))
+    for plane in range(6):
+        for component in components:
+            for w in zeros + (-1.0, -0.25):
+                clip = [0.1, 0.1, 0.5, w]
+                clip[plane // 2] = component
+                vertex = case.vertex(next(fresh), *clip)
+                case.beat([vertex] + outside[3 * plane:3 * plane + 2])
+    case.end_segment(DRAIN)
+
+    # W whose reciprocal has its truncated bits just short of or just past a
+    # carry into the kept ones
+    for fraction in near_carry_fractions(24):
+        w_bits = 127 << 23 | fraction
+        w = model.f32_value(w_bits)
+        vertex = case.vertex(case.fresh_indices(1)[0], 0.3 * w, -0.2 * w, 0.5 * w, w_bits)
+        case.beat([vertex] + rng.sample(normal, 2))
+    case.end_segment(DRAIN)
     return case
+
+
+def near_carry_fractions(count):
+    """Fractions of W whose second-step sum lies within 2^10 of a carry into
+    bit 25, half on each side."""
+    below = []
+    above = []
+    fraction = 1
+    while len(below) + len(above) < count:
+        m = 1 << 23 | fraction
+        i = fraction >> 16
+        t = ((1 << 19) + 257 + 2 * i) // (2 * (257 + 2 * i))
+        y1 = (t * ((((1 << 34) - 1) - m * t) >> 15)) >> 8
+        d = ((((1 << 43) - 1) - m * y1) >> 14) & ((1 << 14) - 1)
+        low = (y1 * ((1 << 29) + d)) & ((1 << 25) - 1)
+        if low >= (1 << 25) - (1 << 10) and len(below) < count // 2:
+            below.append(fraction)
+        elif low < 1 << 10 and len(above) < count // 2:
+            above.append(fraction)
+        fraction += 1
+    return below + above
 
 
 def traffic(case, pool, length):
@@ -1150,6 +1279,18 @@ def tap_bist():
     case.packet(cull_mode(back=True, zero=True))
     traffic(case, pool, 150)
     case.end_segment(DRAIN)
+
+    # a BIST request and the first command of a segment in each cycle around
+    # the start of the run, the command a beat of vertices that hit before it
+    corners = case.rng.sample(pool, 3)
+    case.profile(FULL_RATE)
+    for delay in range(8, 22):
+        case.packet(cull_mode(zero=False))
+        case.packet(topology(model.LIST))
+        case.beat(corners)
+        case.end_segment(DRAIN)
+        case.beat(corners)
+        case.end_segment(BIST_RACE, delay)
     return case
 
 
