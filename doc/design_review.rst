@@ -317,7 +317,7 @@ coverage last ran.
        version from the revision cells.
      - own ``bist-netlist``, ``scan-shift`` and ``xcheck`` on 1.2's final
        netlist; the TAP map in 1.2's hand-off
-     - [[FIGURE: run]]
+     - run 013
    * - S2
      - Synthesis builds the IDCODE capture on the constant and keeps a tie
        that drives nothing, or drops the other tie. Equivalence, the bench
@@ -331,7 +331,7 @@ coverage last ran.
        its bad inputs (``make check-revision-faults``); a copy of the final
        netlist with one bit's wire moved to the other tie, whose netlist TAP
        test must read the changed version (``make revision-wire``)
-     - [[FIGURE: run]]
+     - run 013
    * - S3
      - The proof of the final netlist pairs registers and refuses unread
        ones, so about 120 spare flops with no partner and no reader fail the
@@ -341,7 +341,7 @@ coverage last ran.
        once the spare check has shown them unconnected.
      - the final netlist proved without spare cells after the spare check;
        sign-off ``equiv`` and ``rtl`` on 1.2
-     - [[FIGURE: run]]
+     - run 013
    * - S4
      - The clock-tree stage reads the output net of every clock gate, and a
        spare clock gate's open output has none, so the stage stops. Spares
@@ -353,7 +353,7 @@ coverage last ran.
        ``spare_*`` cells.
      - the flow through routing in CI; spare check on the final database
        (``make check-spares``), with the 5-um grid and the 20-um reach
-     - [[FIGURE: run]]
+     - run 013
    * - S5
      - 17,514 flops make six chains of 1,094 and ten of 1,095, so stitching
        spare flops only into chains of 1,094 serves six flops at most, and
@@ -366,7 +366,7 @@ coverage last ran.
        release.
      - chain check on 1.2's final database; shift counts in Hillock-CCV
        integration notes (section Scan)
-     - [[FIGURE: run]]
+     - run 013
 
 Smaller points were taken into the plan too. The reach is judged on a 5-um
 grid, with extra clusters beside the macro stacks. Each cluster holds a

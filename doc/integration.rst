@@ -329,9 +329,9 @@ take it from the release that it tests.
        1,094)
      - 1,095
    * - 1.2
-     - [[FIGURE: scan flops of 1.2]]
-     - [[FIGURE: chain lengths of 1.2]]
-     - [[FIGURE: shift cycles of 1.2]]
+     - 17,514
+     - six of 1,094, ten of 1,095
+     - 1,095
 
 A metal fix on 1.2 (the first would be release 1.3) that uses spare flops
 stitches them into the chains of 1,094 flops first, but the longest chain

@@ -969,10 +969,10 @@ those of 1.0 and 1.1, and every target of 1.0 must be met again.
      - placed and routed anew on the same floorplan
    * - spare cells
      - none
-     - [[FIGURE: clusters of 1.2]] clusters of 16 cells
+     - 99 clusters of 16 cells (1,584 cells)
    * - scan flops (``LANES`` = 1)
      - 17,514, in six chains of 1,094 and ten of 1,095
-     - [[FIGURE: scan flops and chain lengths of 1.2]]
+     - 17,514, in six chains of 1,094 and ten of 1,095
 
 Revision cells
 ~~~~~~~~~~~~~~
@@ -1003,13 +1003,21 @@ Spare cells
 Every point of the standard-cell rows, judged on a 5 um grid, must lie
 within 20 um (Manhattan) of a spare of each type. Spare cells are placed in
 clusters on a lattice over the standard-cell area to meet that. Lattice rows
-are 15 um apart, clusters are 30 um apart within a row, and every other row
-is offset by 15 um. In coordinates turned by 45 degrees this is a square
-lattice of 30 um pitch, so no point lies more than 15 um from a lattice
-point, and the other 5 um cover the spread of a cluster's cells. The lattice
-gives about 60 clusters. Where a lattice point falls on a macro or its halo,
-or the rows beside a macro stack or the core edge would be out of reach,
-extra clusters are placed in those channels.
+are 16 um apart, clusters are 32 um apart within a row, and every other row
+is offset by 16 um. In coordinates turned by 45 degrees this is a square
+lattice, so no point lies more than 16 um from a lattice point, and the other
+4 um cover the spread of a cluster's cells and their legalization. The
+clusters are planned against a 2.5 um grid from the corner of the core,
+which holds every 5 um grid from the corner or from its middle.
+
+The lattice alone leaves the narrow channels between the macro stacks and
+the rows along the core's edges out of reach. Extra clusters go where they
+cover most of what is left. A cluster takes three rows of 3.2 um where there
+is room, else six rows of 1.7 um or seven of 1.4 um, which fit the
+channels beside the index queue and between the attribute stacks. Those
+narrow clusters spread further along the channel, so they are planned for
+12.5 um. Release 1.2 has 65 clusters on the lattice and 34 in the channels
+and along the edges, 99 in all.
 
 .. list-table::
    :header-rows: 1
@@ -1042,8 +1050,9 @@ extra clusters are placed in those channels.
 A cluster takes 8.6 um of row (2.32 um2). Every spare is RVT (``_R``),
 because most of the logic and every hold buffer is RVT, so a spare can stand
 in for the cell it replaces without changing the threshold mix, and RVT
-idles at the lowest leakage. At about 60 clusters the spares are about 1% of
-the block's cells.
+idles at the lowest leakage. The 99 clusters hold 1,584 cells, 1.5% of the
+block's cells. A lattice of about 60 clusters would be 1% of them, and the
+channels between the macros take the rest.
 
 Every spare input is tied low to its cluster's ``TIELOx1`` net and every
 output is left open. The flops' and the clock gate's clock pins are tied
@@ -1054,9 +1063,12 @@ a dont_touch flop stops the clock-tree builder. The clock-tree, repair,
 chain and own scripts pass over ``spare_*`` cells. The clock-tree stage in
 particular reads the output net of every clock gate, which a spare's lacks.
 
-The clusters are created after the scan stitch and before repair and legal
-placement. Created earlier, they would have no nets during the
-timing-driven placement, which scatters such cells by density. Repair and
+The placement stage stitches the chains on the legal places of the flops,
+after a first repair, and then creates the clusters before a second repair
+and legal placement. Created earlier, they would have no nets during the
+timing-driven placement, which scatters such cells by density. Stitched on
+the global placement instead, as in release 1.0, a flop that legal placement
+moved out of a macro channel made a stitch of 34 um. Repair and
 the placer can also remove or move cells without fanout, so the spares are
 counted after every stage. An own check reads the final database and fails
 on a cluster that is missing, a spare input that is not tied, a spare
