@@ -238,6 +238,11 @@ rises, since the source holds it. A transfer that completed before the core
 entered reset is lost with the rest of the core's state. Vertex fetch and
 raster setup must be reset by the same ``rst_n``, so that vertex fetch starts
 with no credits and no vertex or credit from before a reset is seen after it.
+With the SCAN instruction selected, the core reset follows ``rst_n`` without
+its two-flop synchronizer, so that the tester controls it, and the first
+credit comes by the second ``clk`` edge after ``rst_n`` rises. The bench
+checks this, and it fails a run whose figure lies under the goal of the
+table above.
 
 ``jtag_trst_n`` and five TCK cycles with ``jtag_tms`` high both put the TAP
 in Test-Logic-Reset. There ``jtag_tdo`` is low, the instruction is IDCODE,
