@@ -266,10 +266,11 @@ module ccv_index_queue (
 
   // Outside BIST the SRAMs read only when the queue asks, so their read data
   // moves only in the cycle after do_read. An extra read changes no output and
-  // shows only here.
+  // shows only here. Case equality, because the four-state simulator starts
+  // the read data at X.
   always_ff @(posedge clk) begin
     if (!core_reset && !$past(core_reset) && !bist_en && !$past(bist_en) && !read_pending) begin
-      assert (read_data[0] == $past(read_data[0]) && read_data[1] == $past(read_data[1]));
+      assert (read_data[0] === $past(read_data[0]) && read_data[1] === $past(read_data[1]));
     end
   end
 
