@@ -509,19 +509,19 @@ through the revision cells.
 
    * - figure
      - release 1.0 (run 008)
-     - release 1.2 ([[FIGURE: run]])
+     - release 1.2 (run 013)
    * - setup slack at SS
      - +29.0 ps
-     - [[FIGURE: setup slack of 1.2]]
+     - +10.2 ps
    * - hold slack at FF
      - +5.0 ps
-     - [[FIGURE: hold slack of 1.2]]
+     - +5.3 ps
    * - static drop, VDD and VSS
      - 2.10%, 2.34%
-     - [[FIGURE: drop of 1.2]]
+     - 2.09%, 2.33%
    * - power at the workload
      - 94.00 mW
-     - [[FIGURE: power of 1.2]]
+     - 93.90 mW
 
 Weaknesses
 ----------

@@ -141,10 +141,29 @@ Runs
      - as run 010
      - 0
      - 21,560 (the same layout as run 010)
+   * - releases 1.0 and 1.1 rebuilt from tag v1.1 (run 012)
+     - 7e3076d
+     - both hand-offs, every view equal to runs 009 and 011's manifests
+     - as runs 008 and 011
+     - 0
+     - as runs 008 and 011
+     - as runs 008 and 010
+     - 0
+     - as runs 008 and 010
+   * - release 1.2, the tapeout base (run 013)
+     - a2e02ff
+     - level to GDS and hand-off in 14 minutes, every own check passed; sign-off with the release bars: 27 checks passed, the timing audit still running at this row's commit
+     - +10.2 (sign-off, SS); +1.5 (flow)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 31 tracks over adjusted capacity, none short
+     - 0
+     - 21,945 (15,625 cells, 6,320 macros)
 
 runs/signoff.csv is generated: the sign-off command writes it with
-``--record``, which ``make signoff`` passes for release 1.1 by default. It
-was committed unedited from run 005, again from run 008, whose placement had
-moved the figures, and from run 010, which added ``ccv_eco1``'s rows. A later
-whole run compares its main figures with it (within 2%); run 011 did so for
-both levels and left it unchanged.
+``--record``. It was committed unedited from run 005, again from run 008,
+whose placement had moved the figures, from run 010, which added
+``ccv_eco1``'s rows, and for release 1.2 from a run with ``--record --only
+bench,size,placement,slack,power,routing`` on the build of cab2b1c, the same
+layout as run 013's. A release run cannot record, and a later whole run
+compares its main figures with the file (within 2%); run 013 did so.

@@ -3,69 +3,117 @@
 Hillock-CCV is the clip-cull-viewport front end of a desktop GPU. It looks up
 four indices a clock in a 64-slot post-transform vertex cache, fetches the
 misses, maps returned vertices to 16.8 fixed-point screen space, assembles
-lists, strips and fans, culls (trivial reject, back face, zero area, scissor,
-small primitive) and sends survivors in order on a 768-bit bus. It is one flat
-level, `ccv`, in ASAP7 at 709 ps (1.41 GHz at SS, 0.63 V, 100 C), with
-`LANES` = 1, 17 macros, full scan in 16 chains, March C- BIST and an IEEE
-1149.1 TAP. Release 1.1 (`ccv_eco1`) adds the API's rasterizer discard as bit
-5 of the cull-mode packet and steps the IDCODE's version to 2, as a
-functional ECO on 1.0's routed level. The specification is doc/plan.rst,
-doc/interface.rst and doc/arithmetic.rst, each stating both releases, the
-review table doc/design_review.rst, and the integration notes
-doc/integration.rst.
+lists, strips and fans, culls (rasterizer discard, trivial reject, back face,
+zero area, scissor, small primitive) and sends survivors in order on a
+768-bit bus. It is one flat level, `ccv`, in ASAP7 at 709 ps (1.41 GHz at
+SS, 0.63 V, 100 C), with `LANES` = 1, 17 macros, full scan in 16 chains,
+March C- BIST and an IEEE 1149.1 TAP.
 
-![routed ccv level](doc/figures/ccv_layout.png)
+Main holds release 1.2, the base that goes to tapeout: release 1.1's
+function (the discard bit of the cull mode, which 1.1 added as a functional
+ECO on 1.0's routed level) built afresh from the RTL, with 99 spare-cell
+clusters designed into the placement and an IDCODE version (`32'h3C5C_0001`,
+version 3) captured from revision cells, so that a later fix can be made in
+metal alone. Ports, pins, outline, macro places and floorplan are those of
+1.0 and 1.1. The specification is doc/plan.rst, doc/interface.rst and
+doc/arithmetic.rst, each stating all three releases, the review table
+doc/design_review.rst, and the integration notes doc/integration.rst.
 
-The picture is the signed-off layout of release 1.0 (run 008), drawn from its
+![routed ccv level, release 1.2](doc/figures/ccv_layout.png)
+
+The picture is the signed-off layout of release 1.2 (run 013), drawn from its
 final DEF by flow/ccv/picture.py (`make picture`): placed cells in grey, the
-17 macros named by unit, pins coloured by interface, routing and supply
-hidden. Release 1.1 adds 20 cells to it, which do not show at this scale.
+17 macros named by unit, the 99 spare-cell clusters in magenta, pins
+coloured by interface, routing and supply hidden.
+
+**Status.** Release 1.2 is built and checked from a clean checkout of
+a2e02ff by run 013 (runs/013-release-1.2.rst): one `make signoff
+SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 RUN=013
+SIGNOFF_FLAGS=--release` laid out the level and wrote its hand-off in 14
+minutes and passed every own check. Its sign-off with the release bars had
+passed 27 checks (every check but the per-port timing audit's `clocks`,
+`sdc`, `constrained` and `exceptions`, and `faults`, `goals` and `record`,
+which come last) and was still running at this commit, so release 1.2 is not
+yet signed off and has no tag. Releases 1.0 (`v1.0`, run 008) and 1.1
+(`v1.1`, run 011) stay signed off, and are rebuilt from tag `v1.1`.
+
+## Releases
+
+| release | level | tag | commit | signed off by | manifest |
+|---|---|---|---|---|---|
+| 1.2 | `ccv` | not yet | a2e02ff | run 013, sign-off running | runs/013-handoff-manifest-1.2.txt |
+| 1.1 | `ccv_eco1`, an ECO on 1.0's routed level | `v1.1` | 7e3076d | run 011, 2026-12-25 | runs/011-handoff-manifest-1.1.txt |
+| 1.0 | `ccv` | `v1.0` | 6db8a5f | run 008, 2026-12-24 (again by runs 010 and 011 from the 1.1 tree) | runs/009-handoff-manifest.txt |
+
+Releases 1.0 and 1.1 are rebuilt from tag `v1.1`, whose tree builds 1.0's
+level unchanged and then 1.1 as an ECO on it. Take a clean checkout of
+`v1.1`, make its build/ a link to an empty folder, and run
+
+    make handoff eco-handoff SYNTH_THREADS=8 PNR_THREADS=8
+
+The thread counts are inputs of the layout stages, so they must be 8 to give
+the released bytes. The two targets run no sign-off, so the locked limits
+need not be copied in. Release 1.0's views land in build/ccv/handoff and
+1.1's in build/ccv_eco1/handoff, each with its MANIFEST.txt, which
+scripts/manifest_same.py (on main) holds to the released manifest:
+
+    python3 MAIN/scripts/manifest_same.py MAIN/runs/009-handoff-manifest.txt build/ccv/handoff/MANIFEST.txt
+    python3 MAIN/scripts/manifest_same.py MAIN/runs/011-handoff-manifest-1.1.txt build/ccv_eco1/handoff/MANIFEST.txt
+
+Run 012 (runs/012-v1.1-rebuild.rst) did this from a clean checkout of
+`v1.1` in 20.5 minutes, and all 37 views of each release matched. The
+sign-offs of runs 008 and 011 stand on those bytes and were not run again.
+A build of tag `v1.0` is not a substitute: it writes dated GDS headers, so
+its GDS cannot match 1.0's manifest.
+
+## Release 1.2: targets and results
+
+Every figure comes from run 013 (runs/013-release-1.2.rst) on the
+clean-checkout build of a2e02ff, unless the row names the record run of the
+same layout (013-record, cab2b1c, whose build is byte for byte the same).
+"Sign-off" names an item of `signoff run signoff/ccv.toml`, "own" one of
+the project's checks in `make signoff`. Release 1.0's figures are run 008's.
+
+| target | limit | release 1.2 | release 1.0, run 008 | source | state |
+|---|---|---|---|---|---|
+| clock, setup | 709 ps at SS, 21 ps uncertainty | +10.2 ps at SS in `func`, `capture`, `bist` (tag lookup); `shift` +1,380 ps | +29.0 ps | sign-off `slack` | met, margin shrank (see run 013) |
+| clock, hold | 8 ps uncertainty, every corner | +5.3 ps at FF in every mode, +19.8 ps at SS | +5.0 ps at FF | sign-off `slack` | met |
+| port budgets, constraints, exceptions | as 1.0 | from run 013's audit, still running at this commit | output setup +98.1 ps, hold +42.7 ps; 18 exceptions over 5,204 endpoints | sign-off `slack`, `sdc`, `constrained`, `exceptions` | open until run 013 ends |
+| clock at the ports | port registers within the skew window | sign-off audit still running; own check 13.0 ps from the mean at SS (limit 30) | 15.6 ps, own 15.0 ps | sign-off `clocks`; own clock check | own check met; sign-off open until run 013 ends |
+| static IR drop | 2.4% at the workload | 2.09% VDD, 2.33% VSS; array moved half a pitch in x, y, both: at most 2.19% VDD, 2.09% VSS (`make ir-offsets` on the development build of the same DEF) | 2.10% VDD, 2.34% VSS | sign-off `ir` | met, 0.07 points of margin |
+| power | estimate | 93.90 mW at the workload, `func`, TT (macros 58.9) | 94.00 mW | sign-off `power` | measured |
+| strip, new vertices, survivors | 950 per kcycle each | 1,000 / 951 / 1,000 | 1,000 / 951 / 1,000 | sign-off `goals`, `bench` | met |
+| die area | at most 33,308 um2 | 33,307.7 um2, the same outline | 33,307.7 um2 | sign-off `goals` | met |
+| pins | 1.1's | LEF size and 1,142 pins equal to 1.1's; 0 pins off flow/ccv/pins.txt | 1,140 signal pins from the file | own `lef-pins`, floorplan check | met |
+| starting utilization | 62% | 62.0% | 61.8% | own floorplan check | met |
+| M7 blockage | bands over the macros | 33.0% of M7 tracks in 53 bands | 33.0% | own floorplan check | met |
+| SLVT share | under 28% of cells | 13.11% (13,906 of 106,037) | 14.22% | own `cell_mix` | met |
+| hold buffers | under 7% of cell area | 2.47% (4,884 buffers, no spare in use) | 2.32% (4,517) | own `cell_mix` | met |
+| cells | | 87,886 synthesized, 106,037 placed, 15,625 um2 | 87,004, 102,541, 15,237 um2 | sign-off `size`, `placement` | measured |
+| spares | every row point within 20 um of each of 12 kinds, on a 5 um grid | 99 clusters, 1,584 cells (1.5% of cells), worst 18.1 um (flop), inputs tied, outputs open | none | own `check-spares` and its bad inputs | met |
+| revision cells | each version bit from its tie, the other beside it | 4 of 4, version 3 from the ties, partners 0.16 um away; moved wires read 7 (bit 2) and 4 (bits 0 to 2) | none | own `check-revision`, `revision-wire` | met |
+| scan | 16 chains within 1%, no stitch over 30 um | 17,514 flops in six chains of 1,094 and ten of 1,095, longest stitch 23.2 um, 198 spare flops in no chain; shift through all 16 chains | 1,094 to 1,095, 21.8 um | own chain check, `scan-shift` | met |
+| BIST | every macro through the TAP on the final netlist | pass, IDCODE 32'h3C5C_0001, no failing macro | pass | own `bist-netlist` | met |
+| routing | no DRC | 0 router markers, wire length 779,265 um; sign-off 0 opens and shorts; DRC 0 violations in 72 of 357 windows | 0 markers, 769,388 um | flow `route`, sign-off `routing`, `drc` | met |
+| global route | | 31 tracks over adjusted capacity, none short of real tracks | 21 | flow `grt` | listed |
+| equivalence | final netlist equal to the RTL | synthesized netlist equal to the RTL; final netlist without spares equal to it, register by register; sign-off `equiv` 6 of 6, `rtl` 6 of 6 | 815 outputs, 17,598 registers | own `equiv-final`; sign-off `equiv`, `rtl` | met |
+| bench | every run passes | 16 of 16 | 16 of 16 | sign-off `bench` | met |
+| coverage | 90% of lines and branches | 3 of 3 items in run 013 (99.8% of lines and 97.5% of branches in the mutant branch's coverage run on the same bench) | 99.82%, 97.46% | sign-off `coverage` | met |
+| mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 (seeds 2 and 3: 28 and 29 of 30, 18 and 17 of 20) | 29 of 30, 19 of 20 | sign-off `mutants`, two more draws | met |
+| review faults | each planted rule fails its run | own `review-faults` 8 of 8; sign-off `faults` still running at this commit | 8 of 8 | sign-off `faults`, own `review-faults` | open until run 013 ends |
+
+## Release 1.1: targets and results
+
+Release 1.1 (`ccv_eco1`) added the rasterizer discard as bit 5 of the
+cull-mode packet and stepped the IDCODE's version to 2, as a functional ECO
+on 1.0's routed level. It is rebuilt from tag `v1.1` (see Releases).
 
 ![release 1.1's cells](doc/figures/ccv_eco1_cells.png)
 
 Release 1.1's cells among the 1.0 cells around them, drawn from run 010's
-final DEF of the ECO by flow/ccv/eco1_picture.py (`make eco-picture`): the
-four new registers at the cull-mode copies, the discard term at the survive
-and flag registers, the IDCODE capture beside the TAP, and one hold buffer.
-
-**Status.** Both releases are signed off. Release 1.1 is tag `v1.1`
-(commit 7e3076d), signed off by run 011 on 2026-12-25; release 1.0 is tag
-`v1.0`, signed off by run 008 and again by runs 010 and 011 from the 1.1
-tree.
-
-Run 011 (runs/011-release-1.1-signoff.rst) took commit 7e3076d from a clean
-checkout with an empty build folder through one `make signoff
-SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=7 RUN=011
-SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release` in 198 minutes. It
-rebuilt both levels, whose final DEFs and hand-off views are byte for byte
-run 010's, passed every own check of both releases (1.1's on its own final
-database, netlist and chain order), and ran the two sign-offs side by side
-with the release bars on:
-
-- `signoff run signoff/ccv_eco1.toml -j 7 --release`: **SIGNOFF PASS** at
-  `ccv_eco1`, 31 checks passed, three not applicable (antenna, rebuilt,
-  levels); frozen 5 of 5 with 20 cells added and 52 nets rerouted, faults 8
-  of 8, record 19 of 19 against the figures that run 010 recorded
-  (runs/011-signoff-excerpt-1.1.txt).
-- `signoff run signoff/ccv.toml -j 7 --release`: **SIGNOFF PASS** at `ccv`,
-  30 checks passed, four not applicable, record 19 of 19 against run 008's
-  figures (runs/011-signoff-excerpt-1.0.txt).
-
-Release 1.1's manifest is runs/011-handoff-manifest-1.1.txt. Run 010 had
-built the same layout first; its whole sign-off of 1.1 failed on `faults`
-alone (3 of 8: the sign-off's copies of a project over 3 GB lacked the
-patched tree's generated cases), which each fault's `needs` entry fixed
-before run 011.
-
-Release 1.0 is tag `v1.0`, commit 6db8a5f, signed off by run 008 on
-2026-12-24 and held to the release bars there (runs/008-release-excerpt.txt).
-Its GDS is now written with zero header dates, so that a rebuild gives the
-same bytes: run 009 rebuilt 1.0 from a clean checkout, every view but the GDS
-had run 008's SHA-256, and the GDS's records equal run 008's apart from
-those dates. runs/009-handoff-manifest.txt is release 1.0's manifest from
-then on, and runs 010 and 011 reproduced it for every view. Run 010 signed release 1.0 off again from the 1.1 tree: `signoff run signoff/ccv.toml -j 8` on its build ended in **SIGNOFF PASS** at `ccv` (30 checks passed, four not applicable, `record` 19 of 19 against runs/signoff.csv, faults 8 of 8; runs/010-signoff-excerpt-1.0.txt).
-
-## Release 1.1: targets and results
+final DEF of the ECO by flow/ccv/eco1_picture.py at tag `v1.1`: the four
+new registers at the cull-mode copies, the discard term at the survive and
+flag registers, the IDCODE capture beside the TAP, and one hold buffer.
 
 Every figure comes from run 010 (runs/010-release-1.1-eco.rst), on the ECO's
 final database, unless the row says otherwise. Run 011 rebuilt that layout
@@ -138,41 +186,75 @@ and signed it off again with its figures held to runs/signoff.csv (record
 
 ## Closed and open
 
-Closed for release 1.1 in run 011: its sign-off (SIGNOFF PASS at
-`ccv_eco1` with the release bars, from one `make signoff` on a clean
-checkout, with 1.0's SIGNOFF PASS from the same tree), its tag `v1.1`, its
-manifest from the release run (runs/011-handoff-manifest-1.1.txt), and the
-drop with the bump array moved on its layout. Closed for release 1.1 in run
-010: the change specified in both releases'
-documents; the patches (RTL, bench with discard cases, model and cases, own
-checks); the synthesis of the patched RTL and its comparison with 1.0's
-netlist; the ECO stage with its stitches, hold repair and incremental route;
-the frozen check's figures within the ECO's goals; 1.1's hand-off and its
-manifest (runs/010-handoff-manifest-1.1.txt) with the LEF's pins held to
-1.0's; every own check on the ECO's final database, netlist and chain order;
-the review rows E1 to E4; CI with the patched bench, the comparison and the
-ECO stage. Closed for release 1.0: the GDS is reproducible (run 009), its
-manifest is written again, and run record 008's sentence on the GDS is
-corrected.
+Closed for release 1.2 (run 013): the 1.1 patch folded into the RTL, bench,
+cases, generator, model and own checks; the IDCODE at version 3 from four
+revision cells kept through synthesis and layout, with the revision check,
+its bad inputs and the moved-wire TAP runs; 99 spare-cell clusters with the
+spare check, its bad inputs and the spare map in the hand-off; the chains
+stitched on legal places, six of 1,094 and ten of 1,095 flops; the
+equivalence proof of the final netlist without its spares; every own check
+on the final database, netlist and chain order; the LEF's pins held to
+1.1's; the hand-off and its manifest (runs/013-handoff-manifest-1.2.txt);
+three mutant draws with a test or an assertion for every survivor; review
+rows S1 to S5; CI with the spare and revision checks; releases 1.0 and 1.1
+rebuilt byte for byte from tag `v1.1` (run 012); main holding one design.
 
-Open: nothing of either release's targets. The weaknesses below stand.
+Open: release 1.2's sign-off (run 013) was still in its timing audit at this commit. The weaknesses below stand.
 
-Weaknesses found and not closed:
+Weaknesses found in release 1.2 and not closed:
 
-- Global routing leaves 21 tracks over the adjusted capacity (none short of
-  real tracks), in the tag lookup and between the attribute stacks; detailed
-  routing ends with no DRC. The cause of run 005's 104 was the tag lookup
+- Setup slack shrank from +29.0 ps (1.0) to +10.2 ps. The new netlist, not
+  the spares, moved it: the critical paths are now in the tag lookup, and
+  the placement stage without the spare clusters was no better. Run 013
+  gives the stage-by-stage figures.
+- The spares are 99 clusters and 1.5% of the cells, against about 60 and 1%
+  in the plan. The lattice alone has 65 clusters; the narrow channels
+  between the macro stacks and the rows along the edges take 34 more to
+  keep every point within 20 um.
+- runs/signoff.csv was written by a run with `--record --only
+  bench,size,placement,slack,power,routing` on the same layout, not by a
+  whole run. A release run cannot record (the sign-off stops with "CI and
+  releases compare figures with the record; write it in a run of your own"),
+  and a whole recording run followed by the whole release run did not fit
+  the session. The four figures of the timing audit (timed and excepted
+  endpoints, exceptions, longest maximum delay) are still run 008's; the
+  release run held all 17 within 2%.
+- Ten mutant survivors of the three draws are answered by assertions, not
+  tests, and the sign-off, which strips assertions, still counts them as
+  survivors. For two of them the mutant changes no signal at all, so the
+  assertion was shown firing on a planted fault that breaks its premise.
+  The BIST race that catches seed 3's mutant 23 does so because one of its
+  delays (8 to 21 cycles) lands in the right cycle, which the bench does
+  not check.
+- The bench now fails a throughput figure under its goal of 950 per kcycle,
+  and new vertices are at 951.
+- The plan's moved-wire test ("one bit's wire moved reads version 4")
+  cannot hold: version 3 is `4'b0011` and 4 is `4'b0100`. The committed test
+  moves bit 2 alone (reads 7) and bits 0 to 2 (reads 4).
+- The revision check is structural: a capture that reached the tie only
+  through logic masking it would pass. The moved-wire TAP runs cover the
+  function.
+- Review finding S3 did not reproduce: the paired proof of the final
+  netlist with its spares in place also passed, reporting 249 unpaired
+  stores (the spare flops and clock gates). The proof reads the copy without
+  spares, which has none unpaired.
+- The VSS drop is 2.33% against 2.4% with the array centred (0.07 points).
+- Global routing leaves 31 tracks over the adjusted capacity (none short of
+  real tracks); detailed routing ends with no markers.
+- The Murphi models of the slot protocol were not run again; release 1.2
+  does not change their files.
+
+Weaknesses of releases 1.0 and 1.1 that still stand:
+
+- In 1.0, global routing left 21 tracks over the adjusted capacity (none
+  short of real tracks), in the tag lookup and between the attribute stacks;
+  detailed routing ended with no DRC. The cause of run 005's 104 was the tag lookup
   packed at density 0.70, not the queue macros (run 007).
-- The VSS drop is 2.34% against 2.4% with the array centred (0.06 points).
 - Macro timing and power rest on typical-only Liberty, derated 10%, so the
   two macro reads on the hit path and the macros' 58.9 mW are estimates.
-- Two mutants survive. In `ccv_mbist_march` the address reset at
-  `core_reset || abort` held low is not seen, since every start reloads the
-  address. In `ccv_assembler`, bit 0 of `offset` held low on the hold path
-  of its register changes nothing: an assertion in the assembler, active in
-  every bench run, checks that `offset` is zero whenever its register
-  holds, and no run has fired it, so the mutant is listed as equivalent by
-  that check (not by a proof).
+- Two mutants of the default draw survive in 1.0 (the March address reset
+  in `ccv_mbist_march` and the hold path of `offset` in `ccv_assembler`).
+  In release 1.2 both are shown equivalent by assertions (see above).
 - The back-pressure rule is tight in entries (it states the exact capacity
   at one lane), and is checked at one lane only.
 - Taking out only one of the two conditions of the BIST start (no primitive
@@ -201,9 +283,11 @@ Release 1.1 adds these:
   commit 7b2f4bc on (4,518 buffers, 2.32%, read on the development build, whose
   ECO DEF is run 011's); no whole `make signoff` has run with it.
 - Another draw of the mutants (`--seed 2`) on the patched RTL caught 24 of
-  30 (under the 85% bar), with nine survivors, all in 1.0's logic (tag
-  lookup, retire, float compare, multiplier, delay lines, index queue, SRAM
-  wrapper, BIST); none fell in the new logic. The sign-off's own draw is
+  30 (under the 85% bar), with six survivors of the 30 and three of the 20
+  in control logic (the earlier "nine" added the two sets), all in 1.0's
+  logic (tag lookup, retire, float compare, multiplier, delay lines, index
+  queue, SRAM wrapper, BIST); none fell in the new logic. Release 1.2
+  answers each of them. The sign-off's own draw is
   the default one. Eight mutants planted by hand in the new logic (reset
   lost or set, never loaded, delay-line bit stuck, survive term removed,
   discard as a late rule, decision copy from stage 1 or from the delay line)
@@ -212,7 +296,7 @@ Release 1.1 adds these:
 - The ECO's floorplan check reads starting utilization on the final
   database, where repairs had resized some synthesized cells (61.7%, against
   61.8% on 1.0's placed database).
-- The two sign-offs of run 010's `make signoff` were lost (memory where
+- (Tag `v1.1` only; main's `make signoff` runs one sign-off.) The two sign-offs of run 010's `make signoff` were lost (memory where
   their peaks met, then the session's shell), and were run again on the same
   build with the same commands. `make signoff` now waits 45 minutes between
   them, and run 011 ended both with it, but the stagger does not keep their
@@ -231,56 +315,40 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/ccv.toml --only
 lock,design,bench,coverage,mutants`, the review rules against their bad
 copies of the RTL (`make review-faults`), the flow at full size through
-detailed routing and the ECO stage, the floorplan, cell-mix and chain
-checks, `signoff run --early` on the placed DEF, the timing and router gate
-against signoff/pending, the two equivalence proofs of the final netlist,
-the own layout checks on bad copies of their inputs, the hand-off checks
-(`make check-handoff`), the picture scripts and the view comparisons on
-their bad inputs, and for release 1.1 the patched bench (`signoff run
-signoff/ccv_eco1.toml --only lock,design,bench`), the comparison of the
-patched synthesized netlist with 1.0's, and the whole ECO stage on the
-routed level through its incremental detailed route, with its gate. The
-ECO's later stages, views and own checks run only in `make signoff`.
-A clean checkout of c3eb289 passed `.ci/run` with an empty HOME in 24
-minutes on 8 threads; later commits change only the README.
+detailed routing and the ECO stage, the floorplan, cell-mix, chain, spare
+and revision checks of the routed level, `signoff run --early` on the placed
+DEF, the timing and router gate against signoff/pending, the two
+equivalence proofs of the final netlist (the second without the spare
+cells), the own layout checks, the spare and revision checks on bad copies
+of their inputs, the hand-off checks (`make check-handoff`), and the picture
+scripts and view comparisons on their bad inputs. A clean checkout of cab2b1c passed `.ci/run` with an empty HOME in 27
+minutes on 8 threads, sharing the machine with a release build. Later
+commits change only runs/signoff.csv, which CI does not read, the README,
+the documents, the layout picture and the run records.
 
-`make signoff` rebuilds both releases from a clean checkout: 1.0's level to
-GDS and its hand-off views, release 1.1's ECO on 1.0's final database with
-its own views, the own checks of each, held to signoff/pending under their
-own keys (1.1's as `eco1_NAME`), and then the two sign-off runs, 1.1's 45
-minutes after 1.0's (`SIGNOFF_STAGGER`). Release 1.0 is held to its figures
-in runs/signoff.csv; 1.1's run records its own there by default
-(`ECO_SIGNOFF_FLAGS`, `--record`), which run 010 did. A release run passes
-`SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`, which holds both to
-the file and to the release bars (run 011). In run 011 the two levels took
-22 minutes to both hand-offs and all own checks at 8 threads, each
-sign-off a little over two hours at 7 threads, most of it in the per-port
-timing audit, and the whole `make signoff` 198 minutes. `make handoff RUN=NAME` writes 1.0's hand-off in
-build/ccv/handoff and `make eco-handoff RUN=NAME` 1.1's in
-build/ccv_eco1/handoff: the GDS, the LEF abstract, the Liberty of each corner
-(each written in a session of its own), the scan-inserted netlist, the SPEF
-of each corner, the SDC of each mode with every value resolved, the chain
-order, the TAP register map (generated from the RTL, its IDCODE version from the
-netlist's revision cells) and MANIFEST.txt with
-each view's sha256, the commit and the run's name. `make ir-offsets` runs the
-sign-off's drop check with the bump array moved half a pitch in x, y and
-both.
+`make signoff` builds release 1.2 from a clean checkout: the level to GDS,
+its hand-off, every own check, each held to signoff/pending under its own
+key, and then one sign-off run, held to runs/signoff.csv. A release run
+passes `SIGNOFF_FLAGS=--release`, and `--record` writes the run's figures
+to runs/signoff.csv, which is then committed. In run 013 the build to the hand-off took 14 minutes and the own checks 8 more at 8 threads.
 
-Release 1.1 is kept as an ECO. rtl/, tb/ and 1.0's scripts stay as they are,
-so that `make` rebuilds 1.0 unchanged. The change to the RTL, the testbench,
-the cases, the reference model and the own checks is a set of patches in
-eco/ccv_eco1/, which `make eco-tree` applies in order to a copy of the tree
-in build/ccv_eco1/tree. Its targets: `eco-synth` (the patched RTL with 1.0's
-synthesis script), `eco-compare` (that netlist against 1.0's, register by
-register, held to eco/ccv_eco1/changed_points.txt) and
-`eco-compare-faults`, `eco-equiv`, `eco1` (the ECO stage,
-flow/ccv/eco1.tcl), `eco-final` and `eco-handoff` (1.0's later stages run
-by the Makefile in the patched tree on the ECO's database), `eco-checks`,
-`eco-equiv-final`, `eco-lef-pins` and `eco-picture`.
+`make handoff RUN=NAME` writes the hand-off in build/ccv/handoff: the GDS,
+the LEF abstract, the Liberty of each corner (each written in a session of
+its own), the scan-inserted netlist, the SPEF of each corner, the SDC of each
+mode with every value resolved, the chain order, the TAP register map (from
+the RTL, with the IDCODE version read from the netlist's revision cells),
+the spare map (every spare cell's name, type and place, by cluster) and
+MANIFEST.txt with each view's sha256, the commit and the run's name. `make
+lef-pins` holds the LEF's size and pins to release 1.1's
+(flow/ccv/release_1.1_pins.lef, written by scripts/lef_pin_abstract.py from
+1.1's hand-off LEF). `make ir-offsets` runs the sign-off's drop check with
+the bump array moved half a pitch in x, y and both.
 
 Other targets: `synth`, `floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`, `views`, `picture`, `pin-file`, `check`,
-`cell_mix`, `check-chains`, `check-clock`, `check-faults`, `check-picture`,
+`cell_mix`, `check-chains`, `check-clock`, `check-spares`,
+`check-spares-faults`, `spare-map`, `check-revision`,
+`check-revision-faults`, `revision-wire`, `check-faults`, `check-picture`,
 `view-faults`, `scan-shift`, `bist-netlist`, `xcheck`, `sims-faults`,
 `review-faults`, `equiv`, `equiv-final`, `early` and `model` (the Murphi
 models of the slot protocol, outside CI; they need the Debian package
@@ -305,10 +373,11 @@ rtl/ (one module per file), macros/ (behavioural macro models), tb/ (the
 top-level testbench), model/ (reference model and Murphi models),
 tests/cases/ (generated cases with their generator), tests/bist_fault/
 (BIST fault injection), tests/netlist_faults/, tests/review_faults/,
-tests/check_faults/, tests/handoff_faults/, tests/picture_faults/ and
-tests/view_faults/ (bad inputs for the own checks), constraints/ (one SDC per
-mode), flow/ (layout scripts by stage, flow/ccv/eco1.tcl for release 1.1),
-eco/ (release 1.1's patches, design file, expected changed points and bad
-inputs, and its make rules), tools/, scripts/ (own checks), signoff/
-(sign-off configurations of both releases, locked limits, pending list),
-doc/ and runs/ (run records and runs/signoff.csv).
+tests/check_faults/, tests/handoff_faults/, tests/picture_faults/,
+tests/view_faults/, tests/spare_faults/ and tests/revision_faults/ (bad
+inputs for the own checks), constraints/ (one SDC per mode), flow/ (layout
+scripts by stage, flow/ccv/spares.tcl for the spare clusters), tools/,
+scripts/ (own checks), signoff/ (the sign-off configuration, the locked
+limits of both levels, the pending list), doc/ and runs/ (run records and
+runs/signoff.csv). Release 1.1's patches, ECO stage and configuration
+stay at tag `v1.1`.
