@@ -10,10 +10,10 @@ and the locked limits copied in, through::
     make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 RUN=013 \
         SIGNOFF_FLAGS=--release
 
-on 2026-12-25 from 14:19; its sign-off began at 14:41. One
+on 2026-12-25 from 14:19 to 17:22 (3 hours 2 minutes of wall time); its sign-off ran from 14:41. One
 make call synthesized the RTL, laid out the level to GDS, wrote the
 hand-off, ran every own check and then one sign-off with the release bars.
-The machine had 15 cores and 47 GB of memory and no swap. Up to the commit of this record the processes of the run held at most 33.0 GB together, and the machine at most 39.4 GB (with the drop runs of ``make ir-offsets`` beside it), with no swap.
+The machine had 15 cores and 47 GB of memory and no swap. The processes of the run held at most 33.0 GB together (sampled every 15 s), and the machine at most 39.4 GB with the drop runs of ``make ir-offsets`` beside it, with no swap.
 
 The figures in runs/signoff.csv that this run was held to were written
 before it, by ``signoff run signoff/ccv.toml --record --only
@@ -26,7 +26,7 @@ releases compare figures with the record; write it in a run of your own``.
 A whole recording run before the whole release run did not fit the
 session, so the four figures of the timing audit (timed and excepted
 endpoints, exceptions, longest maximum delay) are still run 008's in the
-file, and this run's ``record`` check held all 17 within 2%.
+file, and this run's ``record`` check failed on one of them (below).
 
 Two earlier attempts at this run stopped before their sign-off. The first
 (e8acd6e) was stopped in its own checks: an assertion added for a mutant
@@ -181,15 +181,34 @@ run's build of cab2b1c.
 Sign-off
 --------
 
-At the commit of this record the sign-off had passed lock, design, bench,
-coverage, mutants (29 of 30 and 19 of 20, the default draw's two survivors
-named as notes), gatesim (24 of 24), size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir (2.09% VDD, 2.33% VSS), drc (0
-violations in 72 of 357 windows), lvs, corners, parasitics, slack (84 of 84,
-setup +10.2 ps at SS, hold +5.3 ps at FF) and electrical, with frozen,
-antenna, rebuilt and levels not applicable. The per-port timing audit
-(clocks, sdc, constrained, exceptions), faults, goals and record were still
-running, the audit of the bist mode at SS the last.
+The sign-off ended in ``SIGNOFF FAIL`` on ``record`` alone. The summary
+lines as printed, in part::
+
+    PASS  slack        84 of 84 items passed, 1580 s
+    PASS  drc          3 of 3 items passed, 1732 s
+    PASS  routing      5 of 5 items passed, 1928 s
+    PASS  mutants      2 of 2 items passed, 2028 s
+    PASS  exceptions   3 of 3 items passed, 9392 s
+    PASS  constrained  33 of 33 items passed, 9393 s
+    PASS  clocks       32 of 32 items passed, 9394 s
+    PASS  sdc          39 of 39 items passed, 9395 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 188 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail excepted_endpoints: 5208, recorded as 5204 (within 0.02)
+    SIGNOFF FAIL ccv (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Every check of the design passed with the release bars: slack (setup
++10.2 ps at SS, hold +5.3 ps at FF), ir (2.09% VDD, 2.33% VSS), drc (0
+violations in 72 of 357 windows), equiv and rtl (6 of 6 each), gatesim
+(24 of 24 with the new cases), mutants (29 of 30 and 19 of 20), faults (8
+of 8) and the per-port audit. ``record`` failed because runs/signoff.csv
+still held run 008's ``excepted_endpoints`` (5,204). The recording run of
+six checks did not renew the timing audit's figures, and a count is held
+exactly, not within 2%. This layout has 5,208, as release 1.1 had. A whole
+run with ``--record`` on this layout, and then the release run again, are
+left to sign release 1.2 off; after run 013 the session had no room for
+the five hours they take. Excerpt: runs/013-signoff-excerpt-1.2.txt.
 
 Before and after
 ----------------
@@ -350,8 +369,9 @@ sign-offs stand on those bytes.
 What failed or went unchecked
 -----------------------------
 
-- The sign-off's timing audit, faults, goals and record had not ended when
-  this record was committed.
+- ``SIGNOFF FAIL`` on ``record`` (``excepted_endpoints`` 5,208 against run
+  008's 5,204 in runs/signoff.csv): release 1.2 is not signed off and has no
+  tag.
 - runs/signoff.csv was written by a run of six checks, not a whole run (see
   above); the timing audit's four figures are run 008's.
 - Setup margin shrank to +10.2 ps (from +29.0 ps), for the cause given

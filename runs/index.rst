@@ -152,7 +152,7 @@ Runs
      - as runs 008 and 010
    * - release 1.2, the tapeout base (run 013)
      - a2e02ff
-     - level to GDS and hand-off in 14 minutes, every own check passed; sign-off with the release bars: 27 checks passed, the timing audit still running at this row's commit
+     - level to GDS and hand-off in 14 minutes, every own check passed; sign-off with the release bars FAIL on record alone (excepted_endpoints 5,208 against run 008's 5,204 in runs/signoff.csv), 29 checks passed
      - +10.2 (sign-off, SS); +1.5 (flow)
      - 0
      - +5.3 (sign-off, FF)

@@ -26,22 +26,27 @@ final DEF by flow/ccv/picture.py (`make picture`): placed cells in grey, the
 17 macros named by unit, the 99 spare-cell clusters in magenta, pins
 coloured by interface, routing and supply hidden.
 
-**Status.** Release 1.2 is built and checked from a clean checkout of
-a2e02ff by run 013 (runs/013-release-1.2.rst): one `make signoff
-SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 RUN=013
-SIGNOFF_FLAGS=--release` laid out the level and wrote its hand-off in 14
-minutes and passed every own check. Its sign-off with the release bars had
-passed 27 checks (every check but the per-port timing audit's `clocks`,
-`sdc`, `constrained` and `exceptions`, and `faults`, `goals` and `record`,
-which come last) and was still running at this commit, so release 1.2 is not
-yet signed off and has no tag. Releases 1.0 (`v1.0`, run 008) and 1.1
-(`v1.1`, run 011) stay signed off, and are rebuilt from tag `v1.1`.
+**Status.** Release 1.2 is not signed off. Run 013
+(runs/013-release-1.2.rst) took a clean checkout of a2e02ff through one
+`make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 RUN=013
+SIGNOFF_FLAGS=--release` in 3 hours 2 minutes (its processes at most 33.0 GB
+together, no swap): the level and its hand-off in 14 minutes, every own
+check passed, and the sign-off with the release bars ended in **SIGNOFF
+FAIL** on `record` alone. 29 checks passed and four were not applicable;
+`record` passed 18 of 19 figures and failed `excepted_endpoints`: the layout
+has 5,208, and runs/signoff.csv still holds run 008's 5,204, since the
+recording run before it (six checks, not the whole sign-off) did not renew
+the timing audit's figures, and a count must match exactly. A whole run
+with `--record` and then the release run again are what is left to sign it
+off (about 2.5 hours each). It has no tag yet. Releases 1.0 (`v1.0`, run
+008) and 1.1 (`v1.1`, run 011) stay signed off, and are rebuilt from tag
+`v1.1`.
 
 ## Releases
 
 | release | level | tag | commit | signed off by | manifest |
 |---|---|---|---|---|---|
-| 1.2 | `ccv` | not yet | a2e02ff | run 013, sign-off running | runs/013-handoff-manifest-1.2.txt |
+| 1.2 | `ccv` | none yet | a2e02ff | not signed off: run 013 failed `record` alone | runs/013-handoff-manifest-1.2.txt |
 | 1.1 | `ccv_eco1`, an ECO on 1.0's routed level | `v1.1` | 7e3076d | run 011, 2026-12-25 | runs/011-handoff-manifest-1.1.txt |
 | 1.0 | `ccv` | `v1.0` | 6db8a5f | run 008, 2026-12-24 (again by runs 010 and 011 from the 1.1 tree) | runs/009-handoff-manifest.txt |
 
@@ -78,8 +83,8 @@ the project's checks in `make signoff`. Release 1.0's figures are run 008's.
 |---|---|---|---|---|---|
 | clock, setup | 709 ps at SS, 21 ps uncertainty | +10.2 ps at SS in `func`, `capture`, `bist` (tag lookup); `shift` +1,380 ps | +29.0 ps | sign-off `slack` | met, margin shrank (see run 013) |
 | clock, hold | 8 ps uncertainty, every corner | +5.3 ps at FF in every mode, +19.8 ps at SS | +5.0 ps at FF | sign-off `slack` | met |
-| port budgets, constraints, exceptions | as 1.0 | from run 013's audit, still running at this commit | output setup +98.1 ps, hold +42.7 ps; 18 exceptions over 5,204 endpoints | sign-off `slack`, `sdc`, `constrained`, `exceptions` | open until run 013 ends |
-| clock at the ports | port registers within the skew window | sign-off audit still running; own check 13.0 ps from the mean at SS (limit 30) | 15.6 ps, own 15.0 ps | sign-off `clocks`; own clock check | own check met; sign-off open until run 013 ends |
+| port budgets, constraints, exceptions | as 1.0 | `sdc` 39 of 39, `constrained` 33 of 33 (nothing unconstrained), `exceptions` 3 of 3 (18 exceptions over 5,208 endpoints) | output setup +98.1 ps, hold +42.7 ps; 18 exceptions over 5,204 endpoints | sign-off `slack`, `sdc`, `constrained`, `exceptions` | met |
+| clock at the ports | port registers within the skew window | sign-off `clocks` 32 of 32; own check 13.0 ps from the mean at SS (limit 30) | 15.6 ps, own 15.0 ps | sign-off `clocks`; own clock check | met |
 | static IR drop | 2.4% at the workload | 2.09% VDD, 2.33% VSS; array moved half a pitch in x, y, both: at most 2.19% VDD, 2.09% VSS (`make ir-offsets` on the development build of the same DEF) | 2.10% VDD, 2.34% VSS | sign-off `ir` | met, 0.07 points of margin |
 | power | estimate | 93.90 mW at the workload, `func`, TT (macros 58.9) | 94.00 mW | sign-off `power` | measured |
 | strip, new vertices, survivors | 950 per kcycle each | 1,000 / 951 / 1,000 | 1,000 / 951 / 1,000 | sign-off `goals`, `bench` | met |
@@ -100,7 +105,7 @@ the project's checks in `make signoff`. Release 1.0's figures are run 008's.
 | bench | every run passes | 16 of 16 | 16 of 16 | sign-off `bench` | met |
 | coverage | 90% of lines and branches | 3 of 3 items in run 013 (99.8% of lines and 97.5% of branches in the mutant branch's coverage run on the same bench) | 99.82%, 97.46% | sign-off `coverage` | met |
 | mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 (seeds 2 and 3: 28 and 29 of 30, 18 and 17 of 20) | 29 of 30, 19 of 20 | sign-off `mutants`, two more draws | met |
-| review faults | each planted rule fails its run | own `review-faults` 8 of 8; sign-off `faults` still running at this commit | 8 of 8 | sign-off `faults`, own `review-faults` | open until run 013 ends |
+| review faults | each planted rule fails its run | own `review-faults` 8 of 8; sign-off `faults` 8 of 8 | 8 of 8 | sign-off `faults`, own `review-faults` | met |
 
 ## Release 1.1: targets and results
 
@@ -199,7 +204,11 @@ three mutant draws with a test or an assertion for every survivor; review
 rows S1 to S5; CI with the spare and revision checks; releases 1.0 and 1.1
 rebuilt byte for byte from tag `v1.1` (run 012); main holding one design.
 
-Open: release 1.2's sign-off (run 013) was still in its timing audit at this commit. The weaknesses below stand.
+Open: release 1.2's sign-off. Run 013 passed every check but `record`, which
+failed on `excepted_endpoints` (5,208 in the layout, 5,204 in
+runs/signoff.csv from run 008). The file must be written by a whole run with
+`--record` on this layout, and the release run then repeated; neither fitted
+the session after run 013. The weaknesses below stand.
 
 Weaknesses found in release 1.2 and not closed:
 
@@ -216,9 +225,10 @@ Weaknesses found in release 1.2 and not closed:
   whole run. A release run cannot record (the sign-off stops with "CI and
   releases compare figures with the record; write it in a run of your own"),
   and a whole recording run followed by the whole release run did not fit
-  the session. The four figures of the timing audit (timed and excepted
-  endpoints, exceptions, longest maximum delay) are still run 008's; the
-  release run held all 17 within 2%.
+  the session. The four figures of the timing audit stayed run 008's, and
+  the release run failed `record` on one of them (`excepted_endpoints`,
+  5,208 against 5,204), which the recording run had been expected to leave
+  within its bar; a count is held exactly.
 - Ten mutant survivors of the three draws are answered by assertions, not
   tests, and the sign-off, which strips assertions, still counts them as
   survivors. For two of them the mutant changes no signal at all, so the
@@ -330,7 +340,7 @@ the documents, the layout picture and the run records.
 its hand-off, every own check, each held to signoff/pending under its own
 key, and then one sign-off run, held to runs/signoff.csv. A release run
 passes `SIGNOFF_FLAGS=--release`, and `--record` writes the run's figures
-to runs/signoff.csv, which is then committed. In run 013 the build to the hand-off took 14 minutes and the own checks 8 more at 8 threads.
+to runs/signoff.csv, which is then committed. In run 013 the build to the hand-off took 14 minutes, the own checks 8 more, and the sign-off 2 hours 40 minutes at `-j 8`, most of it in the per-port timing audit of the `bist` mode; the whole `make signoff` took 3 hours 2 minutes, and its processes held at most 33.0 GB together, without swap.
 
 `make handoff RUN=NAME` writes the hand-off in build/ccv/handoff: the GDS,
 the LEF abstract, the Liberty of each corner (each written in a session of
