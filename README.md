@@ -21,7 +21,7 @@ doc/design_review.rst, and the integration notes doc/integration.rst.
 
 ![routed ccv level, release 1.2](doc/figures/ccv_layout.png)
 
-The picture is the signed-off layout of release 1.2 (run 013), drawn from its
+The picture is release 1.2's layout from run 013 (not yet signed off), drawn from its
 final DEF by flow/ccv/picture.py (`make picture`): placed cells in grey, the
 17 macros named by unit, the 99 spare-cell clusters in magenta, pins
 coloured by interface, routing and supply hidden.
