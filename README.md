@@ -251,8 +251,11 @@ Weaknesses found in release 1.2 and not closed:
 - The VSS drop is 2.33% against 2.4% with the array centred (0.07 points).
 - Global routing leaves 31 tracks over the adjusted capacity (none short of
   real tracks); detailed routing ends with no markers.
-- The Murphi models of the slot protocol were not run again; release 1.2
-  does not change their files.
+- The Murphi models of the slot protocol are outside CI and the sign-off.
+  `make model` was run again on f34b650 (2026-12-25, 4 threads, 4 minutes):
+  MODEL PASS: the two fixed models (message 18,864,592 states, pipeline
+  9,652,513) and the five small case models finish with no error, and each
+  of the nine models without one fix finds its error. Release 1.2 does not change their files.
 
 Weaknesses of releases 1.0 and 1.1 that still stand:
 
