@@ -13,9 +13,10 @@ signed off by run 008 with ``SIGNOFF PASS`` at ``ccv``, also under the
 release bars. Release 1.1 (tag ``v1.1``) was signed off by run 011 with
 ``SIGNOFF PASS`` at ``ccv_eco1`` under the release bars. It is a functional
 ECO on 1.0's layout, and section Release 1.1 below gives what changes for
-the chip. Release 1.2 is the base that goes to tapeout: 1.1's function
-built afresh from the RTL, with spare cells, on the same floorplan and pins.
-Section Release 1.2 gives what the chip must do again. Every figure here
+the chip. Release 1.2 (tag ``v1.2``), the base that goes to tapeout, was signed off
+by run 014 with ``SIGNOFF PASS`` at ``ccv`` under the release bars: 1.1's
+function built afresh from the RTL, with spare cells, on the same floorplan
+and pins. Section Release 1.2 gives what the chip must do again. Every figure here
 comes from run 008 unless it says otherwise.
 
 Clocks and modes
@@ -509,7 +510,7 @@ through the revision cells.
 
    * - figure
      - release 1.0 (run 008)
-     - release 1.2 (run 013)
+     - release 1.2 (runs 013 and 014)
    * - setup slack at SS
      - +29.0 ps
      - +10.2 ps
@@ -536,8 +537,9 @@ Weaknesses
      - their timing, the hold need at their pins and their power are
        estimates; a characterized view may move the block's margins
    * - Sign-off's DRC judges sampled windows of the layout (at most 288 of
-       357 over four draws on run 005's layout), with the macros as black
-       boxes; the router's own check of the whole layout has 0 markers
+       357 over four draws on run 005's layout; 213 of 357 over five draws
+       on release 1.2's, run 014), with the macros as black boxes; the
+       router's own check of the whole layout has 0 markers
      - a rule break outside the windows is not excluded by the sign-off
        deck
    * - Global route ends with overflow on a few tracks in the west column

@@ -159,11 +159,23 @@ Runs
      - 31 tracks over adjusted capacity, none short
      - 0
      - 21,945 (15,625 cells, 6,320 macros)
+   * - release 1.2 signed off (run 014): whole recording run, then the release run
+     - c8d7576 (tag v1.2)
+     - recording run on run 013's layout SIGNOFF PASS; release run from a clean checkout, layout and 38 views equal to run 013's, every own check passed, sign-off with the release bars SIGNOFF PASS (30 passed, record 19 of 19)
+     - +10.2 (sign-off, SS)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 31 tracks over adjusted capacity, none short
+     - 0
+     - 21,945 (15,625 cells, 6,320 macros)
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``--record``. It was committed unedited from run 005, again from run 008,
 whose placement had moved the figures, from run 010, which added
 ``ccv_eco1``'s rows, and for release 1.2 from a run with ``--record --only
 bench,size,placement,slack,power,routing`` on the build of cab2b1c, the same
-layout as run 013's. A release run cannot record, and a later whole run
-compares its main figures with the file (within 2%); run 013 did so.
+layout as run 013's, which left the timing audit's figures at run 008's.
+Run 014 wrote it again with a whole ``signoff run signoff/ccv.toml
+--record`` on the same layout. A release run cannot record, and a later
+whole run compares its main figures with the file (within 2%, counts
+exactly); runs 013 and 014 did so.

@@ -21,32 +21,30 @@ doc/design_review.rst, and the integration notes doc/integration.rst.
 
 ![routed ccv level, release 1.2](doc/figures/ccv_layout.png)
 
-The picture is release 1.2's layout from run 013 (not yet signed off), drawn from its
-final DEF by flow/ccv/picture.py (`make picture`): placed cells in grey, the
+The picture is release 1.2's layout, drawn from run 013's final DEF (run 014
+rebuilt it byte for byte and signed it off) by flow/ccv/picture.py (`make picture`): placed cells in grey, the
 17 macros named by unit, the 99 spare-cell clusters in magenta, pins
 coloured by interface, routing and supply hidden.
 
-**Status.** Release 1.2 is not signed off. Run 013
-(runs/013-release-1.2.rst) took a clean checkout of a2e02ff through one
-`make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 RUN=013
-SIGNOFF_FLAGS=--release` in 3 hours 2 minutes (its processes at most 33.0 GB
-together, no swap): the level and its hand-off in 14 minutes, every own
-check passed, and the sign-off with the release bars ended in **SIGNOFF
-FAIL** on `record` alone. 29 checks passed and four were not applicable;
-`record` passed 18 of 19 figures and failed `excepted_endpoints`: the layout
-has 5,208, and runs/signoff.csv still holds run 008's 5,204, since the
-recording run before it (six checks, not the whole sign-off) did not renew
-the timing audit's figures, and a count must match exactly. A whole run
-with `--record` and then the release run again are what is left to sign it
-off (about 2.5 hours each). It has no tag yet. Releases 1.0 (`v1.0`, run
-008) and 1.1 (`v1.1`, run 011) stay signed off, and are rebuilt from tag
-`v1.1`.
+**Status.** Release 1.2 is signed off, tag `v1.2` on c8d7576. Run 014
+(runs/014-release-1.2-signoff.rst) first wrote runs/signoff.csv anew with
+a whole `signoff run signoff/ccv.toml --record` on run 013's layout
+(SIGNOFF PASS, 2 hours 20 minutes), then took a clean checkout of c8d7576
+through one `make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8
+RUN=014 SIGNOFF_FLAGS=--release` in 2 hours 38 minutes (its processes at most
+34.5 GB together, no swap): the level and its hand-off in 12.5
+minutes, byte for byte run 013's (38 of 38 views equal), every own check
+passed, and the sign-off with the release bars ended in **SIGNOFF PASS**
+(30 checks passed, `record` 19 of 19; frozen, antenna, rebuilt and levels not applicable). Run 013 (runs/013-release-1.2.rst) built the same layout
+and failed only `record`, on a timing-audit figure that the file still held
+from run 008. Releases 1.0 (`v1.0`, run 008) and 1.1 (`v1.1`, run 011)
+stay signed off, and are rebuilt from tag `v1.1`.
 
 ## Releases
 
 | release | level | tag | commit | signed off by | manifest |
 |---|---|---|---|---|---|
-| 1.2 | `ccv` | none yet | a2e02ff | not signed off: run 013 failed `record` alone | runs/013-handoff-manifest-1.2.txt |
+| 1.2 | `ccv` | `v1.2` | c8d7576 | run 014, 2026-12-25 | runs/014-handoff-manifest-1.2.txt (equal to run 013's) |
 | 1.1 | `ccv_eco1`, an ECO on 1.0's routed level | `v1.1` | 7e3076d | run 011, 2026-12-25 | runs/011-handoff-manifest-1.1.txt |
 | 1.0 | `ccv` | `v1.0` | 6db8a5f | run 008, 2026-12-24 (again by runs 010 and 011 from the 1.1 tree) | runs/009-handoff-manifest.txt |
 
@@ -74,8 +72,10 @@ its GDS cannot match 1.0's manifest.
 ## Release 1.2: targets and results
 
 Every figure comes from run 013 (runs/013-release-1.2.rst) on the
-clean-checkout build of a2e02ff, unless the row names the record run of the
-same layout (013-record, cab2b1c, whose build is byte for byte the same).
+clean-checkout build of a2e02ff, unless the row names another run. Run 014's
+release run (c8d7576) rebuilt the same layout byte for byte, its own checks
+printed the same figures, and its sign-off, with the release bars, held the
+recorded figures to runs/signoff.csv (SIGNOFF PASS).
 "Sign-off" names an item of `signoff run signoff/ccv.toml`, "own" one of
 the project's checks in `make signoff`. Release 1.0's figures are run 008's.
 
@@ -99,7 +99,7 @@ the project's checks in `make signoff`. Release 1.0's figures are run 008's.
 | revision cells | each version bit from its tie, the other beside it | 4 of 4, version 3 from the ties, partners 0.16 um away; moved wires read 7 (bit 2) and 4 (bits 0 to 2) | none | own `check-revision`, `revision-wire` | met |
 | scan | 16 chains within 1%, no stitch over 30 um | 17,514 flops in six chains of 1,094 and ten of 1,095, longest stitch 23.2 um, 198 spare flops in no chain; shift through all 16 chains | 1,094 to 1,095, 21.8 um | own chain check, `scan-shift` | met |
 | BIST | every macro through the TAP on the final netlist | pass, IDCODE 32'h3C5C_0001, no failing macro | pass | own `bist-netlist` | met |
-| routing | no DRC | 0 router markers, wire length 779,265 um; sign-off 0 opens and shorts; DRC 0 violations in 72 of 357 windows | 0 markers, 769,388 um | flow `route`, sign-off `routing`, `drc` | met |
+| routing | no DRC | 0 router markers, wire length 779,265 um; sign-off 0 opens and shorts; DRC 0 violations in 72 of 357 windows; five draws in run 014, 0 in each, 213 of 357 windows in all | 0 markers, 769,388 um | flow `route`, sign-off `routing`, `drc` | met |
 | global route | | 31 tracks over adjusted capacity, none short of real tracks | 21 | flow `grt` | listed |
 | equivalence | final netlist equal to the RTL | synthesized netlist equal to the RTL; final netlist without spares equal to it, register by register; sign-off `equiv` 6 of 6, `rtl` 6 of 6 | 815 outputs, 17,598 registers | own `equiv-final`; sign-off `equiv`, `rtl` | met |
 | bench | every run passes | 16 of 16 | 16 of 16 | sign-off `bench` | met |
@@ -191,24 +191,23 @@ and signed it off again with its figures held to runs/signoff.csv (record
 
 ## Closed and open
 
-Closed for release 1.2 (run 013): the 1.1 patch folded into the RTL, bench,
-cases, generator, model and own checks; the IDCODE at version 3 from four
-revision cells kept through synthesis and layout, with the revision check,
-its bad inputs and the moved-wire TAP runs; 99 spare-cell clusters with the
-spare check, its bad inputs and the spare map in the hand-off; the chains
-stitched on legal places, six of 1,094 and ten of 1,095 flops; the
-equivalence proof of the final netlist without its spares; every own check
-on the final database, netlist and chain order; the LEF's pins held to
-1.1's; the hand-off and its manifest (runs/013-handoff-manifest-1.2.txt);
-three mutant draws with a test or an assertion for every survivor; review
-rows S1 to S5; CI with the spare and revision checks; releases 1.0 and 1.1
-rebuilt byte for byte from tag `v1.1` (run 012); main holding one design.
+Closed for release 1.2 (runs 013 and 014): the 1.1 patch folded into the
+RTL, bench, cases, generator, model and own checks; the IDCODE at version 3
+from four revision cells kept through synthesis and layout, with the
+revision check, its bad inputs and the moved-wire TAP runs; 99 spare-cell
+clusters with the spare check, its bad inputs and the spare map in the
+hand-off; the chains stitched on legal places, six of 1,094 and ten of
+1,095 flops; the equivalence proof of the final netlist without its spares;
+every own check on the final database, netlist and chain order; the LEF's
+pins held to 1.1's; the hand-off and its manifest
+(runs/014-handoff-manifest-1.2.txt, equal to run 013's); three mutant
+draws with a test or an assertion for every survivor; review rows S1 to
+S5; CI with the spare and revision checks; releases 1.0 and 1.1 rebuilt
+byte for byte from tag `v1.1` (run 012); main holding one design;
+runs/signoff.csv written by a whole recording run; the sign-off with the
+release bars (run 014, SIGNOFF PASS) and tag `v1.2`.
 
-Open: release 1.2's sign-off. Run 013 passed every check but `record`, which
-failed on `excepted_endpoints` (5,208 in the layout, 5,204 in
-runs/signoff.csv from run 008). The file must be written by a whole run with
-`--record` on this layout, and the release run then repeated; neither fitted
-the session after run 013. The weaknesses below stand.
+Open: no item of release 1.2 is open. The weaknesses below stand.
 
 Weaknesses found in release 1.2 and not closed:
 
@@ -220,15 +219,6 @@ Weaknesses found in release 1.2 and not closed:
   in the plan. The lattice alone has 65 clusters; the narrow channels
   between the macro stacks and the rows along the edges take 34 more to
   keep every point within 20 um.
-- runs/signoff.csv was written by a run with `--record --only
-  bench,size,placement,slack,power,routing` on the same layout, not by a
-  whole run. A release run cannot record (the sign-off stops with "CI and
-  releases compare figures with the record; write it in a run of your own"),
-  and a whole recording run followed by the whole release run did not fit
-  the session. The four figures of the timing audit stayed run 008's, and
-  the release run failed `record` on one of them (`excepted_endpoints`,
-  5,208 against 5,204), which the recording run had been expected to leave
-  within its bar; a count is held exactly.
 - Ten mutant survivors of the three draws are answered by assertions, not
   tests, and the sign-off, which strips assertions, still counts them as
   survivors. For two of them the mutant changes no signal at all, so the
@@ -252,7 +242,7 @@ Weaknesses found in release 1.2 and not closed:
 - Global routing leaves 31 tracks over the adjusted capacity (none short of
   real tracks); detailed routing ends with no markers.
 - The Murphi models of the slot protocol are outside CI and the sign-off.
-  `make model` was run again on f34b650 (2026-12-25, 4 threads, 4 minutes):
+  `make model` was run again on f34b650 in run 014 (4 threads, 4 minutes):
   MODEL PASS: the two fixed models (message 18,864,592 states, pipeline
   9,652,513) and the five small case models finish with no error, and each
   of the nine models without one fix finds its error. Release 1.2 does not change their files.
@@ -276,7 +266,9 @@ Weaknesses of releases 1.0 and 1.1 that still stand:
   answer after 600 s; the final netlist is proved through the synthesized
   one instead (the sign-off's own `rtl` and `equiv` checks prove both).
 - Sign-off's DRC judges sampled windows (72 of 357 in run 008; at most 288
-  over four draws on run 005's layout). The macros are black boxes there.
+  over four draws on run 005's layout; on release 1.2's layout, 213 of 357
+  over five draws in run 014, counted by scripts/drc_windows.py). The
+  macros are black boxes there.
 - The hand-off SDCs count port budgets from a named register clock pin of
   the flat netlist, which the LEF and Liberty abstracts do not carry.
 - Clock-pin slew at SS reaches 38.3 ps on an adder-tree register, where the
@@ -335,15 +327,22 @@ equivalence proofs of the final netlist (the second without the spare
 cells), the own layout checks, the spare and revision checks on bad copies
 of their inputs, the hand-off checks (`make check-handoff`), and the picture
 scripts and view comparisons on their bad inputs. A clean checkout of cab2b1c passed `.ci/run` with an empty HOME in 27
-minutes on 8 threads, sharing the machine with a release build. Later
-commits change only runs/signoff.csv, which CI does not read, the README,
-the documents, the layout picture and the run records.
+minutes on 8 threads, sharing the machine with a release build, and CI
+passed again on f34b650 (22 minutes). Later commits change only
+runs/signoff.csv, which CI does not read, the README, the documents, the
+layout picture, the run records and scripts/drc_windows.py, which no make
+target runs.
 
 `make signoff` builds release 1.2 from a clean checkout: the level to GDS,
 its hand-off, every own check, each held to signoff/pending under its own
 key, and then one sign-off run, held to runs/signoff.csv. A release run
 passes `SIGNOFF_FLAGS=--release`, and `--record` writes the run's figures
-to runs/signoff.csv, which is then committed. In run 013 the build to the hand-off took 14 minutes, the own checks 8 more, and the sign-off 2 hours 40 minutes at `-j 8`, most of it in the per-port timing audit of the `bist` mode; the whole `make signoff` took 3 hours 2 minutes, and its processes held at most 33.0 GB together, without swap.
+to runs/signoff.csv, which is then committed. In run 014 the build to the hand-off took 12.5 minutes, the own checks 8
+more, and the sign-off 2 hours 17 minutes at `-j 8`, most of it in the
+per-port timing audit; the whole `make signoff` took 2 hours 38 minutes,
+and its processes held at most 34.5 GB together, without swap (run 013: 3
+hours 2 minutes, 33.0 GB). A whole run with `--record` alone took 2 hours 20
+minutes and 32.1 GB.
 
 `make handoff RUN=NAME` writes the hand-off in build/ccv/handoff: the GDS,
 the LEF abstract, the Liberty of each corner (each written in a session of
@@ -365,7 +364,7 @@ Other targets: `synth`, `floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`,
 `view-faults`, `scan-shift`, `bist-netlist`, `xcheck`, `sims-faults`,
 `review-faults`, `equiv`, `equiv-final`, `early` and `model` (the Murphi
 models of the slot protocol, outside CI; they need the Debian package
-`rumur`, which the machine may lack; run 008 lists their last run). Every
+`rumur`, which the machine may lack; run 014 lists their last run). Every
 layout stage saves its database and is redone only when the content of its
 inputs changes. Pass the same thread counts to every call, since they are
 inputs of the layout stages.
