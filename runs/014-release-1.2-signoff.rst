@@ -110,6 +110,18 @@ The script stopped with exit status 1 on a bad input (one window's GDS
 copied under a second name: two files placed on one window) and on a folder
 with no window.
 
+Timing views
+------------
+
+The sign-off's notes on closing say that with several corners loaded in
+one session the fast Liberty view gets the slow corner's clock-to-output.
+The hand-off writes each corner's view in a session of its own
+(flow/ccv/views.tcl, one call per corner from flow/backend.mk). On run
+013's views (the same bytes as run 014's), the smallest first ``cell_rise``
+entry of the clock-to-output arcs is 342 ps at SS, 258 ps at TT and 211 ps
+at FF, over the same 1,660 arcs in each view, read by a scratch script that
+is not committed.
+
 Murphi models
 -------------
 
