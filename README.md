@@ -327,8 +327,9 @@ equivalence proofs of the final netlist (the second without the spare
 cells), the own layout checks, the spare and revision checks on bad copies
 of their inputs, the hand-off checks (`make check-handoff`), and the picture
 scripts and view comparisons on their bad inputs. A clean checkout of cab2b1c passed `.ci/run` with an empty HOME in 27
-minutes on 8 threads, sharing the machine with a release build, and CI
-passed again on f34b650 (22 minutes). Later commits change only
+minutes on 8 threads, sharing the machine with a release build; CI
+passed again on f34b650 (22 minutes), and a clean checkout of 4189c48
+passed `.ci/run` with an empty HOME in 22 minutes. Later commits change only
 runs/signoff.csv, which CI does not read, the README, the documents, the
 layout picture, the run records and scripts/drc_windows.py, which no make
 target runs.
