@@ -524,8 +524,11 @@ BIST controller's active register, which drives every wrapper's BIST port.
 Three signals cross between ``tck`` and ``clk``. The BIST request is a level
 from the TAP and is synchronized in the BIST controller. BIST done is
 synchronized in the TAP, and the pass bit and the failing macro are loaded
-only while the synchronized done is high, which is safe because they are set
-before done rises and hold while it is high. Test mode is static while
+once, at the first TCK edge at which the synchronized done is high. That is
+safe because they are set no later than done rises and hold until done falls,
+and the load comes two TCK edges after that. A core reset clears them with
+done, while the synchronized done still reads high for two or three TCK edges,
+so they are never loaded again until done has fallen and risen. Test mode is static while
 ``clk`` runs in a test mode, since the instruction is loaded before the test
 clocks start.
 

@@ -519,11 +519,24 @@ module ccv_cull_unit #(
   assign rout_tag     = carry[STAGES].tag;
 
   // Checks
-  // The lane holds the kind and payload of its last entry. While that was a
-  // packet and nothing new is valid, the payload equals what the registers
-  // already hold, so a load without the valid term would change nothing.
+  // Once a packet has been taken since reset, the lane holds the kind and
+  // payload of its last entry. While that was a packet and nothing new is
+  // valid, the payload equals what the registers already hold, so a load
+  // without the valid term would change nothing. Neither side is reset, and a
+  // reset can load the lane's copy without a valid entry, so the check waits
+  // for the first packet after reset.
+  logic config_taken;
+
   always_ff @(posedge clk) begin
-    if (!core_reset && entry_kind == KIND_CONFIG && !entry_valid) begin
+    if (core_reset) begin
+      config_taken <= 1'b0;
+    end else if (config_gate_enable) begin
+      config_taken <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset && config_taken && entry_kind == KIND_CONFIG && !entry_valid) begin
       assert (entry_config_type == config_type_1 && entry_config_data == config_data_1);
     end
   end

@@ -125,8 +125,10 @@ module ccv_tap (
     .q  (done_synced)
   );
 
-  // Pass and the macro number are steady while done is high, and status_valid
-  // trails the load by one TCK so that a capture never sees a stale value.
+  // Pass and the macro number are loaded once, at the first TCK edge at which
+  // the synchronized done is high, when they have been steady for two TCK
+  // edges. A core reset clears them while done_synced still reads high, so
+  // they must not be loaded again while it stays high.
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       status_valid <= 1'b0;
@@ -134,7 +136,7 @@ module ccv_tap (
       status_macro <= NO_FAIL;
     end else begin
       status_valid <= done_synced;
-      if (done_synced) begin
+      if (done_synced && !status_valid) begin
         status_pass  <= bist_pass;
         status_macro <= bist_fail_macro;
       end

@@ -68,12 +68,12 @@ reason = "BIST request into clk and BIST done into tck, each a level through a t
 scheme = "qualified"
 from = ["u_mbist.bist_pass", "u_mbist.bist_fail_macro"]
 to = ["u_tap.status_pass", "u_tap.status_macro"]
-reason = "held by the BIST controller once done rises, and captured into tck only while the synchronized done is high"
+reason = "set by the BIST controller no later than done rises and held until done falls, and loaded into tck once, at the first tck edge at which the synchronized done is high, two tck edges after they settled; a core reset that clears them with done is never loaded"
 
 [[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
-reason = "IEEE 1149.1 test reset, asynchronous on the TAP's own registers only; it is released while jtag_tck is stopped"
+reason = "IEEE 1149.1 test reset, asynchronous on the TAP's own registers only; it is released with jtag_tms high, so the next value of every TAP register is its reset value, except the done synchronizer and the BIST status registers, which only feed a capture"
 
 # Review rules R15 to R20, each taken out of a copy of the RTL (tests/review_faults): the bench run
 # that covers the rule must fail there
