@@ -42,6 +42,7 @@ module ccv #(
   localparam int TAG_WIDTH  = 15;
   localparam int MACROS     = 3 * LANES + 14;
   localparam int WORK_LIMIT = 4 * LANES;
+  localparam int AHEAD_LIMIT = 3 * LANES;
 
   // Chains are stitched in the layout
   assign scan_out = '0;
@@ -144,8 +145,13 @@ module ccv #(
   logic         cmd_idle;
   logic         bist_hold;
 
+  logic         tri_stalled;
+  logic [5:0]   retire_backlog;
+
   ccv_cmd_in #(
-    .WORK_LIMIT(WORK_LIMIT)
+    .LANES      (LANES),
+    .WORK_LIMIT (WORK_LIMIT),
+    .AHEAD_LIMIT(AHEAD_LIMIT)
   ) u_cmd_in (
     .clk               (clk),
     .core_reset        (core_reset),
@@ -163,6 +169,8 @@ module ccv #(
     .assembler_waiting (assembler_waiting),
     .fetching          (lookup_fetching),
     .assembler_consumed(assembler_consumed),
+    .tri_stalled       (tri_stalled),
+    .retire_backlog    (retire_backlog),
     .bist_active       (bist_active),
     .bist_hold         (bist_hold),
     .idle              (cmd_idle)
@@ -473,6 +481,8 @@ module ccv #(
     .tri_ready     (tri_ready),
     .tri_data      (tri_data),
     .tri_flags     (tri_flags),
+    .stalled       (tri_stalled),
+    .backlog       (retire_backlog),
     .idle          (retire_idle)
   );
 

@@ -3,12 +3,16 @@
 // pins, and the skid register follows the pins while it is empty and keeps
 // the one beat still in flight when the lookup stalls. Beats of count 0 and packets of unused types are dropped at
 // the pins. A restart index packet updates the compare as it leaves, so it
-// applies to every beat behind it. cmd_ready also holds the stream while
-// enough work is queued for the assembler, unless it waits for a vertex or
-// misses are still out, and while a BIST request waits for the quiet core, so
+// applies to every beat behind it. cmd_ready also holds the stream while a
+// beat taken now could not have its hit triangles on tri within the latency
+// bound, unless the assembler waits for a vertex or misses are still out. On a
+// stalled tri port it holds the stream only once enough work is queued for the
+// assembler, and it holds it while a BIST request waits for the quiet core, so
 // that no command transfers at the edge at which the run starts.
 module ccv_cmd_in #(
-  parameter int WORK_LIMIT = 8
+  parameter int LANES      = 1,
+  parameter int WORK_LIMIT = 8,
+  parameter int AHEAD_LIMIT = 3
 ) (
   input  logic         clk,
   input  logic         core_reset,
@@ -29,6 +33,8 @@ module ccv_cmd_in #(
   input  logic         assembler_waiting,
   input  logic         fetching,
   input  logic [2:0]   assembler_consumed,
+  input  logic         tri_stalled,
+  input  logic [5:0]   retire_backlog,
   input  logic         bist_active,
   input  logic         bist_hold,
   output logic         idle
@@ -180,16 +186,68 @@ module ccv_cmd_in #(
     end
   end
 
+  // Walk ahead of the assembler, in index positions at LANES a clock: how
+  // long it takes to walk all the work taken so far. A beat reaches the
+  // assembler two clocks after the edge that takes it, so a new beat starts
+  // no earlier than that, and the count never falls below the work queued.
+  logic [5:0] ahead;
+  logic [5:0] ahead_less;
+  logic [5:0] ahead_next;
+  logic [5:0] ahead_floor;
+  logic [5:0] ahead_then;
+
+  assign ahead_less  = (ahead > 6'(LANES)) ? ahead - 6'(LANES) : 6'd0;
+  assign ahead_floor = !high_zero || low_sum[6] || low_sum[5] ? 6'd63 : 6'(low_sum[4:0]);
+
+  always_comb begin
+    ahead_next = ahead_less;
+    if (arrived_units != 3'd0) begin
+      ahead_next = ((ahead_less > 6'(LANES)) ? ahead_less : 6'(LANES)) + 6'(arrived_units);
+    end
+    if (ahead_floor > ahead_next) begin
+      ahead_next = ahead_floor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead_next;
+    end
+  end
+
+  // The walk ahead of a beat taken at the next edge, with and without a
+  // command at this one (counted as a whole beat), and with the entries that
+  // wait at the merge, each a clock. Both bounds come from registers, and the
+  // late transfer only picks one.
+  logic [5:0] ahead_beat;
+  logic [6:0] backlog_positions;
+  logic       on_time_idle;
+  logic       on_time_beat;
+
+  always_comb begin
+    ahead_then        = (ahead_next > 6'(LANES)) ? ahead_next - 6'(LANES) : 6'd0;
+    ahead_beat        = ((ahead_then > 6'(LANES)) ? ahead_then : 6'(LANES)) + 6'd4;
+    backlog_positions = 7'(LANES) * 7'(retire_backlog);
+    on_time_idle      = 7'(ahead_then) + backlog_positions <= 7'(AHEAD_LIMIT);
+    on_time_beat      = 7'(ahead_beat) + backlog_positions <= 7'(AHEAD_LIMIT);
+  end
+
   // Ready is the skid register being empty in the next cycle
   logic skid_next;
+  logic on_time;
+  logic room;
 
   assign skid_next = skid_valid ? !main_load : skid_load;
+  assign on_time   = arrive ? on_time_beat : on_time_idle;
+  assign room      = work_small && work_bound <= 6'(WORK_LIMIT);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= !skid_next && !bist_active && !bist_hold && (assembler_waiting || fetching || (work_small && work_bound <= 6'(WORK_LIMIT)));
+      cmd_ready <= !skid_next && !bist_active && !bist_hold && (assembler_waiting || fetching || (tri_stalled ? room : on_time));
     end
   end
 

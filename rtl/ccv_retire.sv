@@ -36,6 +36,8 @@ module ccv_retire #(
   output logic [767:0]               tri_data,
   output logic [3:0]                 tri_flags,
 
+  output logic                       stalled,
+  output logic [5:0]                 backlog,
   output logic                       idle
 );
 
@@ -292,5 +294,26 @@ module ccv_retire #(
   end
 
   assign idle = fifos_empty && !merge_valid && !read_valid && !skid_valid && !tri_valid;
+
+  // For the command input: the port stalled at the last edge, and the entries
+  // that wait in the result FIFOs and the skid register
+  logic [6:0] waiting;
+
+  always_comb begin
+    waiting = 7'(skid_valid);
+    for (int l = 0; l < LANES; l++) begin
+      waiting = waiting + 7'(fifo_count[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stalled <= 1'b0;
+      backlog <= '0;
+    end else begin
+      stalled <= !tri_ready;
+      backlog <= (waiting > 7'd63) ? 6'd63 : 6'(waiting);
+    end
+  end
 
 endmodule
