@@ -105,8 +105,9 @@ clock, when the block leaves reset. It sends a vertex only while it holds a
 credit and counts credits itself. For one vertex a clock, the credit loop
 must close in eight clocks, which leaves vertex fetch four clocks from
 ``vtx_credit`` to the vertex it pays for. The block takes one new vertex a
-clock only while vertex fetch answers each miss within 28 clocks, from the
-miss transfer to the vertex transfer.
+clock while vertex fetch answers each miss within 25 clocks, from the miss
+transfer to the vertex transfer, and fewer beyond (Hillock-CCV interface,
+section Vertex return).
 
 Port budgets
 ------------

@@ -186,13 +186,13 @@ clock, which leaves vertex fetch four clocks from seeing ``vtx_credit`` high
 to the transfer of the vertex that it pays for. A vertex sent without a credit
 is lost, and the block does not report it.
 
-Every miss is answered by exactly one vertex on ``vtx_slot`` equal to its
-``miss_slot``. Returns may come in any order, and at most one miss per slot
-is outstanding. For the block to take one new vertex a clock, the fetch
-round trip (from the edge at which a miss transfers to the edge at which its
-vertex transfers) must be at most 28 clocks. Beyond that, the block takes
-``62 / (34 + T)`` new vertices a clock for a round trip of ``T`` clocks, as
-derived in Hillock-CCV specification (section Fetch round trip).
+Every miss is answered by exactly one vertex on ``vtx_slot`` equal
+to its ``miss_slot``. Returns may come in any order, and at most one miss per
+slot is outstanding. The block takes one new vertex a clock while the fetch
+round trip ``T`` (from the edge at which a miss transfers to the edge at which
+its vertex transfers) is at most 25 clocks, or 28 when every beat brings one
+new index. Beyond that, it takes at least ``57 / (32 + T)`` new vertices a
+clock, as derived in Hillock-CCV specification (section Fetch round trip).
 
 Reset at the ports
 ------------------
@@ -404,9 +404,9 @@ asserts the bound on every hit triangle of a segment that starts drained.
        clocks at two lanes, a survivor on ``tri`` every clock
      - ``strip_triangles_per_kcycle``, 1,000 at one lane (2,000 at two)
      - 950 at one lane (1,900 at two)
-   * - unique indices, fetch round trip of 28 clocks
-     - one miss and one vertex a clock
-     - ``new_vertices_per_kcycle``, 1,000
+   * - unique indices, four a beat, fetch round trip of 28 clocks
+     - 60 misses and 60 vertices in every 63 clocks
+     - ``new_vertices_per_kcycle``, 951
      - 950
    * - nothing culled
      - one survivor a clock, the output busy every clock

@@ -373,34 +373,69 @@ Fetch round trip
 ~~~~~~~~~~~~~~~~
 
 We call T the number of clocks from the edge at which a miss transfers on
-``miss`` to the edge at which its vertex transfers on ``vtx``. A ring slot is
-busy for T plus the clocks that it spends inside the block.
+``miss`` to the edge at which its vertex transfers on ``vtx``. When every
+index is new, each one takes the ring slot of the index 62 allocations before
+it. That slot is freed when the strip triangle starting at the old index
+retires, which waits for the vertex of the index two allocations later. So a
+slot is freed T + 29 clocks after the miss of that later index transfers, and
+a miss transfers 3 clocks after its beat allocates at the earliest.
 
 .. list-table::
    :header-rows: 1
 
-   * - part of a slot's life
+   * - step
      - clocks
    * - allocation to the miss transfer (miss queue, miss port register)
      - 3
    * - vertex transfer to valid (port register, receiver, vertex unit of 15,
        vertex write)
      - 18
-   * - the strip's next two vertices
-     - 2
    * - deal, cull-record read and cull unit
      - 8
    * - retire merge, release mark, free bit
      - 3
-   * - inside the block
-     - 34
 
-By Little's law 62 slots carry one new vertex a clock when 34 + T is at most
-62, so for a round trip of up to 28 clocks. Beyond that the rate is
-62/(34 + T) vertices a clock, 463 per 1,000 clocks at T = 100. The bench's
-fetch model answers with T = 28 in its unique-index run. The 34 follows the
-vertex unit's 15 stages and the register counts above, so a change there moves
-the round trip by the same number of clocks.
+A beat waits until the last slot that it allocates is free, and its misses
+then go out one a clock. The old triangle of that last slot ends 60
+allocations before the beat's last new index, which is at most three after
+its first. So with ``miss_ready`` and ``tri_ready`` high, each miss transfers
+no later than T + 32 clocks after the miss 57 new indices before it or one
+clock after the miss just before it, whichever is later. The block takes one
+new vertex a clock up to T = 25, and at least 57 in every T + 32 clocks
+beyond. Fourteen beats of four new indices and one beat of one, repeated,
+reach that bound.
+
+Streams of one shape do better. With four new indices in every beat, the old
+triangle ends at the fourth index of the beat 15 beats back, whose miss went
+out 3 clocks after that beat's first, so 60 new vertices take T + 35 clocks.
+With one new index a beat, 60 take T + 32 clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new indices in each beat
+     - one new vertex a clock up to
+     - new vertices a clock beyond
+     - per 1,000 clocks at T = 100
+   * - four
+     - T = 25
+     - 60 / (35 + T)
+     - 444
+   * - one
+     - T = 28
+     - 60 / (32 + T)
+     - 455
+   * - any
+     - T = 25
+     - at least 57 / (32 + T)
+     - at least 431
+
+The bench's fetch model answers with T = 28 in its unique-index run, whose
+beats bring four new indices each, and the run reads 951. With
+``+round_trip=T`` the same run on the RTL of commit 71bff62 reads 1,000 at
+T = 25 and 983 at T = 26. The 29 and the 3 follow the vertex unit's 15 stages
+and the register counts above, so a change there moves every threshold by the
+same number of clocks.
 
 Model checking
 ~~~~~~~~~~~~~~
