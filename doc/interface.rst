@@ -186,7 +186,8 @@ clock, which leaves vertex fetch four clocks from seeing ``vtx_credit`` high
 to the transfer of the vertex that it pays for. A vertex sent without a credit
 is lost, and the block does not report it.
 
-Every miss is answered by exactly one vertex on ``vtx_slot`` equal
+Misses are offered on ``miss`` in stream order, a fan's anchor fetch
+included. Every miss is answered by exactly one vertex on ``vtx_slot`` equal
 to its ``miss_slot``. Returns may come in any order, and at most one miss per
 slot is outstanding. The block takes one new vertex a clock while the fetch
 round trip ``T`` (from the edge at which a miss transfers to the edge at which
@@ -495,7 +496,8 @@ Where requests meet
    * - a BIST request during traffic
      - waits until the core is idle (no miss outstanding, queues and lanes
        empty, no primitive open, every slot free), so the source must end the
-       open primitive and pause
+       open primitive and pause. A list that ends on a whole triangle is not
+       open.
    * - a BIST start and a command in one cycle
      - BIST never starts at an edge at which a command transfers, and from its
        start to its end ``cmd_ready`` is low
