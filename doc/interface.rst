@@ -401,10 +401,13 @@ asserts the bound on every hit triangle of a segment that starts drained.
      - goal
    * - strips whose vertices hit, half the triangles culled and interleaved
        with survivors
-     - ``LANES`` triangles decided a clock, a 4-index beat taken every two
-       clocks at two lanes, a survivor on ``tri`` every clock
-     - ``strip_triangles_per_kcycle``, 1,000 at one lane (2,000 at two)
-     - 950 at one lane (1,900 at two)
+     - one triangle decided a clock at one lane, and two at two or three
+       lanes, where the survivors fill ``tri`` every clock (the assembler
+       walks ``LANES`` index positions of one beat a clock, so a 4-index beat
+       takes two clocks at two lanes and at three)
+     - ``strip_triangles_per_kcycle``, 1,000 at one lane (2,000 at two or
+       three)
+     - 950 at one lane (1,900 at two or three)
    * - unique indices, four a beat, fetch round trip of 28 clocks
      - 60 misses and 60 vertices in every 63 clocks
      - ``new_vertices_per_kcycle``, 951
