@@ -175,14 +175,17 @@ table.
        and read, output register
      - 3
      - 11 to 13
-   * - first triangle of the beat on ``tri``
+   * - triangle completed at index position 0 of the beat, on ``tri``
      - 14
      - transfers at 14
-   * - fourth triangle of the beat on ``tri``
+   * - triangle completed at index position 3 of the beat, on ``tri``
      - 17
      - transfers at 17
 
-Triangle ``i`` of a beat (``i`` from 0) leaves at edge ``14 + i``. Against
+The table is for one lane, where the assembler walks one index position a
+clock. The triangle completed at index position ``i`` of a beat (``i`` from
+0) leaves at edge ``14 + i``, so a strip's first beat, whose triangles are
+completed at positions 2 and 3, leaves them at 16 and 17. Against
 the bound of 18, under the conditions given in Hillock-CCV interface (section
 Latency and throughput), one cycle is spare. The lane part of this count
 (seven cycles from deal to result) is the one given in Hillock-CCV
