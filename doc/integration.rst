@@ -76,8 +76,10 @@ Resets
    * - ``rst_n``
      - asynchronous at the pin, active low, synchronized to ``clk`` inside
      - 4 ``clk`` cycles low with ``clk`` running
-     - every ``clk`` register: slots and tags, queues, lanes, configuration,
-       credit counter, a BIST run in progress
+     - every ``clk`` register that holds control state (valid bits,
+       pointers, counters, slot state, configuration, credit counter, BIST
+       controller), so a BIST run in progress stops. Data registers behind a
+       valid bit are not reset.
    * - ``jtag_trst_n``
      - asynchronous, active low, on the TAP's registers only
      - one TCK period (20 ns) low with ``jtag_tms`` high at its release, or

@@ -453,16 +453,23 @@ Resets
 ------
 
 ``rst_n`` is the reset of the core clock domain. It is asynchronous at the pin,
-passes a two-flop synchronizer and resets every ``clk`` register
-synchronously through ``core_reset``, because no ASAP7 scan flop has an
-asynchronous reset. In test mode (the SCAN instruction) ``core_reset`` is
-taken from ``rst_n`` directly. ``jtag_trst_n`` resets the TAP asynchronously.
-The TAP's registers are non-scan flops and stay out of the chains, so that
-the SCAN instruction survives a shift.
+passes a two-flop synchronizer and resets the ``clk`` registers that hold
+control state synchronously through ``core_reset``, because no ASAP7 scan flop
+has an asynchronous reset. In test mode (the SCAN instruction)
+``core_reset`` is taken from ``rst_n`` directly. ``jtag_trst_n`` resets the
+TAP asynchronously. The TAP's registers are non-scan flops and stay out of
+the chains, so that the SCAN instruction survives a shift.
 
-``rst_n`` alone clears every ``clk`` register: the slot state and tags, the
-queues, the lanes, the configuration (to the state in Hillock-CCV interface),
-the credit counter and the BIST controller. A BIST run in progress stops.
+``rst_n`` alone clears every ``clk`` register that holds control state: the
+valid bits, pointers and counters of the queues, the lookup, the lanes and
+retire, the slot state (tag valid, vertex valid and free bits, the pointer
+and both anchors), the configuration (to the state in Hillock-CCV
+interface), the credit counter and the BIST controller. A BIST run in
+progress stops. Registers that only carry data behind a valid bit are not
+reset, only their valid bits are: the tags and occurrence numbers, the entry
+and packet payloads, the lanes' pipeline data, and the cull unit's stage-1
+packet register and cull-mode delay line. The synchronizers are not reset
+either and follow their inputs.
 The TAP keeps its state, so the current instruction and the BIST request
 stay. A request that is still high starts a new run as soon as the core is
 idle after the reset, which is at once.
@@ -489,10 +496,10 @@ controller still clears the tags and valid bits, and reports no result.
        Test-Logic-Reset through the release, and five TCK cycles with TMS
        high reach that state from any state
 
-Every ``clk`` register resets in the same edge, so the fourth edge clears the
-whole pipeline and every handshake at once. The BIST request reaches the core
-through a two-flop synchronizer, so one TCK period (28 ``clk`` cycles) covers
-its fall with a wide margin.
+Every register that ``rst_n`` clears resets in the same edge, so the fourth
+edge clears every valid bit and handshake at once. The BIST request reaches
+the core through a two-flop synchronizer, so one TCK period (28 ``clk``
+cycles) covers its fall with a wide margin.
 
 No port accepts a transfer while the logic behind it is in reset. The port
 states during and after each reset, with the return of the eight vertex
