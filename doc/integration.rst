@@ -84,7 +84,10 @@ Resets
      - asynchronous, active low, on the TAP's registers only
      - one TCK period (20 ns) low with ``jtag_tms`` high at its release, or
        none: the chip may tie it high and clock five TCK cycles with
-       ``jtag_tms`` high
+       ``jtag_tms`` high. After power-up, either must come before ``rst_n``
+       first rises. The TAP has no power-up reset, and until it is reset a
+       test mode that powered up on lets the core leave reset unsynchronized
+       and a BIST request that powered up high starts a run.
      - the TAP: Test-Logic-Reset, IDCODE as the instruction, test mode off,
        BIST request low
 

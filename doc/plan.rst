@@ -491,10 +491,15 @@ controller still clears the tags and valid bits, and reports no result.
        two for the synchronizer, one synchronous clear
    * - ``jtag_trst_n``
      - one TCK period (20 ns) low with ``jtag_tms`` high at its release, or
-       five TCK cycles with ``jtag_tms`` high
+       five TCK cycles with ``jtag_tms`` high, and after power-up before
+       ``rst_n`` first rises
      - the clear is asynchronous, TMS high keeps the controller in
        Test-Logic-Reset through the release, and five TCK cycles with TMS
-       high reach that state from any state
+       high reach that state from any state. The TAP has no power-up reset.
+       Until it is reset, a test mode that powered up on takes the core reset
+       from the pin past its synchronizer, so the core's registers can leave
+       reset on different edges, and a BIST request that powered up high
+       starts a run.
 
 Every register that ``rst_n`` clears resets in the same edge, so the fourth
 edge clears every valid bit and handshake at once. The BIST request reaches
