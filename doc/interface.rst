@@ -622,6 +622,17 @@ as 1 no earlier than three TCK cycles after the run ends. Macro numbers are
 those of Hillock-CCV specification (section Memories). When several macros
 fail first in one cycle, the lowest number is reported.
 
+After the Update-DR that sets the request low, a Capture-DR can still read
+done as 1, with the result (``8'hFE`` after a pass), up to three TCK cycles
+later, counted from the rising edge of TCK that enters Update-DR to the one
+that leaves Capture-DR. That is only the direct path through Select-DR-Scan,
+and a path through Run-Test/Idle reads 0. The request's fall passes two
+``clk`` flops and the done register, and done's fall two TCK flops and the
+status register. At the rated clocks done falls within four ``clk`` periods
+(2.8 ns) of the falling TCK edge that lowers the request, before the next
+rising edge. A ``clk`` slower than about 2.5 ns lengthens this by a TCK cycle
+(four cycles with ``clk`` at 4 ns).
+
 A BIST test runs in this order.
 
 1. End the open primitive with a restart index or a topology packet, and stop
