@@ -76,13 +76,18 @@ Resets
    * - ``rst_n``
      - asynchronous at the pin, active low, synchronized to ``clk`` inside
      - 4 ``clk`` cycles low with ``clk`` running
-     - every ``clk`` register: slots and tags, queues, lanes, configuration,
-       credit counter, a BIST run in progress
+     - every ``clk`` register that holds control state (valid bits,
+       pointers, counters, slot state, configuration, credit counter, BIST
+       controller), so a BIST run in progress stops. Data registers behind a
+       valid bit are not reset.
    * - ``jtag_trst_n``
      - asynchronous, active low, on the TAP's registers only
      - one TCK period (20 ns) low with ``jtag_tms`` high at its release, or
        none: the chip may tie it high and clock five TCK cycles with
-       ``jtag_tms`` high
+       ``jtag_tms`` high. After power-up, either must come before ``rst_n``
+       first rises. The TAP has no power-up reset, and until it is reset a
+       test mode that powered up on lets the core leave reset unsynchronized
+       and a BIST request that powered up high starts a run.
      - the TAP: Test-Logic-Reset, IDCODE as the instruction, test mode off,
        BIST request low
 
@@ -105,8 +110,9 @@ clock, when the block leaves reset. It sends a vertex only while it holds a
 credit and counts credits itself. For one vertex a clock, the credit loop
 must close in eight clocks, which leaves vertex fetch four clocks from
 ``vtx_credit`` to the vertex it pays for. The block takes one new vertex a
-clock only while vertex fetch answers each miss within 28 clocks, from the
-miss transfer to the vertex transfer.
+clock while vertex fetch answers each miss within 25 clocks, from the miss
+transfer to the vertex transfer, and fewer beyond (Hillock-CCV interface,
+section Vertex return).
 
 Port budgets
 ------------

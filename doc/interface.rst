@@ -186,13 +186,14 @@ clock, which leaves vertex fetch four clocks from seeing ``vtx_credit`` high
 to the transfer of the vertex that it pays for. A vertex sent without a credit
 is lost, and the block does not report it.
 
-Every miss is answered by exactly one vertex on ``vtx_slot`` equal to its
-``miss_slot``. Returns may come in any order, and at most one miss per slot
-is outstanding. For the block to take one new vertex a clock, the fetch
-round trip (from the edge at which a miss transfers to the edge at which its
-vertex transfers) must be at most 28 clocks. Beyond that, the block takes
-``62 / (34 + T)`` new vertices a clock for a round trip of ``T`` clocks, as
-derived in Hillock-CCV specification (section Fetch round trip).
+Misses are offered on ``miss`` in stream order, a fan's anchor fetch
+included. Every miss is answered by exactly one vertex on ``vtx_slot`` equal
+to its ``miss_slot``. Returns may come in any order, and at most one miss per
+slot is outstanding. The block takes one new vertex a clock while the fetch
+round trip ``T`` (from the edge at which a miss transfers to the edge at which
+its vertex transfers) is at most 25 clocks, or 28 when every beat brings one
+new index. Beyond that, it takes at least ``57 / (32 + T)`` new vertices a
+clock, as derived in Hillock-CCV specification (section Fetch round trip).
 
 Reset at the ports
 ------------------
@@ -400,13 +401,16 @@ asserts the bound on every hit triangle of a segment that starts drained.
      - goal
    * - strips whose vertices hit, half the triangles culled and interleaved
        with survivors
-     - ``LANES`` triangles decided a clock, a 4-index beat taken every two
-       clocks at two lanes, a survivor on ``tri`` every clock
-     - ``strip_triangles_per_kcycle``, 1,000 at one lane (2,000 at two)
-     - 950 at one lane (1,900 at two)
-   * - unique indices, fetch round trip of 28 clocks
-     - one miss and one vertex a clock
-     - ``new_vertices_per_kcycle``, 1,000
+     - one triangle decided a clock at one lane, and two at two or three
+       lanes, where the survivors fill ``tri`` every clock (the assembler
+       walks ``LANES`` index positions of one beat a clock, so a 4-index beat
+       takes two clocks at two lanes and at three)
+     - ``strip_triangles_per_kcycle``, 1,000 at one lane (2,000 at two or
+       three)
+     - 950 at one lane (1,900 at two or three)
+   * - unique indices, four a beat, fetch round trip of 28 clocks
+     - 60 misses and 60 vertices in every 63 clocks
+     - ``new_vertices_per_kcycle``, 951
      - 950
    * - nothing culled
      - one survivor a clock, the output busy every clock
@@ -495,7 +499,8 @@ Where requests meet
    * - a BIST request during traffic
      - waits until the core is idle (no miss outstanding, queues and lanes
        empty, no primitive open, every slot free), so the source must end the
-       open primitive and pause
+       open primitive and pause. A list that ends on a whole triangle is not
+       open.
    * - a BIST start and a command in one cycle
      - BIST never starts at an edge at which a command transfers, and from its
        start to its end ``cmd_ready`` is low
@@ -616,6 +621,17 @@ while done is 0. Done reaches the TAP through a synchronizer and is captured
 as 1 no earlier than three TCK cycles after the run ends. Macro numbers are
 those of Hillock-CCV specification (section Memories). When several macros
 fail first in one cycle, the lowest number is reported.
+
+After the Update-DR that sets the request low, a Capture-DR can still read
+done as 1, with the result (``8'hFE`` after a pass), up to three TCK cycles
+later, counted from the rising edge of TCK that enters Update-DR to the one
+that leaves Capture-DR. That is only the direct path through Select-DR-Scan,
+and a path through Run-Test/Idle reads 0. The request's fall passes two
+``clk`` flops and the done register, and done's fall two TCK flops and the
+status register. At the rated clocks done falls within four ``clk`` periods
+(2.8 ns) of the falling TCK edge that lowers the request, before the next
+rising edge. A ``clk`` slower than about 2.5 ns lengthens this by a TCK cycle
+(four cycles with ``clk`` at 4 ns).
 
 A BIST test runs in this order.
 

@@ -175,14 +175,17 @@ table.
        and read, output register
      - 3
      - 11 to 13
-   * - first triangle of the beat on ``tri``
+   * - triangle completed at index position 0 of the beat, on ``tri``
      - 14
      - transfers at 14
-   * - fourth triangle of the beat on ``tri``
+   * - triangle completed at index position 3 of the beat, on ``tri``
      - 17
      - transfers at 17
 
-Triangle ``i`` of a beat (``i`` from 0) leaves at edge ``14 + i``. Against
+The table is for one lane, where the assembler walks one index position a
+clock. The triangle completed at index position ``i`` of a beat (``i`` from
+0) leaves at edge ``14 + i``, so a strip's first beat, whose triangles are
+completed at positions 2 and 3, leaves them at 16 and 17. Against
 the bound of 18, under the conditions given in Hillock-CCV interface (section
 Latency and throughput), one cycle is spare. The lane part of this count
 (seven cycles from deal to result) is the one given in Hillock-CCV
@@ -373,34 +376,69 @@ Fetch round trip
 ~~~~~~~~~~~~~~~~
 
 We call T the number of clocks from the edge at which a miss transfers on
-``miss`` to the edge at which its vertex transfers on ``vtx``. A ring slot is
-busy for T plus the clocks that it spends inside the block.
+``miss`` to the edge at which its vertex transfers on ``vtx``. When every
+index is new, each one takes the ring slot of the index 62 allocations before
+it. That slot is freed when the strip triangle starting at the old index
+retires, which waits for the vertex of the index two allocations later. So a
+slot is freed T + 29 clocks after the miss of that later index transfers, and
+a miss transfers 3 clocks after its beat allocates at the earliest.
 
 .. list-table::
    :header-rows: 1
 
-   * - part of a slot's life
+   * - step
      - clocks
    * - allocation to the miss transfer (miss queue, miss port register)
      - 3
    * - vertex transfer to valid (port register, receiver, vertex unit of 15,
        vertex write)
      - 18
-   * - the strip's next two vertices
-     - 2
    * - deal, cull-record read and cull unit
      - 8
    * - retire merge, release mark, free bit
      - 3
-   * - inside the block
-     - 34
 
-By Little's law 62 slots carry one new vertex a clock when 34 + T is at most
-62, so for a round trip of up to 28 clocks. Beyond that the rate is
-62/(34 + T) vertices a clock, 463 per 1,000 clocks at T = 100. The bench's
-fetch model answers with T = 28 in its unique-index run. The 34 follows the
-vertex unit's 15 stages and the register counts above, so a change there moves
-the round trip by the same number of clocks.
+A beat waits until the last slot that it allocates is free, and its misses
+then go out one a clock. The old triangle of that last slot ends 60
+allocations before the beat's last new index, which is at most three after
+its first. So with ``miss_ready`` and ``tri_ready`` high, each miss transfers
+no later than T + 32 clocks after the miss 57 new indices before it or one
+clock after the miss just before it, whichever is later. The block takes one
+new vertex a clock up to T = 25, and at least 57 in every T + 32 clocks
+beyond. Fourteen beats of four new indices and one beat of one, repeated,
+reach that bound.
+
+Streams of one shape do better. With four new indices in every beat, the old
+triangle ends at the fourth index of the beat 15 beats back, whose miss went
+out 3 clocks after that beat's first, so 60 new vertices take T + 35 clocks.
+With one new index a beat, 60 take T + 32 clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new indices in each beat
+     - one new vertex a clock up to
+     - new vertices a clock beyond
+     - per 1,000 clocks at T = 100
+   * - four
+     - T = 25
+     - 60 / (35 + T)
+     - 444
+   * - one
+     - T = 28
+     - 60 / (32 + T)
+     - 455
+   * - any
+     - T = 25
+     - at least 57 / (32 + T)
+     - at least 431
+
+The bench's fetch model answers with T = 28 in its unique-index run, whose
+beats bring four new indices each, and the run reads 951. With
+``+round_trip=T`` the same run on the RTL of commit 71bff62 reads 1,000 at
+T = 25 and 983 at T = 26. The 29 and the 3 follow the vertex unit's 15 stages
+and the register counts above, so a change there moves every threshold by the
+same number of clocks.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -415,16 +453,23 @@ Resets
 ------
 
 ``rst_n`` is the reset of the core clock domain. It is asynchronous at the pin,
-passes a two-flop synchronizer and resets every ``clk`` register
-synchronously through ``core_reset``, because no ASAP7 scan flop has an
-asynchronous reset. In test mode (the SCAN instruction) ``core_reset`` is
-taken from ``rst_n`` directly. ``jtag_trst_n`` resets the TAP asynchronously.
-The TAP's registers are non-scan flops and stay out of the chains, so that
-the SCAN instruction survives a shift.
+passes a two-flop synchronizer and resets the ``clk`` registers that hold
+control state synchronously through ``core_reset``, because no ASAP7 scan flop
+has an asynchronous reset. In test mode (the SCAN instruction)
+``core_reset`` is taken from ``rst_n`` directly. ``jtag_trst_n`` resets the
+TAP asynchronously. The TAP's registers are non-scan flops and stay out of
+the chains, so that the SCAN instruction survives a shift.
 
-``rst_n`` alone clears every ``clk`` register: the slot state and tags, the
-queues, the lanes, the configuration (to the state in Hillock-CCV interface),
-the credit counter and the BIST controller. A BIST run in progress stops.
+``rst_n`` alone clears every ``clk`` register that holds control state: the
+valid bits, pointers and counters of the queues, the lookup, the lanes and
+retire, the slot state (tag valid, vertex valid and free bits, the pointer
+and both anchors), the configuration (to the state in Hillock-CCV
+interface), the credit counter and the BIST controller. A BIST run in
+progress stops. Registers that only carry data behind a valid bit are not
+reset, only their valid bits are: the tags and occurrence numbers, the entry
+and packet payloads, the lanes' pipeline data, and the cull unit's stage-1
+packet register and cull-mode delay line. The synchronizers are not reset
+either and follow their inputs.
 The TAP keeps its state, so the current instruction and the BIST request
 stay. A request that is still high starts a new run as soon as the core is
 idle after the reset, which is at once.
@@ -446,15 +491,20 @@ controller still clears the tags and valid bits, and reports no result.
        two for the synchronizer, one synchronous clear
    * - ``jtag_trst_n``
      - one TCK period (20 ns) low with ``jtag_tms`` high at its release, or
-       five TCK cycles with ``jtag_tms`` high
+       five TCK cycles with ``jtag_tms`` high, and after power-up before
+       ``rst_n`` first rises
      - the clear is asynchronous, TMS high keeps the controller in
        Test-Logic-Reset through the release, and five TCK cycles with TMS
-       high reach that state from any state
+       high reach that state from any state. The TAP has no power-up reset.
+       Until it is reset, a test mode that powered up on takes the core reset
+       from the pin past its synchronizer, so the core's registers can leave
+       reset on different edges, and a BIST request that powered up high
+       starts a run.
 
-Every ``clk`` register resets in the same edge, so the fourth edge clears the
-whole pipeline and every handshake at once. The BIST request reaches the core
-through a two-flop synchronizer, so one TCK period (28 ``clk`` cycles) covers
-its fall with a wide margin.
+Every register that ``rst_n`` clears resets in the same edge, so the fourth
+edge clears every valid bit and handshake at once. The BIST request reaches
+the core through a two-flop synchronizer, so one TCK period (28 ``clk``
+cycles) covers its fall with a wide margin.
 
 No port accepts a transfer while the logic behind it is in reset. The port
 states during and after each reset, with the return of the eight vertex
