@@ -385,12 +385,18 @@ A triangle whose three slots were valid when its last index was looked up
 transfers on ``tri`` at most 18 ``clk`` edges after the edge at which the beat
 holding its last index transferred on ``cmd``. The bound holds while nothing
 earlier in the stream is still waiting, no BIST is pending and ``tri_ready``
-is high from the beat's transfer on. "Waiting" is seen at the ports: a hit
-triangle may leave later than 18 edges only if an earlier triangle
-transferred on ``tri`` in every cycle since its bound passed, and never later
-than 64 edges. The block holds ``cmd_ready`` low rather than let hit
-triangles queue behind one another, unless misses are still out. The bench
-asserts the bound on every hit triangle of a segment that starts drained.
+is high at every edge from the second edge before the beat's transfer on.
+The block takes commands on a stalled port (section Back-pressure) and sees
+``tri_ready`` through a register, so a beat taken within two edges of a stall
+is not bound. "Waiting" is seen at the ports: a hit triangle may leave later
+than 18 edges only if an earlier triangle transferred on ``tri`` in every
+cycle since its bound passed, and never later than 64 edges. The block holds
+``cmd_ready`` low rather than let hit triangles queue behind one another,
+unless misses are still out or ``tri_ready`` is low. At two and three lanes
+the lanes decide more triangles a clock than ``tri`` carries, and the block
+sees survivors only once they wait at the merge, so a hit triangle can also
+queue behind survivors that were decided after its beat was taken. The bench
+asserts the bound on every hit triangle whose beat meets these conditions.
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +461,9 @@ entries or fewer.
 
 For example, with ``tri_ready`` low from an empty block and a list whose
 triangles all survive, ``n`` is 4. The block takes the first 20 triangles,
-every restart index behind them, and the beat that holds the 21st triangle,
-and only then holds ``cmd_ready`` low. The bench checks the rule in every run,
+every restart index behind them, and up to eight more index positions (with
+beats of four indices, the beats that hold the 21st triangle and the rest of
+the 22nd), and only then holds ``cmd_ready`` low. The bench checks the rule in every run,
 and one segment stalls raster setup with 24 restart indices right behind the
 20th triangle.
 

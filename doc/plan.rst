@@ -195,11 +195,31 @@ until a slow view exists, and sign-off derates those macros by 10%.
 
 The lookup runs more than one beat ahead of the assembler only while the
 assembler waits for a vertex or misses are still out, so that the index
-queue hides the fetch latency. In every other case ``cmd_ready`` holds the
-stream once about ``4 * LANES`` index positions wait ahead of the assembler,
-and hit triangles do not queue behind one another. We keep the stream open
-while misses are out because, at one lane, closing it whenever the assembler
-was busy held unique indices to 619 new vertices per 1,000 clocks. Lanes never stall. The assembler
+queue hides the fetch latency, or while ``tri`` is stalled. We keep the
+stream open while misses are out because, at one lane, closing it whenever
+the assembler was busy held unique indices to 619 new vertices per 1,000
+clocks.
+
+In every other case the command input takes a beat only if the assembler
+can start it in time. It keeps a count of the index positions that the
+assembler still has to walk, at ``LANES`` a clock, and charges a beat two
+clocks of transit before it can reach the assembler. A beat taken at the next
+edge would start walking once that count has run out. ``cmd_ready`` is high
+only while that start is at most three clocks away (``3 * LANES`` positions,
+which at one lane leaves the beat's last triangle on ``tri`` 18 edges after
+it), after the clocks that the entries waiting in the result FIFOs and the
+output skid register take at the merge, one each. A command at the current
+edge counts as a whole beat, and it is taken from the late transfer itself
+so that an idle port keeps ``cmd_ready`` high. At one lane this takes a
+strip beat every four clocks, the rate at which its triangles are decided,
+and never two 4-index beats back to back. The retire stage reports the
+waiting entries and a stalled port a clock late, from registers beside the
+``tri`` pins.
+
+While ``tri_ready`` was low at the last edge that the command input sees,
+``cmd_ready`` instead holds the stream only once ``4 * LANES`` index
+positions wait ahead of the assembler, so that the block fills its lanes as
+section Back-pressure of Hillock-CCV interface states. Lanes never stall. The assembler
 deals a triangle to a lane only when that lane's result FIFO has room for
 everything already in the lane, so back-pressure from ``tri_ready`` stops at
 the assembler.

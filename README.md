@@ -258,8 +258,8 @@ Weaknesses of releases 1.0 and 1.1 that still stand:
 - Two mutants of the default draw survive in 1.0 (the March address reset
   in `ccv_mbist_march` and the hold path of `offset` in `ccv_assembler`).
   In release 1.2 both are shown equivalent by assertions (see above).
-- The back-pressure rule is tight in entries (it states the exact capacity
-  at one lane), and is checked at one lane only.
+- The back-pressure rule is a lower bound on what the block takes, and is
+  checked at one lane only.
 - Taking out only one of the two conditions of the BIST start (no primitive
   open, every slot free) is not shown by any run.
 - The direct proof of the final netlist against the RTL ends without an
