@@ -194,7 +194,6 @@ module ccv_cmd_in #(
   logic [5:0] ahead_less;
   logic [5:0] ahead_next;
   logic [5:0] ahead_floor;
-  logic [5:0] ahead_then;
 
   assign ahead_less  = (ahead > 6'(LANES)) ? ahead - 6'(LANES) : 6'd0;
   assign ahead_floor = !high_zero || low_sum[6] || low_sum[5] ? 6'd63 : 6'(low_sum[4:0]);
@@ -219,19 +218,33 @@ module ccv_cmd_in #(
 
   // The walk ahead of a beat taken at the next edge, with and without a
   // command at this one (counted as a whole beat), and with the entries that
-  // wait at the merge, each a clock. Both bounds come from registers, and the
-  // late transfer only picks one.
-  logic [5:0] ahead_beat;
+  // wait at the merge, each a clock. These come from registers alone, with
+  // the queued work less one clock's walk as the floor, and the late transfer
+  // only picks one. A second beat in a row needs a start of
+  // 2 * LANES positions or more, so it is never on time at one lane.
+  localparam int BEAT_ROOM = AHEAD_LIMIT - LANES - 4;
+
+  logic [5:0] ahead_early;
+  logic [5:0] queued_early;
+  logic [5:0] ahead_start;
   logic [6:0] backlog_positions;
+  logic [6:0] ahead_total;
   logic       on_time_idle;
   logic       on_time_beat;
 
   always_comb begin
-    ahead_then        = (ahead_next > 6'(LANES)) ? ahead_next - 6'(LANES) : 6'd0;
-    ahead_beat        = ((ahead_then > 6'(LANES)) ? ahead_then : 6'(LANES)) + 6'd4;
+    ahead_early = ahead_less;
+    if (arrived_units != 3'd0) begin
+      ahead_early = ((ahead_less > 6'(LANES)) ? ahead_less : 6'(LANES)) + 6'(arrived_units);
+    end
+    queued_early      = work_small ? 6'(work_low[3:0]) + 6'(arrived_units) : 6'd63;
+    queued_early      = (queued_early > 6'(LANES)) ? queued_early - 6'(LANES) : 6'd0;
+    ahead_start       = (queued_early > ahead_early) ? queued_early : ahead_early;
     backlog_positions = 7'(LANES) * 7'(retire_backlog);
-    on_time_idle      = 7'(ahead_then) + backlog_positions <= 7'(AHEAD_LIMIT);
-    on_time_beat      = 7'(ahead_beat) + backlog_positions <= 7'(AHEAD_LIMIT);
+    ahead_total       = 7'(ahead_start) + backlog_positions;
+    on_time_idle      = ahead_total <= 7'(AHEAD_LIMIT + LANES) && backlog_positions <= 7'(AHEAD_LIMIT);
+    on_time_beat      = BEAT_ROOM >= 0 && ahead_total <= 7'(AHEAD_LIMIT + LANES - 4)
+                        && backlog_positions <= 7'(BEAT_ROOM);
   end
 
   // Ready is the skid register being empty in the next cycle
