@@ -239,9 +239,13 @@ module ccv #(
   logic [3:0]   head_bypass;
   logic [127:0] head_queued;
   logic         head_done;
+  logic         next_valid;
+  logic [127:0] next_entry;
   logic         queue_empty;
 
-  ccv_index_queue u_index_queue (
+  ccv_index_queue #(
+    .LANES(LANES)
+  ) u_index_queue (
     .clk        (clk),
     .test_enable(scan_en),
     .core_reset (core_reset),
@@ -252,6 +256,8 @@ module ccv #(
     .head_bypass(head_bypass),
     .head_queued(head_queued),
     .head_done  (head_done),
+    .next_valid (next_valid),
+    .next_entry (next_entry),
     .empty      (queue_empty),
     .bist_en    (bist_active),
     .bist_ce    (sram_bist_ce),
@@ -317,6 +323,8 @@ module ccv #(
     .head_input  (lookup_entry),
     .head_queued (head_queued),
     .head_done   (head_done),
+    .next_valid  (next_valid),
+    .next_entry  (next_entry),
     .slot_valid  (slot_valid),
     .tin_valid   (tin_valid),
     .tin_kind    (tin_kind),

@@ -4,8 +4,10 @@
 // triangle, and each end of a primitive whose vertices are not all released,
 // gives an entry for the next lane in turn. A triangle goes only when its
 // three slots are valid and its lane has credit for a retire FIFO place, and
-// the walk stops at the first that cannot. Scissor, cull-mode and sample
-// packets go down every lane at once.
+// the walk stops at the first that cannot. With more than one lane, a walk
+// that finishes the head goes on into the beat queued behind it, so a lane
+// is dealt one triangle a clock along a strip. Scissor, cull-mode and sample
+// packets go down every lane at once, and the walk never goes on into one.
 //
 // Each entry carries the release mark, the highest occurrence that no later
 // triangle uses: the third vertex of a list triangle, everything before the
@@ -25,6 +27,9 @@ module ccv_assembler #(
   input  logic [127:0]               head_input,
   input  logic [127:0]               head_queued,
   output logic                       head_done,
+
+  input  logic                       next_valid,
+  input  logic [127:0]               next_entry,
 
   input  logic [63:0]                slot_valid,
 
@@ -101,6 +106,27 @@ module ccv_assembler #(
     end
   end
 
+  // Fields of the beat behind the head
+  logic        next_open;
+  logic [12:0] next_base;
+  logic [10:0] next_base_before;
+  logic [5:0]  next_position_slot [4];
+  logic        next_position_restart [4];
+  logic        next_position_valid [4];
+  logic        next_position_ready [4];
+
+  always_comb begin
+    next_open        = (LANES > 1) && next_valid && !next_entry[127];
+    next_base        = next_entry[12:0];
+    next_base_before = next_entry[55:45];
+    for (int j = 0; j < 4; j++) begin
+      next_position_slot[j]    = next_entry[13+8*j +: 6];
+      next_position_restart[j] = next_entry[19+8*j];
+      next_position_valid[j]   = next_open && next_entry[20+8*j];
+      next_position_ready[j]   = slot_valid[next_entry[13+8*j +: 6]];
+    end
+  end
+
   // Credit per lane in dealing order from the turn
   logic [LANES-1:0] credit_ok;
 
@@ -124,8 +150,10 @@ module ccv_assembler #(
   logic        walk_newer_ready;
   logic [12:0] walk_last_occurrence;
   logic        walk_stopped;
+  logic        walk_head_stopped;
   logic        walk_blocked_vertex;
   logic [1:0]  walk_steps;
+  logic [1:0]  walk_next_steps;
   logic [1:0]  walk_entries;
   logic [2:0]  walk_consumed;
 
@@ -134,7 +162,11 @@ module ccv_assembler #(
   logic [17:0]          entry_slots [LANES];
   logic [TAG_WIDTH-1:0] entry_tag [LANES];
 
+  logic        step_next;
   logic [1:0]  step_position;
+  logic [12:0] step_base;
+  logic [10:0] step_base_before;
+  logic        step_restart;
   logic        step_present;
   logic [5:0]  step_slot;
   logic [12:0] step_occurrence;
@@ -164,8 +196,10 @@ module ccv_assembler #(
     walk_newer_ready      = slot_valid[newer_slot];
     walk_last_occurrence  = last_occurrence;
     walk_stopped          = 1'b0;
+    walk_head_stopped     = 1'b0;
     walk_blocked_vertex   = 1'b0;
     walk_steps            = offset;
+    walk_next_steps       = '0;
     walk_entries          = '0;
     walk_consumed         = '0;
     entry_valid           = '0;
@@ -176,15 +210,20 @@ module ccv_assembler #(
     end
 
     for (int w = 0; w < LANES; w++) begin
-      step_in_range   = (int'(offset) + w) < 4;
-      step_position   = 2'(int'(offset) + w);
-      step_present    = step_in_range && position_valid[step_position] && !walk_stopped;
-      step_slot       = position_slot[step_position];
+      // Positions past the head's fourth are those of the beat behind it
+      step_next        = (LANES > 1) && (int'(offset) + w >= 4);
+      step_in_range    = step_next ? next_open : (int'(offset) + w) < 4;
+      step_position    = 2'(int'(offset) + w);
+      step_present     = step_in_range && (step_next ? next_position_valid[step_position] : position_valid[step_position]) && !walk_stopped;
+      step_slot        = step_next ? next_position_slot[step_position] : position_slot[step_position];
+      step_restart     = step_next ? next_position_restart[step_position] : position_restart[step_position];
+      step_base        = step_next ? next_base : base;
+      step_base_before = step_next ? next_base_before : base_before;
       // A beat's base is a multiple of four and comes with the base of the
       // beat before, so occurrences and their predecessors need no adder
-      step_occurrence = {base[12:2], step_position};
-      step_before     = (step_position == 2'd0) ? {base_before, 2'b11} : {base[12:2], step_position - 2'd1};
-      step_ready      = position_ready[step_position];
+      step_occurrence  = {step_base[12:2], step_position};
+      step_before      = (step_position == 2'd0) ? {step_base_before, 2'b11} : {step_base[12:2], step_position - 2'd1};
+      step_ready       = step_next ? next_position_ready[step_position] : position_ready[step_position];
 
       // What this position makes
       step_triangle      = 1'b0;
@@ -193,7 +232,7 @@ module ccv_assembler #(
       step_slots         = '0;
       step_mark_value    = step_occurrence;
       step_corners_ready = 1'b1;
-      if (position_restart[step_position]) begin
+      if (step_restart) begin
         step_mark    = walk_open || walk_fan_held;
         step_release = walk_fan_held;
       end else begin
@@ -227,6 +266,9 @@ module ccv_assembler #(
       if (step_present && step_block) begin
         walk_stopped        = 1'b1;
         walk_blocked_vertex = step_triangle && !step_corners_ready;
+        if (!step_next) begin
+          walk_head_stopped = 1'b1;
+        end
       end
 
       // The entry's fields are set before it is known to go, and only its
@@ -247,7 +289,7 @@ module ccv_assembler #(
         walk_last_occurrence = step_occurrence;
 
         // Primitive state after this position
-        if (position_restart[step_position]) begin
+        if (step_restart) begin
           walk_count    = 2'd0;
           walk_parity   = 1'b0;
           walk_open     = 1'b0;
@@ -277,7 +319,11 @@ module ccv_assembler #(
       end
 
       if (step_in_range && !walk_stopped) begin
-        walk_steps = walk_steps + 2'd1;
+        if (step_next) begin
+          walk_next_steps = walk_next_steps + 2'd1;
+        end else begin
+          walk_steps = walk_steps + 2'd1;
+        end
       end
     end
   end
@@ -293,7 +339,7 @@ module ccv_assembler #(
         beat_rest = 1'b1;
       end
     end
-    beat_done = head_valid && !is_config && !walk_stopped && !beat_rest;
+    beat_done = head_valid && !is_config && !walk_head_stopped && !beat_rest;
   end
 
   // Packets
@@ -387,7 +433,7 @@ module ccv_assembler #(
         parity       <= walk_parity;
         open         <= walk_open;
         fan_held     <= walk_fan_held;
-        offset       <= beat_done ? 2'd0 : walk_steps;
+        offset       <= beat_done ? walk_next_steps : walk_steps;
       end
       turn <= (int'(turn) + int'(dealt_count) >= LANES) ? 2'(int'(turn) + int'(dealt_count) - LANES) : turn + dealt_count;
     end

@@ -4,8 +4,11 @@
 // reads alternate when both are wanted. Entries pass in order through an
 // input pair register, the SRAMs and a four-entry output buffer. While the
 // SRAMs hold nothing, entries skip them, and while the whole queue is empty
-// the lookup's register is the head.
-module ccv_index_queue (
+// the lookup's register is the head. With more than one lane the entry
+// behind the head is shown too, so that the assembler can walk on into it.
+module ccv_index_queue #(
+  parameter int LANES = 1
+) (
   input  logic         clk,
   input  logic         test_enable,
   input  logic         core_reset,
@@ -18,6 +21,9 @@ module ccv_index_queue (
   output logic [3:0]   head_bypass,
   output logic [127:0] head_queued,
   input  logic         head_done,
+
+  output logic         next_valid,
+  output logic [127:0] next_entry,
 
   output logic         empty,
 
@@ -245,6 +251,42 @@ module ccv_index_queue (
         output_entry[i] <= in_entry;
       end
     end
+  end
+
+  // Entry behind the head, from the output buffer or, behind a one-entry
+  // queue, from the lookup's register
+  if (LANES > 1) begin : g_next
+    logic         single;
+    logic [127:0] second_entry;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        single <= 1'b0;
+      end else begin
+        single <= pop ? (total_popped == 10'd1) : (total_arrived == 10'd1);
+      end
+    end
+
+    always_comb begin
+      second_entry = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (read_copy[0][(i + 3) % 4]) begin
+          second_entry = output_entry[i];
+        end
+      end
+    end
+
+    assign next_valid = !empty_flag && ((output_count >= 3'd2) || (single && output_count == 3'd1 && in_valid));
+    assign next_entry = (output_count >= 3'd2) ? second_entry : in_entry;
+
+    always_ff @(posedge clk) begin
+      if (!core_reset) begin
+        assert (single == (total == 10'd1));
+      end
+    end
+  end else begin : g_no_next
+    assign next_valid = 1'b0;
+    assign next_entry = '0;
   end
 
   // Checks
