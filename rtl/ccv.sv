@@ -240,7 +240,8 @@ module ccv #(
   logic [127:0] head_queued;
   logic         head_done;
   logic         next_valid;
-  logic [127:0] next_entry;
+  logic         next_bypass;
+  logic [127:0] next_queued;
   logic         queue_empty;
 
   ccv_index_queue #(
@@ -257,7 +258,8 @@ module ccv #(
     .head_queued(head_queued),
     .head_done  (head_done),
     .next_valid (next_valid),
-    .next_entry (next_entry),
+    .next_bypass(next_bypass),
+    .next_queued(next_queued),
     .empty      (queue_empty),
     .bist_en    (bist_active),
     .bist_ce    (sram_bist_ce),
@@ -324,7 +326,8 @@ module ccv #(
     .head_queued (head_queued),
     .head_done   (head_done),
     .next_valid  (next_valid),
-    .next_entry  (next_entry),
+    .next_bypass (next_bypass),
+    .next_queued (next_queued),
     .slot_valid  (slot_valid),
     .tin_valid   (tin_valid),
     .tin_kind    (tin_kind),

@@ -29,7 +29,8 @@ module ccv_assembler #(
   output logic                       head_done,
 
   input  logic                       next_valid,
-  input  logic [127:0]               next_entry,
+  input  logic                       next_bypass,
+  input  logic [127:0]               next_queued,
 
   input  logic [63:0]                slot_valid,
 
@@ -106,7 +107,9 @@ module ccv_assembler #(
     end
   end
 
-  // Fields of the beat behind the head
+  // Fields of the beat behind the head, which is the lookup's register with
+  // next_bypass, else the queue's second entry
+  logic [127:0] next_entry;
   logic        next_open;
   logic [12:0] next_base;
   logic [10:0] next_base_before;
@@ -116,6 +119,7 @@ module ccv_assembler #(
   logic        next_position_ready [4];
 
   always_comb begin
+    next_entry       = next_bypass ? head_input : next_queued;
     next_open        = (LANES > 1) && next_valid && !next_entry[127];
     next_base        = next_entry[12:0];
     next_base_before = next_entry[55:45];
@@ -123,7 +127,7 @@ module ccv_assembler #(
       next_position_slot[j]    = next_entry[13+8*j +: 6];
       next_position_restart[j] = next_entry[19+8*j];
       next_position_valid[j]   = next_open && next_entry[20+8*j];
-      next_position_ready[j]   = slot_valid[next_entry[13+8*j +: 6]];
+      next_position_ready[j]   = next_bypass ? slot_valid[head_input[13+8*j +: 6]] : slot_valid[next_queued[13+8*j +: 6]];
     end
   end
 

@@ -23,7 +23,8 @@ module ccv_index_queue #(
   input  logic         head_done,
 
   output logic         next_valid,
-  output logic [127:0] next_entry,
+  output logic         next_bypass,
+  output logic [127:0] next_queued,
 
   output logic         empty,
 
@@ -253,11 +254,11 @@ module ccv_index_queue #(
     end
   end
 
-  // Entry behind the head, from the output buffer or, behind a one-entry
-  // queue, from the lookup's register
+  // Entry behind the head: the output buffer's second entry or, behind a
+  // one-entry queue, the lookup's register. As for the head, the assembler
+  // makes that choice itself after looking up both candidates' slots.
   if (LANES > 1) begin : g_next
-    logic         single;
-    logic [127:0] second_entry;
+    logic single;
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -268,16 +269,16 @@ module ccv_index_queue #(
     end
 
     always_comb begin
-      second_entry = '0;
+      next_queued = '0;
       for (int i = 0; i < 4; i++) begin
-        if (read_copy[0][(i + 3) % 4]) begin
-          second_entry = output_entry[i];
+        for (int q = 0; q < 4; q++) begin
+          next_queued[32*q +: 32] = next_queued[32*q +: 32] | (read_copy[q][(i + 3) % 4] ? output_entry[i][32*q +: 32] : '0);
         end
       end
     end
 
-    assign next_valid = !empty_flag && ((output_count >= 3'd2) || (single && output_count == 3'd1 && in_valid));
-    assign next_entry = (output_count >= 3'd2) ? second_entry : in_entry;
+    assign next_bypass = output_count < 3'd2;
+    assign next_valid  = !empty_flag && (!next_bypass || (single && output_count == 3'd1 && in_valid));
 
     always_ff @(posedge clk) begin
       if (!core_reset) begin
@@ -285,8 +286,9 @@ module ccv_index_queue #(
       end
     end
   end else begin : g_no_next
-    assign next_valid = 1'b0;
-    assign next_entry = '0;
+    assign next_valid  = 1'b0;
+    assign next_bypass = 1'b0;
+    assign next_queued = '0;
   end
 
   // Checks
