@@ -4,8 +4,11 @@
 // reads alternate when both are wanted. Entries pass in order through an
 // input pair register, the SRAMs and a four-entry output buffer. While the
 // SRAMs hold nothing, entries skip them, and while the whole queue is empty
-// the lookup's register is the head.
-module ccv_index_queue (
+// the lookup's register is the head. With more than one lane the entry
+// behind the head is shown too, so that the assembler can walk on into it.
+module ccv_index_queue #(
+  parameter int LANES = 1
+) (
   input  logic         clk,
   input  logic         test_enable,
   input  logic         core_reset,
@@ -18,6 +21,10 @@ module ccv_index_queue (
   output logic [3:0]   head_bypass,
   output logic [127:0] head_queued,
   input  logic         head_done,
+
+  output logic         next_valid,
+  output logic         next_bypass,
+  output logic [127:0] next_queued,
 
   output logic         empty,
 
@@ -245,6 +252,43 @@ module ccv_index_queue (
         output_entry[i] <= in_entry;
       end
     end
+  end
+
+  // Entry behind the head: the output buffer's second entry or, behind a
+  // one-entry queue, the lookup's register. As for the head, the assembler
+  // makes that choice itself after looking up both candidates' slots.
+  if (LANES > 1) begin : g_next
+    logic single;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        single <= 1'b0;
+      end else begin
+        single <= pop ? (total_popped == 10'd1) : (total_arrived == 10'd1);
+      end
+    end
+
+    always_comb begin
+      next_queued = '0;
+      for (int i = 0; i < 4; i++) begin
+        for (int q = 0; q < 4; q++) begin
+          next_queued[32*q +: 32] = next_queued[32*q +: 32] | (read_copy[q][(i + 3) % 4] ? output_entry[i][32*q +: 32] : '0);
+        end
+      end
+    end
+
+    assign next_bypass = output_count < 3'd2;
+    assign next_valid  = !empty_flag && (!next_bypass || (single && output_count == 3'd1 && in_valid));
+
+    always_ff @(posedge clk) begin
+      if (!core_reset) begin
+        assert (single == (total == 10'd1));
+      end
+    end
+  end else begin : g_no_next
+    assign next_valid  = 1'b0;
+    assign next_bypass = 1'b0;
+    assign next_queued = '0;
   end
 
   // Checks
