@@ -253,7 +253,7 @@ module ccv_cmd_in #(
   logic room;
 
   assign skid_next = skid_valid ? !main_load : skid_load;
-  assign on_time   = arrive ? on_time_beat : on_time_idle;
+  assign on_time   = LANES == 1 ? (arrive ? on_time_beat : on_time_idle) : room;
   assign room      = work_small && work_bound <= 6'(WORK_LIMIT);
 
   always_ff @(posedge clk) begin
