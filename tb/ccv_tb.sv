@@ -505,7 +505,7 @@ module ccv_tb;
   logic [771:0] tri_held;
   bit tri_offered = 0;
   longint tri_appear = 0;
-  bit segment_ready_low = 0;
+  longint ready_low_time = -1;
   int hit_checked = 0;
   int hit_worst = 0;
   int hit_queued = 0;
@@ -532,6 +532,8 @@ module ccv_tb;
     logic [799:0] expected;
     int command;
     int latency;
+    if (!tri_ready)
+      ready_low_time = cycle;
     if (scramble) begin
       raster_ready = 1'($urandom);
     end else if (!rst_n) begin
@@ -555,8 +557,6 @@ module ccv_tb;
                          discard_set ? "set" : "clear", command_pointer,
                          expected[775:773] == KIND_TRIANGLE ? $sformatf("from command %0d", command) : "none"));
       end
-      if (!tri_ready)
-        segment_ready_low = 1;
 
       if (tri_valid && tri_ready) begin
         last_progress = cycle;
@@ -584,9 +584,13 @@ module ccv_tb;
           busy_start = cycle;
         last_transfer = cycle;
 
-        // A hit triangle may leave later than the bound only behind a run of
-        // earlier triangles that kept the port busy since its bound passed.
-        if (expected[772] && !segment_ready_low) begin
+        // The bound holds for a hit triangle whose beat found tri_ready high
+        // from the edge before its transfer on. It may leave later only behind
+        // a run of earlier triangles that kept the port busy since its bound
+        // passed. The edge before counts because cmd_ready is registered: a
+        // beat taken at edge e was let in at edge e - 1, which may have seen
+        // a stalled port.
+        if (expected[772] && ready_low_time < command_time[command] - 1) begin
           latency = int'(cycle - command_time[command]);
           hit_checked++;
           if (latency > hit_worst)
@@ -1098,7 +1102,6 @@ module ccv_tb;
       if (command_memory[end_record][135:132] == OP_END)
         break;
       action = int'(command_memory[end_record][139:136]);
-      segment_ready_low = 0;
       segment_transfers = 0;
       driver_hold = 0;
       driver_enable = 1;
