@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the command, vertex and expected files that the testbench reads."""
 
+import math
 import os
 import random
 import sys
@@ -135,6 +136,7 @@ class Case:
         self.expected = []
         self.segment = 0
         self.hit = False
+        self.reach = RESIDENT_LIMIT
         self.resident = []
         self.used = set()
         self.clear_entries()
@@ -291,6 +293,7 @@ class Case:
         self.expected.append(("segment", self.segment))
         self.segment += 1
         self.hit = False
+        self.reach = RESIDENT_LIMIT
         if action in RESETS:
             self.model.reset()
             self.clear_entries()
@@ -310,13 +313,17 @@ class Case:
             if config.restart_enable and index == config.restart_value:
                 continue
             if self.hit:
-                assert index in self.resident[-RESIDENT_LIMIT:], \
+                assert index in self.resident[-self.reach:], \
                     f"{self.name}: index {index:#x} may miss in a hit segment"
             elif index not in self.resident[-SURE_HITS:]:
                 self.resident.append(index)
 
-    def start_hits(self):
+    def start_hits(self, reach=RESIDENT_LIMIT):
+        """Marks the segment's triangles as hits. Reach, up to SURE_HITS, is how
+        many of the latest allocations its indices may come from."""
+        assert reach <= SURE_HITS, f"{self.name}: hits reach back {reach} allocations"
         self.hit = True
+        self.reach = reach
 
     # files
 
@@ -954,6 +961,7 @@ def review_cases():
             early_release_lap(case, slot, previous_position, position)
 
     tag_sweep(case)
+    hit_bound(case)
     return case
 
 
@@ -1028,6 +1036,86 @@ def tag_sweep(case):
         case.beats(hits)
         case.end_segment(DRAIN)
         round_number += 1
+
+
+def circle(case, count, radius=0.6):
+    """Vertices on a circle in clip space, in order around it."""
+    indices = case.fresh_indices(count)
+    points = []
+    for k, index in enumerate(indices):
+        angle = 2.0 * math.pi * k / count
+        points.append(case.vertex(index, radius * math.cos(angle), radius * math.sin(angle), 0.5, 1.0))
+    return points
+
+
+def hit_bound(case):
+    """Strips of hits around a circle with back faces culled, so that the
+    triangles of a beat alternate between culled and surviving. Two beats
+    taken back to back from a drained block, then twelve beats offered to a
+    stalled tri port that rises while they are still being taken."""
+    case.profile(FULL_RATE)
+    screen_viewport(case)
+    case.packet(cull_mode(back=True, zero=True))
+    case.packet(restart_index(RESTART))
+    case.packet(topology(model.LIST))
+    ring = circle(case, 48)
+    case.beats(ring)
+    case.end_segment(DRAIN)
+
+    # the strip's first triangle is the culled one
+    if strip_outcome(case, ring[:3], 0)[0]:
+        ring.reverse()
+    outcomes = [strip_outcome(case, ring[k:k + 3], k % 2)[0] for k in range(6)]
+    assert outcomes == [False, True] * 3, f"{case.name}: circle strip gives {outcomes}"
+
+    case.start_hits(len(ring))
+    case.packet(topology(model.STRIP))
+    case.pause(40)
+    case.beat(ring[:4])
+    case.beat(ring[4:8])
+    case.end_segment(DRAIN)
+
+    case.start_hits(len(ring))
+    case.packet(topology(model.STRIP))
+    case.pause(40)
+    case.hold_triangles(100)
+    case.beats(ring)
+    case.end_segment(DRAIN)
+
+    # random lists and strips of hits under stalls
+    case.packet(cull_mode(zero=False))
+    case.packet(topology(model.LIST))
+    pool = [case.inside(i) for i in case.fresh_indices(RESIDENT_LIMIT)]
+    case.beats(pool)
+    case.end_segment(DRAIN)
+    for profile in (RANDOM_STALLS, HEAVY_STALLS):
+        hit_traffic(case, pool, 150, profile)
+
+
+def hit_traffic(case, pool, beats, profile):
+    """Lists and strips of hits with restarts and packets among them. Fans
+    and viewport packets are left out, because a fan's first index and the
+    first indices after a viewport miss."""
+    rng = case.rng
+    case.profile(profile)
+    case.packet(restart_index(RESTART))
+    case.start_hits(len(pool))
+    for _ in range(beats):
+        roll = rng.random()
+        if roll < 0.04:
+            case.packet(topology(rng.choice((model.LIST, model.STRIP))))
+        elif roll < 0.08:
+            case.packet(cull_mode(back=rng.random() < 0.5, front=rng.random() < 0.2, clockwise=rng.random() < 0.5,
+                                  zero=rng.random() < 0.8))
+        elif roll < 0.10:
+            case.packet(scissor(rng.randrange(0, 400), rng.randrange(0, 200), rng.randrange(500, 960),
+                                rng.randrange(300, 540), rng.random() < 0.7))
+        elif roll < 0.12:
+            case.packet(sample_pattern([(rng.randrange(256), rng.randrange(256)) for _ in range(rng.randrange(1, 5))]))
+        size = rng.choice((1, 2, 3, 4, 4, 4))
+        case.beat([RESTART if rng.random() < 0.05 else rng.choice(pool) for _ in range(size)])
+    case.packet(topology(model.LIST))
+    case.end_segment(DRAIN)
 
 
 def special_values():
