@@ -20,6 +20,7 @@ module ccv_tb;
   localparam int HELD_SURVIVORS = 4;
   localparam int LANE_ENTRIES = 16;
   localparam int TRST_PS = 20000;
+  localparam int TCK_PS = 20000;
   localparam logic [31:0] IDCODE = 32'h3C5C_0001;
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_SCAN = 4'h8;
@@ -64,6 +65,7 @@ module ccv_tb;
   localparam int BOTH_MID = 8;
   localparam int CROSSINGS = 9;
   localparam int BIST_RACE = 10;
+  localparam int BIST_RESET = 11;
 
   // Stimulus profiles
   localparam int FULL_RATE = 0;
@@ -946,6 +948,63 @@ module ccv_tb;
     end
   endtask
 
+  task automatic bist_poll_done(output logic [7:0] status);
+    int polls;
+    polls = 0;
+    status = 0;
+    while (!status[1]) begin
+      if (polls == BIST_POLLS)
+        fail("BIST did not finish");
+      repeat (200) @(posedge clk);
+      bist_status(1, status);
+      last_progress = cycle;
+      polls++;
+    end
+  endtask
+
+  // rst_n alone after a completed run, with the request still high. The BIST
+  // register is captured at steps of 2 ns from 24 to 58 ns after rst_n falls,
+  // while the core's done falls and the TAP's copy of it follows. Every
+  // capture reads the completed run's result or the new run, not done.
+  task automatic bist_reset_sweep();
+    logic [63:0] captured;
+    logic [7:0] status;
+    int period_ps;
+    period_ps = clk_high_ps + clk_low_ps;
+    bist_request();
+    for (int delay_ps = 24000; delay_ps <= 58000; delay_ps += 2000) begin
+      bist_poll_done(status);
+      if (status != 8'hFF)
+        fail($sformatf("BIST status %h after a completed run, not ff", status));
+
+      // The capture is at the third rising edge of TCK in shift_dr.
+      @(posedge jtag_tck);
+      fork
+        shift_dr(8, 64'h1, captured);
+        begin
+          #((3 * TCK_PS - delay_ps) * 1ps);
+          rst_n = 0;
+          #(RESET_CYCLES * period_ps * 1ps);
+          pulses_at_reset = credit_pulses;
+          rst_n = 1;
+        end
+      join
+      if (captured[7:0] != 8'hFF && captured[7:0] != 8'hF9)
+        fail($sformatf("BIST status %h captured %0d ns after rst_n fell, not ff or f9", captured[7:0],
+                       delay_ps / 1000));
+      wait_credits();
+    end
+
+    bist_poll_done(status);
+    if (status != 8'hFF)
+      fail($sformatf("BIST status %h after the run that followed the last reset, not ff", status));
+    bist_status(0, status);
+    tap_idle(8);
+    bist_status(0, status);
+    if (status[2:0] != 3'b000)
+      fail($sformatf("BIST status %b after the request fell", status));
+  endtask
+
   task automatic run_bist(input logic [4:0] expected_macro = NO_FAILING_MACRO);
     bit held_port;
     bist_request();
@@ -1156,6 +1215,7 @@ module ccv_tb;
           end
         end
         CROSSINGS: crossings();
+        BIST_RESET: bist_reset_sweep();
         BIST_RACE: begin
           check_bist_length = 0;
           bist_wait(held_port);

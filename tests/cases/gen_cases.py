@@ -33,9 +33,10 @@ BIST_FINISH = 7
 BOTH_MID = 8
 CROSSINGS = 9
 BIST_RACE = 10
+BIST_RESET = 11
 
 # Segment actions after which the block starts from reset
-RESETS = (RESET_MID, RESET_AFTER, BOTH_AFTER, BOTH_MID, CROSSINGS)
+RESETS = (RESET_MID, RESET_AFTER, BOTH_AFTER, BOTH_MID, CROSSINGS, BIST_RESET)
 
 # Stimulus profiles, as the bench defines them
 FULL_RATE = 0
@@ -287,7 +288,7 @@ class Case:
 
     def end_segment(self, action=DRAIN, arg=0):
         # BIST starts only once the open primitive has ended.
-        if action in (BIST_AFTER, BIST_FINISH, CROSSINGS, BIST_RACE) and self.model.open:
+        if action in (BIST_AFTER, BIST_FINISH, CROSSINGS, BIST_RACE, BIST_RESET) and self.model.open:
             self.packet(topology(self.model.config.topology))
         self.record(SEGMENT, action | arg << 4)
         self.expected.append(("segment", self.segment))
@@ -1379,6 +1380,13 @@ def tap_bist():
         case.end_segment(DRAIN)
         case.beat(corners)
         case.end_segment(BIST_RACE, delay)
+
+    # rst_n alone while the result of a completed run crosses to the TAP,
+    # then traffic under the reset configuration
+    case.end_segment(BIST_RESET)
+    common_setup(case)
+    traffic(case, pool, 100)
+    case.end_segment(DRAIN)
     return case
 
 
