@@ -66,6 +66,7 @@ module ccv_tb;
   localparam int CROSSINGS = 9;
   localparam int BIST_RACE = 10;
   localparam int BIST_RESET = 11;
+  localparam int RESET_AFTER_LAST = 12;
 
   // Stimulus profiles
   localparam int FULL_RATE = 0;
@@ -164,10 +165,12 @@ module ccv_tb;
   // Clocks
   int tck_stretch_ps = 0;
   realtime clk_rise_time = 0;
+  bit clock_hold = 0;
 
   initial begin
     clk = 1'b0;
     #1;
+    wait (!clock_hold);
     forever begin
       clk = 1'b1;
       #(clk_high_ps * 1ps);
@@ -686,6 +689,8 @@ module ccv_tb;
   always @(posedge clk) begin
     if (scramble) begin
       reset_low = 0;
+      if (since_release < 1000)
+        since_release++;
     end else if (!rst_n) begin
       if (test_mode_expected && reset_low >= 2 && cmd_ready)
         fail("cmd_ready still high two edges into reset with SCAN selected");
@@ -703,7 +708,8 @@ module ccv_tb;
       end
       reset_low = 0;
       if (!test_mode_expected && since_release < RESET_EXIT && (cmd_ready || miss_valid || tri_valid || vtx_credit))
-        fail($sformatf("a port is active %0d cycles after rst_n rose", since_release));
+        fail($sformatf("a port is active %0d cycles after rst_n rose (cmd_ready %b miss_valid %b tri_valid %b vtx_credit %b)",
+                       since_release, cmd_ready, miss_valid, tri_valid, vtx_credit));
       if (credits_expected) begin
         if (vtx_credit)
           credit_run++;
@@ -1126,6 +1132,27 @@ module ccv_tb;
     join
   endtask
 
+  // rst_n falls in the cycle after the given edge, counted from the edge at
+  // which the segment's last command transferred (edge 0)
+  task automatic reset_after_last(input int end_record, input int edge_number);
+    while (!driver_at_segment)
+      @(posedge clk);
+    while (cycle < command_time[end_record - 1] + edge_number)
+      @(posedge clk);
+    fork
+      core_reset_pulse(RESET_CYCLES, 0);
+      begin
+        wait (!rst_n);
+        @(posedge clk);
+        driver_enable = 0;
+        skip_segment(end_record);
+        first_access = 1;
+        driver_hold = 1;
+        driver_enable = 1;
+      end
+    join
+  endtask
+
   task automatic tap_reset_in_traffic(input int end_record);
     int records;
     records = segment_records(command_pointer, end_record);
@@ -1146,7 +1173,7 @@ module ccv_tb;
     if (action == BOTH_MID || action == BOTH_AFTER) begin
       check_reset_idcode("after both resets");
       shift_ir(IR_BYPASS, ir);
-    end else if (action == RESET_MID || action == RESET_AFTER) begin
+    end else if (action == RESET_MID || action == RESET_AFTER || action == RESET_AFTER_LAST) begin
       check_one_bit("BYPASS after rst_n alone");
     end
   endtask
@@ -1176,6 +1203,10 @@ module ccv_tb;
         BIST_RACE: begin
           bist_race(int'(command_memory[end_record][151:140]));
           drain();
+        end
+        RESET_AFTER_LAST: begin
+          reset_after_last(end_record, int'(command_memory[end_record][151:140]));
+          wait_credits();
         end
         default: drain();
       endcase
@@ -1446,6 +1477,36 @@ module ccv_tb;
     driver_valid = 0;
   endtask
 
+  // Power-up from whatever state the simulator gives. clk starts only once
+  // SCAN is the instruction, which takes the core reset from rst_n without
+  // its synchronizer, so that no clk edge finds the core out of reset before
+  // rst_n has acted. Leaving SCAN hands the reset back to the synchronizer,
+  // which rst_n has held low all along, and rst_n is released after four
+  // more cycles. jtag_trst_n falls after time 0, because a level that is low
+  // from the start gives the TAP's asynchronous clear no edge.
+  task automatic power_up();
+    logic [3:0] ir;
+    clock_hold = 1;
+    rst_n = 0;
+    jtag_tms = 1;
+    jtag_trst_n = 1;
+    #1ns;
+    jtag_trst_n = 0;
+    #(TRST_PS * 1ps);
+    jtag_trst_n = 1;
+    tap_idle(1);
+    shift_ir(IR_SCAN, ir);
+    test_mode_expected = 1;
+    clock_hold = 0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    tap_logic_reset();
+    test_mode_expected = 0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    #($urandom_range(clk_high_ps + clk_low_ps - 1, 1) * 1ps);
+    pulses_at_reset = credit_pulses;
+    rst_n = 1;
+  endtask
+
   // Figures, each held to its goal
   task automatic report_figure(input string name, input longint value);
     $display("FIGURE %s %0d", name, value);
@@ -1517,10 +1578,12 @@ module ccv_tb;
     $display("test %s, clk %0d ps, TCK 20 ns", test_name, clk_high_ps + clk_low_ps);
 
     // both resets at their minimum length, from a random state in the resets run
+    if ($test$plusargs("power_up"))
+      power_up();
     if (test_name == "resets") begin
       random_start();
       core_reset_pulse(RESET_CYCLES, 1);
-    end else begin
+    end else if (!$test$plusargs("power_up")) begin
       #(TRST_PS * 1ps);
       #($urandom_range(clk_high_ps + clk_low_ps - 1, 1) * 1ps);
       pulses_at_reset = credit_pulses;

@@ -34,9 +34,10 @@ BOTH_MID = 8
 CROSSINGS = 9
 BIST_RACE = 10
 BIST_RESET = 11
+RESET_AFTER_LAST = 12
 
 # Segment actions after which the block starts from reset
-RESETS = (RESET_MID, RESET_AFTER, BOTH_AFTER, BOTH_MID, CROSSINGS, BIST_RESET)
+RESETS = (RESET_MID, RESET_AFTER, BOTH_AFTER, BOTH_MID, CROSSINGS, BIST_RESET, RESET_AFTER_LAST)
 
 # Stimulus profiles, as the bench defines them
 FULL_RATE = 0
@@ -1338,6 +1339,22 @@ def resets():
         case.packet(restart_index(RESTART))
         traffic(case, pool, 150)
         case.end_segment(DRAIN)
+
+    # a cull-mode, scissor or sample-pattern packet alone on an idle block,
+    # with rst_n falling in the cycle after each of the edges 1 to 6 from its
+    # transfer, while the packet is still on its way down the lanes. The
+    # traffic after sends none of these packets, so the reset state decides.
+    packets = (cull_mode(back=True, front=True, zero=False, small=True, discard=True),
+               scissor(100, 100, 104, 104),
+               sample_pattern([(0, 0), (255, 255), (16, 240)]))
+    for packet in packets:
+        for edge in range(1, 7):
+            case.packet(packet)
+            case.end_segment(RESET_AFTER_LAST, edge)
+            screen_viewport(case)
+            case.packet(restart_index(RESTART))
+            traffic(case, pool, 24)
+            case.end_segment(DRAIN)
     return case
 
 
