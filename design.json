@@ -19,7 +19,7 @@
       "+test=unique",
       "+test=survivors",
       "+test=topologies",
-      "+test=configs",
+      "+test=configs +power_up +verilator+rand+reset+2 +verilator+seed+5",
       "+test=review_cases",
       "+test=special_values",
       "+test=resets",
