@@ -20,6 +20,7 @@ module ccv_tb;
   localparam int HELD_SURVIVORS = 4;
   localparam int LANE_ENTRIES = 16;
   localparam int TRST_PS = 20000;
+  localparam int TCK_PS = 20000;
   localparam logic [31:0] IDCODE = 32'h3C5C_0001;
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_SCAN = 4'h8;
@@ -64,6 +65,8 @@ module ccv_tb;
   localparam int BOTH_MID = 8;
   localparam int CROSSINGS = 9;
   localparam int BIST_RACE = 10;
+  localparam int BIST_RESET = 11;
+  localparam int RESET_AFTER_LAST = 12;
 
   // Stimulus profiles
   localparam int FULL_RATE = 0;
@@ -162,10 +165,12 @@ module ccv_tb;
   // Clocks
   int tck_stretch_ps = 0;
   realtime clk_rise_time = 0;
+  bit clock_hold = 0;
 
   initial begin
     clk = 1'b0;
     #1;
+    wait (!clock_hold);
     forever begin
       clk = 1'b1;
       #(clk_high_ps * 1ps);
@@ -505,7 +510,7 @@ module ccv_tb;
   logic [771:0] tri_held;
   bit tri_offered = 0;
   longint tri_appear = 0;
-  bit segment_ready_low = 0;
+  longint ready_low_time = -1;
   int hit_checked = 0;
   int hit_worst = 0;
   int hit_queued = 0;
@@ -532,6 +537,8 @@ module ccv_tb;
     logic [799:0] expected;
     int command;
     int latency;
+    if (!tri_ready)
+      ready_low_time = cycle;
     if (scramble) begin
       raster_ready = 1'($urandom);
     end else if (!rst_n) begin
@@ -555,8 +562,6 @@ module ccv_tb;
                          discard_set ? "set" : "clear", command_pointer,
                          expected[775:773] == KIND_TRIANGLE ? $sformatf("from command %0d", command) : "none"));
       end
-      if (!tri_ready)
-        segment_ready_low = 1;
 
       if (tri_valid && tri_ready) begin
         last_progress = cycle;
@@ -584,9 +589,13 @@ module ccv_tb;
           busy_start = cycle;
         last_transfer = cycle;
 
-        // A hit triangle may leave later than the bound only behind a run of
-        // earlier triangles that kept the port busy since its bound passed.
-        if (expected[772] && !segment_ready_low) begin
+        // The bound holds for a hit triangle whose beat found tri_ready high
+        // from the edge before its transfer on. It may leave later only behind
+        // a run of earlier triangles that kept the port busy since its bound
+        // passed. The edge before counts because cmd_ready is registered: a
+        // beat taken at edge e was let in at edge e - 1, which may have seen
+        // a stalled port.
+        if (expected[772] && ready_low_time < command_time[command] - 1) begin
           latency = int'(cycle - command_time[command]);
           hit_checked++;
           if (latency > hit_worst)
@@ -680,6 +689,8 @@ module ccv_tb;
   always @(posedge clk) begin
     if (scramble) begin
       reset_low = 0;
+      if (since_release < 1000)
+        since_release++;
     end else if (!rst_n) begin
       if (test_mode_expected && reset_low >= 2 && cmd_ready)
         fail("cmd_ready still high two edges into reset with SCAN selected");
@@ -697,7 +708,8 @@ module ccv_tb;
       end
       reset_low = 0;
       if (!test_mode_expected && since_release < RESET_EXIT && (cmd_ready || miss_valid || tri_valid || vtx_credit))
-        fail($sformatf("a port is active %0d cycles after rst_n rose", since_release));
+        fail($sformatf("a port is active %0d cycles after rst_n rose (cmd_ready %b miss_valid %b tri_valid %b vtx_credit %b)",
+                       since_release, cmd_ready, miss_valid, tri_valid, vtx_credit));
       if (credits_expected) begin
         if (vtx_credit)
           credit_run++;
@@ -942,6 +954,63 @@ module ccv_tb;
     end
   endtask
 
+  task automatic bist_poll_done(output logic [7:0] status);
+    int polls;
+    polls = 0;
+    status = 0;
+    while (!status[1]) begin
+      if (polls == BIST_POLLS)
+        fail("BIST did not finish");
+      repeat (200) @(posedge clk);
+      bist_status(1, status);
+      last_progress = cycle;
+      polls++;
+    end
+  endtask
+
+  // rst_n alone after a completed run, with the request still high. The BIST
+  // register is captured at steps of 2 ns from 24 to 58 ns after rst_n falls,
+  // while the core's done falls and the TAP's copy of it follows. Every
+  // capture reads the completed run's result or the new run, not done.
+  task automatic bist_reset_sweep();
+    logic [63:0] captured;
+    logic [7:0] status;
+    int period_ps;
+    period_ps = clk_high_ps + clk_low_ps;
+    bist_request();
+    for (int delay_ps = 24000; delay_ps <= 58000; delay_ps += 2000) begin
+      bist_poll_done(status);
+      if (status != 8'hFF)
+        fail($sformatf("BIST status %h after a completed run, not ff", status));
+
+      // The capture is at the third rising edge of TCK in shift_dr.
+      @(posedge jtag_tck);
+      fork
+        shift_dr(8, 64'h1, captured);
+        begin
+          #((3 * TCK_PS - delay_ps) * 1ps);
+          rst_n = 0;
+          #(RESET_CYCLES * period_ps * 1ps);
+          pulses_at_reset = credit_pulses;
+          rst_n = 1;
+        end
+      join
+      if (captured[7:0] != 8'hFF && captured[7:0] != 8'hF9)
+        fail($sformatf("BIST status %h captured %0d ns after rst_n fell, not ff or f9", captured[7:0],
+                       delay_ps / 1000));
+      wait_credits();
+    end
+
+    bist_poll_done(status);
+    if (status != 8'hFF)
+      fail($sformatf("BIST status %h after the run that followed the last reset, not ff", status));
+    bist_status(0, status);
+    tap_idle(8);
+    bist_status(0, status);
+    if (status[2:0] != 3'b000)
+      fail($sformatf("BIST status %b after the request fell", status));
+  endtask
+
   task automatic run_bist(input logic [4:0] expected_macro = NO_FAILING_MACRO);
     bit held_port;
     bist_request();
@@ -1063,6 +1132,27 @@ module ccv_tb;
     join
   endtask
 
+  // rst_n falls in the cycle after the given edge, counted from the edge at
+  // which the segment's last command transferred (edge 0)
+  task automatic reset_after_last(input int end_record, input int edge_number);
+    while (!driver_at_segment)
+      @(posedge clk);
+    while (cycle < command_time[end_record - 1] + edge_number)
+      @(posedge clk);
+    fork
+      core_reset_pulse(RESET_CYCLES, 0);
+      begin
+        wait (!rst_n);
+        @(posedge clk);
+        driver_enable = 0;
+        skip_segment(end_record);
+        first_access = 1;
+        driver_hold = 1;
+        driver_enable = 1;
+      end
+    join
+  endtask
+
   task automatic tap_reset_in_traffic(input int end_record);
     int records;
     records = segment_records(command_pointer, end_record);
@@ -1083,7 +1173,7 @@ module ccv_tb;
     if (action == BOTH_MID || action == BOTH_AFTER) begin
       check_reset_idcode("after both resets");
       shift_ir(IR_BYPASS, ir);
-    end else if (action == RESET_MID || action == RESET_AFTER) begin
+    end else if (action == RESET_MID || action == RESET_AFTER || action == RESET_AFTER_LAST) begin
       check_one_bit("BYPASS after rst_n alone");
     end
   endtask
@@ -1098,7 +1188,6 @@ module ccv_tb;
       if (command_memory[end_record][135:132] == OP_END)
         break;
       action = int'(command_memory[end_record][139:136]);
-      segment_ready_low = 0;
       segment_transfers = 0;
       driver_hold = 0;
       driver_enable = 1;
@@ -1114,6 +1203,10 @@ module ccv_tb;
         BIST_RACE: begin
           bist_race(int'(command_memory[end_record][151:140]));
           drain();
+        end
+        RESET_AFTER_LAST: begin
+          reset_after_last(end_record, int'(command_memory[end_record][151:140]));
+          wait_credits();
         end
         default: drain();
       endcase
@@ -1153,6 +1246,7 @@ module ccv_tb;
           end
         end
         CROSSINGS: crossings();
+        BIST_RESET: bist_reset_sweep();
         BIST_RACE: begin
           check_bist_length = 0;
           bist_wait(held_port);
@@ -1383,6 +1477,36 @@ module ccv_tb;
     driver_valid = 0;
   endtask
 
+  // Power-up from whatever state the simulator gives. clk starts only once
+  // SCAN is the instruction, which takes the core reset from rst_n without
+  // its synchronizer, so that no clk edge finds the core out of reset before
+  // rst_n has acted. Leaving SCAN hands the reset back to the synchronizer,
+  // which rst_n has held low all along, and rst_n is released after four
+  // more cycles. jtag_trst_n falls after time 0, because a level that is low
+  // from the start gives the TAP's asynchronous clear no edge.
+  task automatic power_up();
+    logic [3:0] ir;
+    clock_hold = 1;
+    rst_n = 0;
+    jtag_tms = 1;
+    jtag_trst_n = 1;
+    #1ns;
+    jtag_trst_n = 0;
+    #(TRST_PS * 1ps);
+    jtag_trst_n = 1;
+    tap_idle(1);
+    shift_ir(IR_SCAN, ir);
+    test_mode_expected = 1;
+    clock_hold = 0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    tap_logic_reset();
+    test_mode_expected = 0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    #($urandom_range(clk_high_ps + clk_low_ps - 1, 1) * 1ps);
+    pulses_at_reset = credit_pulses;
+    rst_n = 1;
+  endtask
+
   // Figures, each held to its goal
   task automatic report_figure(input string name, input longint value);
     $display("FIGURE %s %0d", name, value);
@@ -1454,10 +1578,12 @@ module ccv_tb;
     $display("test %s, clk %0d ps, TCK 20 ns", test_name, clk_high_ps + clk_low_ps);
 
     // both resets at their minimum length, from a random state in the resets run
+    if ($test$plusargs("power_up"))
+      power_up();
     if (test_name == "resets") begin
       random_start();
       core_reset_pulse(RESET_CYCLES, 1);
-    end else begin
+    end else if (!$test$plusargs("power_up")) begin
       #(TRST_PS * 1ps);
       #($urandom_range(clk_high_ps + clk_low_ps - 1, 1) * 1ps);
       pulses_at_reset = credit_pulses;
