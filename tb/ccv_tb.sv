@@ -590,12 +590,12 @@ module ccv_tb;
         last_transfer = cycle;
 
         // The bound holds for a hit triangle whose beat found tri_ready high
-        // from the edge before its transfer on. It may leave later only behind
-        // a run of earlier triangles that kept the port busy since its bound
-        // passed. The edge before counts because cmd_ready is registered: a
-        // beat taken at edge e was let in at edge e - 1, which may have seen
-        // a stalled port.
-        if (expected[772] && ready_low_time < command_time[command] - 1) begin
+        // from the second edge before its transfer on. It may leave later only
+        // behind a run of earlier triangles that kept the port busy since its
+        // bound passed. A beat taken at edge e was let in at edge e - 1, from
+        // the port's state registered at edge e - 2, which may have been a
+        // stall.
+        if (expected[772] && ready_low_time < command_time[command] - 2) begin
           latency = int'(cycle - command_time[command]);
           hit_checked++;
           if (latency > hit_worst)
