@@ -41,8 +41,9 @@ module ccv #(
 
   localparam int TAG_WIDTH  = 15;
   localparam int MACROS     = 3 * LANES + 14;
-  localparam int WORK_LIMIT = 4 * LANES;
+  localparam int WORK_LIMIT = (LANES == 3) ? 16 : 4 * LANES;
   localparam int AHEAD_LIMIT = 3 * LANES;
+  localparam int FLIGHT_LIMIT = 10 * LANES;
 
   // Chains are stitched in the layout
   assign scan_out = '0;
@@ -142,6 +143,7 @@ module ccv #(
   logic         assembler_waiting;
   logic         lookup_fetching;
   logic [2:0]   assembler_consumed;
+  logic [5:0]   assembler_in_flight;
   logic         cmd_idle;
   logic         bist_hold;
 
@@ -149,9 +151,10 @@ module ccv #(
   logic [5:0]   retire_backlog;
 
   ccv_cmd_in #(
-    .LANES      (LANES),
-    .WORK_LIMIT (WORK_LIMIT),
-    .AHEAD_LIMIT(AHEAD_LIMIT)
+    .LANES       (LANES),
+    .WORK_LIMIT  (WORK_LIMIT),
+    .AHEAD_LIMIT (AHEAD_LIMIT),
+    .FLIGHT_LIMIT(FLIGHT_LIMIT)
   ) u_cmd_in (
     .clk               (clk),
     .core_reset        (core_reset),
@@ -169,6 +172,7 @@ module ccv #(
     .assembler_waiting (assembler_waiting),
     .fetching          (lookup_fetching),
     .assembler_consumed(assembler_consumed),
+    .in_flight         (assembler_in_flight),
     .tri_stalled       (tri_stalled),
     .retire_backlog    (retire_backlog),
     .bist_active       (bist_active),
@@ -346,6 +350,7 @@ module ccv #(
     .returned    (returned),
     .waiting     (assembler_waiting),
     .consumed    (assembler_consumed),
+    .in_flight   (assembler_in_flight),
     .idle        (assembler_idle)
   );
 

@@ -45,6 +45,7 @@ module ccv_assembler #(
 
   output logic                       waiting,
   output logic [2:0]                 consumed,
+  output logic [5:0]                 in_flight,
   output logic                       idle
 );
 
@@ -503,6 +504,24 @@ module ccv_assembler #(
   end
 
   assign idle = !open && !fan_held && (offset == '0) && credits_full;
+
+  // Entries dealt and not yet merged, over all lanes
+  logic [5:0] in_flight_next;
+
+  always_comb begin
+    in_flight_next = '0;
+    for (int l = 0; l < LANES; l++) begin
+      in_flight_next = in_flight_next + 6'(CW'(CREDITS) - credit[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+    end
+  end
 
   // Checks
   always_ff @(posedge clk) begin

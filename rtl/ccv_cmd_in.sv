@@ -12,7 +12,8 @@
 module ccv_cmd_in #(
   parameter int LANES      = 1,
   parameter int WORK_LIMIT = 8,
-  parameter int AHEAD_LIMIT = 3
+  parameter int AHEAD_LIMIT = 3,
+  parameter int FLIGHT_LIMIT = 10
 ) (
   input  logic         clk,
   input  logic         core_reset,
@@ -33,6 +34,7 @@ module ccv_cmd_in #(
   input  logic         assembler_waiting,
   input  logic         fetching,
   input  logic [2:0]   assembler_consumed,
+  input  logic [5:0]   in_flight,
   input  logic         tri_stalled,
   input  logic [5:0]   retire_backlog,
   input  logic         bist_active,
@@ -253,7 +255,7 @@ module ccv_cmd_in #(
   logic room;
 
   assign skid_next = skid_valid ? !main_load : skid_load;
-  assign on_time   = LANES == 1 ? (arrive ? on_time_beat : on_time_idle) : room;
+  assign on_time   = LANES == 1 ? (arrive ? on_time_beat : on_time_idle) : room && in_flight <= 6'(FLIGHT_LIMIT);
   assign room      = work_small && work_bound <= 6'(WORK_LIMIT);
 
   always_ff @(posedge clk) begin
