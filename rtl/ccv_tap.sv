@@ -189,4 +189,14 @@ module ccv_tap (
       jtag_tdo <= 1'b0;
   end
 
+  // Checks
+  // The BIST status holds its reset value while jtag_trst_n is low. No
+  // capture comes soon enough after the reset to show a missing reset, so
+  // this check does.
+  always_ff @(posedge jtag_tck) begin
+    if (!jtag_trst_n) begin
+      assert (!status_valid && !status_pass && status_macro == NO_FAIL);
+    end
+  end
+
 endmodule
