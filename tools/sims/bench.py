@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the bench and RTL")
+    parser.add_argument("--random-start", help="seed of a random register state of the design at start")
     parser.add_argument("plusargs", nargs="*")
     args = parser.parse_args()
 
@@ -53,6 +55,10 @@ def main():
     # The bench reads its cases from the project's root, and the sign-off runs add the period last
     command = ["poppy", "sim", "-f", str(files), "--top", args.top, "--timescale", "1ns/1ps", "-nospecify",
                "--seed", args.seed, "--threads", args.threads, "--build-threads", args.threads]
+    for define in args.define:
+        command += ["-D", define]
+    if args.random_start:
+        command += [f"--two-state=random:{args.random_start}", "--two-state-module", "ccv"]
     command += args.plusargs + [f"+period_ns={args.period_ns}"]
     start = time.monotonic()
     with log.open("w") as handle:
