@@ -27,7 +27,11 @@ module ccv_tb;
   localparam logic [3:0] IR_BIST = 4'h9;
   localparam logic [3:0] IR_BYPASS = 4'hF;
   localparam logic [4:0] NO_FAILING_MACRO = 5'd31;
+`ifdef CCV_LANES
+  localparam int LANES = `CCV_LANES;
+`else
   localparam int LANES = 1;
+`endif
   localparam logic [4:0] FIRST_CULL_RECORD = 5'd0;
   localparam logic [4:0] FIRST_QUEUE_MACRO = 5'(3 * LANES + 12);
   localparam logic [3:0] PACKET_CULL_MODE = 4'd2;
@@ -110,7 +114,13 @@ module ccv_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+`ifdef CCV_LANES
+  ccv #(
+    .LANES(`CCV_LANES)
+  ) dut (
+`else
   ccv dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .cmd_valid    (cmd_valid),
@@ -637,7 +647,9 @@ module ccv_tb;
   // taken form one entry more than that, a held command waits on something
   // that has room, which may last only while the pipeline settles. With fewer
   // survivors due before the segment ends the count runs from the last of
-  // them, and with none (discard) every entry taken can leave.
+  // them, and with none (discard) every entry taken can leave. The interface
+  // gives these capacities at one lane, and runs at more lanes hold the
+  // block to the same ones.
   int hold_run = 0;
   int hold_worst = 0;
   int holds_checked = 0;
