@@ -78,6 +78,7 @@ module ccv_tb;
   localparam int HEAVY_STALLS = 2;
   localparam int OUT_OF_ORDER = 3;
   localparam int FETCH_ONE_A_CLOCK = 4;
+  localparam int BURST_STALLS = 5;
 
   // Expected record kinds
   localparam logic [2:0] KIND_TRIANGLE = 3'd0;
@@ -257,6 +258,7 @@ module ccv_tb;
       RANDOM_STALLS: return ($urandom_range(99) < 30) ? $urandom_range(4, 1) : 0;
       HEAVY_STALLS: return ($urandom_range(99) < 50) ? $urandom_range(10, 1) : 0;
       OUT_OF_ORDER: return ($urandom_range(99) < 20) ? $urandom_range(3, 1) : 0;
+      BURST_STALLS: return ($urandom_range(99) < 20) ? $urandom_range(4, 1) : 0;
       default: return 0;
     endcase
   endfunction
@@ -534,11 +536,24 @@ module ccv_tb;
 
   assign tri_ready = tri_ready_q & rst_n;
 
+  // Burst stalls hold tri_ready at one level for runs of cycles, so that
+  // many hit triangles see it high from their beat on.
+  int ready_run = 0;
+  bit ready_level = 1;
+
   function automatic bit tri_ready_for_profile();
     case (profile)
       RANDOM_STALLS: return $urandom_range(99) < 70;
       HEAVY_STALLS: return $urandom_range(99) < 35;
       OUT_OF_ORDER: return $urandom_range(99) < 80;
+      BURST_STALLS: begin
+        if (ready_run == 0) begin
+          ready_level = !ready_level;
+          ready_run = ready_level ? $urandom_range(60, 10) : $urandom_range(30, 1);
+        end
+        ready_run--;
+        return ready_level;
+      end
       default: return 1;
     endcase
   endfunction

@@ -45,6 +45,7 @@ RANDOM_STALLS = 1
 HEAVY_STALLS = 2
 OUT_OF_ORDER = 3
 FETCH_ONE_A_CLOCK = 4
+BURST_STALLS = 5
 
 # Restart value used in most runs
 RESTART = 0xFFFFFFFF
@@ -1090,7 +1091,7 @@ def hit_bound(case):
     pool = [case.inside(i) for i in case.fresh_indices(RESIDENT_LIMIT)]
     case.beats(pool)
     case.end_segment(DRAIN)
-    for profile in (RANDOM_STALLS, HEAVY_STALLS):
+    for profile in (BURST_STALLS, HEAVY_STALLS):
         hit_traffic(case, pool, 150, profile)
 
 
