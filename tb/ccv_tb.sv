@@ -1535,10 +1535,10 @@ module ccv_tb;
   endtask
 
   // Figures, each held to its goal
-  task automatic report_figure(input string name, input longint value);
+  task automatic report_figure(input string name, input longint value, input longint goal = FIGURE_GOAL);
     $display("FIGURE %s %0d", name, value);
-    if (value < FIGURE_GOAL)
-      fail($sformatf("%s is %0d, under the goal of %0d", name, value, FIGURE_GOAL));
+    if (value < goal)
+      fail($sformatf("%s is %0d, under the goal of %0d", name, value, goal));
   endtask
 
   task automatic report_figures();
@@ -1547,13 +1547,18 @@ module ccv_tb;
     if (window_start_time < 0 || window_end_time <= window_start_time)
       return;
     cycles = window_end_time - window_start_time;
+    triangles = 0;
+    for (int k = window_first_command + 1; k <= window_last_command; k++)
+      triangles += longint'(command_memory[k][151:136]);
     if (test_name == "workload") begin
-      triangles = 0;
-      for (int k = window_first_command + 1; k <= window_last_command; k++)
-        triangles += longint'(command_memory[k][151:136]);
       report_figure("strip_triangles_per_kcycle", triangles * 1000 / cycles);
       $display("FIGURE cycles %0d", cycle);
     end
+
+    // A third of the polygon's strip triangles survive, so the bus never
+    // limits it and every lane must decide one triangle a clock.
+    if (test_name == "polygon_strip")
+      report_figure("strip_triangles_per_kcycle", triangles * 1000 / cycles, FIGURE_GOAL * LANES);
     if (test_name == "unique")
       report_figure("new_vertices_per_kcycle", longint'(window_misses) * 1000 / cycles);
     if (test_name == "survivors" && last_window_transfer > first_window_transfer)

@@ -1421,7 +1421,103 @@ def crossings():
     return case
 
 
-RUNS = (workload, unique, survivors, topologies, configs, review_cases, special_values, resets, tap_bist, crossings)
+def polygon(case, corners=16, radius=120):
+    """A polygon of corners with two more points on each edge, in order
+    around it. Screen positions are whole pixels under a viewport of scale
+    256 and the points on an edge split it in thirds exactly, so that three
+    points of one edge give a zero area."""
+    case.packet(viewport(256.0, 256.0, 480.0, 270.0))
+    vertices = []
+    for k in range(corners):
+        angle = 2.0 * math.pi * k / corners
+        vertices.append((3 * round(radius * math.cos(angle) / 3), 3 * round(radius * math.sin(angle) / 3)))
+    points = []
+    for k in range(corners):
+        (x0, y0), (x1, y1) = vertices[k], vertices[(k + 1) % corners]
+        for j in range(3):
+            points.append((x0 + j * (x1 - x0) // 3, y0 + j * (y1 - y0) // 3))
+    indices = case.fresh_indices(len(points))
+    return [case.vertex(index, x / 256.0, y / 256.0, 0.5, 1.0) for index, (x, y) in zip(indices, points)]
+
+
+def polygon_strip():
+    """Strips of hits around the polygon with zero-area cull alone, so that
+    two of every three triangles are culled. Beats of four are offered every
+    cycle and raster setup never stalls, which asks for LANES triangles
+    decided a clock."""
+    case = Case("polygon_strip", 11)
+    case.profile(FULL_RATE)
+    case.packet(cull_mode(zero=True))
+    case.packet(restart_index(RESTART))
+    case.packet(topology(model.LIST))
+    ring = polygon(case)
+    case.beats(ring)
+    case.end_segment(DRAIN)
+
+    beats = 1200
+    sequence = [ring[k % len(ring)] for k in range(4 * beats + 2)]
+    outcomes = [strip_outcome(case, sequence[k:k + 3], k % 2)[0] for k in range(len(ring))]
+    assert outcomes == [False, False, True] * (len(ring) // 3), f"{case.name}: polygon strip gives {outcomes}"
+    case.start_hits(len(ring))
+    case.packet(topology(model.STRIP))
+    case.pause(40)
+    case.beat(sequence[:2])
+    for k in range(beats):
+        marks = WINDOW_START if k == 100 else WINDOW_END if k == beats - 100 else 0
+        case.beat(sequence[2 + 4 * k:6 + 4 * k], marks=marks)
+    case.end_segment(DRAIN)
+    return case
+
+
+def lane_hits():
+    """Hits for runs at more than one lane: a strip whose triangles all
+    survive, offered back to back, with every tenth beat replaced by two that
+    repeat one index, which gives eight zero-area triangles in a row, then
+    random lists and strips under stalls."""
+    case = Case("lane_hits", 12)
+    rng = case.rng
+    case.profile(FULL_RATE)
+    screen_viewport(case)
+    case.packet(cull_mode(zero=False))
+    case.packet(topology(model.LIST))
+    pool = [case.inside(i) for i in case.fresh_indices(RESIDENT_LIMIT)]
+    case.beats(pool)
+    case.end_segment(DRAIN)
+
+    case.packet(cull_mode(zero=True))
+    case.packet(topology(model.STRIP))
+    case.start_hits(len(pool))
+    sequence = rng.sample(pool, 2)
+    case.beat(sequence)
+    for k in range(300):
+        if k % 10 == 9:
+            repeated = rng.choice([i for i in pool if i not in sequence[-2:]])
+            case.beat([repeated] * 4)
+            case.beat([repeated] * 4)
+            sequence += [repeated] * 8
+            continue
+        beat = []
+        while len(beat) < 4:
+            candidate = rng.choice(pool)
+            corners = (sequence + beat)[-2:] + [candidate]
+            if corners[0] == corners[1]:
+                usable = candidate != corners[1]
+            else:
+                usable = len(set(corners)) == 3 and strip_outcome(case, corners, (len(sequence) + len(beat)) % 2)[0]
+            if usable:
+                beat.append(candidate)
+        case.beat(beat)
+        sequence += beat
+    case.packet(topology(model.LIST))
+    case.end_segment(DRAIN)
+
+    for profile in (BURST_STALLS, HEAVY_STALLS, BURST_STALLS, RANDOM_STALLS):
+        hit_traffic(case, pool, 200, profile)
+    return case
+
+
+RUNS = (workload, unique, survivors, topologies, configs, review_cases, special_values, resets, tap_bist, crossings,
+        polygon_strip, lane_hits)
 
 
 def main():
