@@ -98,3 +98,27 @@ review-faults:
 	  else echo "review-faults: $$run failed on $$fault as it must"; grep -F -f $$folder/expect $$log | head -2 | sed 's/^/  /'; fi; \
 	done < $(REVIEW_OUT)/faults; \
 	[ $$status -eq 0 ] && echo "review-faults: pass" || echo "review-faults: FAIL"; exit $$status
+
+# The bench on the RTL by poppy at more than one lane, which the sign-off runs cannot set: the polygon
+# strip's figure, hits under stalls, BIST with and without a planted fault, and resets after power-up
+# from random register states. A run is its plusargs joined by commas, and random=N starts the design
+# from poppy's random state N.
+LANES_OUT ?= $(SIMS_OUT)/lanes
+LANES_COUNTS ?= 2 3
+LANES_RUNS ?= test=polygon_strip test=lane_hits test=tap_bist test=bist_fault,macro_fault=sram \
+	test=bist_fault,macro_fault=rf test=resets,power_up,random=1 test=configs,power_up,random=4
+
+.PHONY: lanes-bench
+lanes-bench:
+	@rm -rf $(LANES_OUT); status=0; \
+	for lanes in $(LANES_COUNTS); do \
+	  for run in $(LANES_RUNS); do \
+	    name=lanes$${lanes}_$$(echo "$$run" | tr -c 'a-z0-9\n' '_'); \
+	    seed=$$(echo "$$run" | sed -n 's/.*random=\([0-9]*\).*/\1/p'); \
+	    plusargs=$$(echo "$$run" | sed 's/,random=[0-9]*//' | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
+	    $(call bench_run,rtl,$(LANES_OUT),$$name,--define CCV_LANES=$$lanes $${seed:+--random-start $$seed} $$plusargs) \
+	      || status=1; \
+	    grep -h -e '^FIGURE' -e '^BENCH FAIL' -e 'ProcAssertFail' $(LANES_OUT)/$$name.log | head -3 | sed 's/^/  /'; \
+	  done; \
+	done; \
+	[ $$status -eq 0 ] && echo "lanes-bench: pass" || echo "lanes-bench: FAIL"; exit $$status
