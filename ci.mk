@@ -1,7 +1,8 @@
-# Continuous integration: the function checks with coverage, the review rules against bad copies
-# of the RTL, the flow at full size through detailed routing and the ECO stage, the early
-# constraint run on the placed design, the equivalence proofs, the gates, the spare and revision
-# checks of the routed level, and the own layout checks on bad copies of their inputs
+# Continuous integration: the function checks with coverage, the bench at two and three lanes, the
+# review rules against bad copies of the RTL, the flow at full size through detailed routing and
+# the ECO stage, the early constraint run on the placed design, the equivalence proofs, the gates,
+# the spare and revision checks of the routed level, and the own layout checks on bad copies of
+# their inputs
 
 CI_OUT := build/ci
 CI_LAST := final
@@ -10,12 +11,16 @@ CI_THREADS := 8
 # The thread count is one of each stage's inputs, so every make call here names the same one
 CI_SETTINGS := SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 
-.PHONY: ci ci-function ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults check-chains
+.PHONY: ci ci-function ci-lanes ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults check-chains
 
-ci: ci-function ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults
+ci: ci-function ci-lanes ci-review ci-layout ci-early ci-gate ci-equiv ci-check-faults
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
+
+# The sign-off runs keep the RTL's default of one lane, so the other lane counts run here
+ci-lanes:
+	$(MAKE) lanes-bench SIMS_THREADS=$(CI_THREADS)
 
 ci-review:
 	$(MAKE) review-faults SIMS_THREADS=$(CI_THREADS)
