@@ -27,7 +27,11 @@ module ccv_tb;
   localparam logic [3:0] IR_BIST = 4'h9;
   localparam logic [3:0] IR_BYPASS = 4'hF;
   localparam logic [4:0] NO_FAILING_MACRO = 5'd31;
+`ifdef CCV_LANES
+  localparam int LANES = `CCV_LANES;
+`else
   localparam int LANES = 1;
+`endif
   localparam logic [4:0] FIRST_CULL_RECORD = 5'd0;
   localparam logic [4:0] FIRST_QUEUE_MACRO = 5'(3 * LANES + 12);
   localparam logic [3:0] PACKET_CULL_MODE = 4'd2;
@@ -74,6 +78,7 @@ module ccv_tb;
   localparam int HEAVY_STALLS = 2;
   localparam int OUT_OF_ORDER = 3;
   localparam int FETCH_ONE_A_CLOCK = 4;
+  localparam int BURST_STALLS = 5;
 
   // Expected record kinds
   localparam logic [2:0] KIND_TRIANGLE = 3'd0;
@@ -110,7 +115,13 @@ module ccv_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+`ifdef CCV_LANES
+  ccv #(
+    .LANES(`CCV_LANES)
+  ) dut (
+`else
   ccv dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .cmd_valid    (cmd_valid),
@@ -247,6 +258,7 @@ module ccv_tb;
       RANDOM_STALLS: return ($urandom_range(99) < 30) ? $urandom_range(4, 1) : 0;
       HEAVY_STALLS: return ($urandom_range(99) < 50) ? $urandom_range(10, 1) : 0;
       OUT_OF_ORDER: return ($urandom_range(99) < 20) ? $urandom_range(3, 1) : 0;
+      BURST_STALLS: return ($urandom_range(99) < 20) ? $urandom_range(4, 1) : 0;
       default: return 0;
     endcase
   endfunction
@@ -524,11 +536,24 @@ module ccv_tb;
 
   assign tri_ready = tri_ready_q & rst_n;
 
+  // Burst stalls hold tri_ready at one level for runs of cycles, so that
+  // many hit triangles see it high from their beat on.
+  int ready_run = 0;
+  bit ready_level = 1;
+
   function automatic bit tri_ready_for_profile();
     case (profile)
       RANDOM_STALLS: return $urandom_range(99) < 70;
       HEAVY_STALLS: return $urandom_range(99) < 35;
       OUT_OF_ORDER: return $urandom_range(99) < 80;
+      BURST_STALLS: begin
+        if (ready_run == 0) begin
+          ready_level = !ready_level;
+          ready_run = ready_level ? $urandom_range(60, 10) : $urandom_range(30, 1);
+        end
+        ready_run--;
+        return ready_level;
+      end
       default: return 1;
     endcase
   endfunction
@@ -637,7 +662,9 @@ module ccv_tb;
   // taken form one entry more than that, a held command waits on something
   // that has room, which may last only while the pipeline settles. With fewer
   // survivors due before the segment ends the count runs from the last of
-  // them, and with none (discard) every entry taken can leave.
+  // them, and with none (discard) every entry taken can leave. The interface
+  // gives these capacities at one lane, and runs at more lanes hold the
+  // block to the same ones.
   int hold_run = 0;
   int hold_worst = 0;
   int holds_checked = 0;
@@ -1508,10 +1535,10 @@ module ccv_tb;
   endtask
 
   // Figures, each held to its goal
-  task automatic report_figure(input string name, input longint value);
+  task automatic report_figure(input string name, input longint value, input longint goal = FIGURE_GOAL);
     $display("FIGURE %s %0d", name, value);
-    if (value < FIGURE_GOAL)
-      fail($sformatf("%s is %0d, under the goal of %0d", name, value, FIGURE_GOAL));
+    if (value < goal)
+      fail($sformatf("%s is %0d, under the goal of %0d", name, value, goal));
   endtask
 
   task automatic report_figures();
@@ -1520,13 +1547,18 @@ module ccv_tb;
     if (window_start_time < 0 || window_end_time <= window_start_time)
       return;
     cycles = window_end_time - window_start_time;
+    triangles = 0;
+    for (int k = window_first_command + 1; k <= window_last_command; k++)
+      triangles += longint'(command_memory[k][151:136]);
     if (test_name == "workload") begin
-      triangles = 0;
-      for (int k = window_first_command + 1; k <= window_last_command; k++)
-        triangles += longint'(command_memory[k][151:136]);
       report_figure("strip_triangles_per_kcycle", triangles * 1000 / cycles);
       $display("FIGURE cycles %0d", cycle);
     end
+
+    // A third of the polygon's strip triangles survive, so the bus never
+    // limits it and every lane must decide one triangle a clock.
+    if (test_name == "polygon_strip")
+      report_figure("strip_triangles_per_kcycle", triangles * 1000 / cycles, FIGURE_GOAL * LANES);
     if (test_name == "unique")
       report_figure("new_vertices_per_kcycle", longint'(window_misses) * 1000 / cycles);
     if (test_name == "survivors" && last_window_transfer > first_window_transfer)
