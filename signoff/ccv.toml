@@ -110,7 +110,7 @@ fails = "bench:run/test=review_cases"
 [[fault]]
 name = "R20_viewport_open"
 build = "python3 tests/review_faults/make_faults.py --plant-in-this-copy viewport_open"
-fails = "bench:run/test=configs"
+fails = "bench:run/test=configs,power_up,verilator+rand+reset+2,verilator+seed+5"
 
 [[fault]]
 name = "R15_window_on_previous"
