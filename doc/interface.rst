@@ -407,13 +407,18 @@ asserts the bound on every hit triangle whose beat meets these conditions.
      - goal
    * - strips whose vertices hit, half the triangles culled and interleaved
        with survivors
-     - one triangle decided a clock at one lane, and two at two or three
-       lanes, where the survivors fill ``tri`` every clock (the assembler
-       walks ``LANES`` index positions of one beat a clock, so a 4-index beat
-       takes two clocks at two lanes and at three)
+     - ``LANES`` triangles decided a clock at one and two lanes, a survivor
+       on ``tri`` every clock; at three lanes the survivors fill ``tri``
+       every clock, which bounds the stream at two triangles a clock
      - ``strip_triangles_per_kcycle``, 1,000 at one lane (2,000 at two or
        three)
      - 950 at one lane (1,900 at two or three)
+   * - strips whose vertices hit, two of every three triangles culled, at
+       three lanes
+     - three triangles decided a clock, the assembler's walk going on into
+       the next beat
+     - ``strip_triangles_per_kcycle``, 2,999
+     - 2,850
    * - unique indices, four a beat, fetch round trip of 28 clocks
      - 60 misses and 60 vertices in every 63 clocks
      - ``new_vertices_per_kcycle``, 951

@@ -31,7 +31,9 @@ west edge, and the shaded vertices come in on the north edge, where they are
 dealt to the lanes' vertex units and written into every copy of their slot.
 The looked-up beat waits in the index queue until the assembler finds its
 slots valid. The assembler then forms triangles and deals them to the lanes in
-turn, each lane reads its cull records and decides, and the retire stage puts
+turn, walking ``LANES`` index positions a clock (at two and three lanes on
+into the next queued beat when the head's positions run out), each lane reads
+its cull records and decides, and the retire stage puts
 the lanes' results back in order, reads the attributes of the survivors and
 drives them out on the east edge.
 
@@ -200,26 +202,37 @@ stream open while misses are out because, at one lane, closing it whenever
 the assembler was busy held unique indices to 619 new vertices per 1,000
 clocks.
 
-In every other case the command input takes a beat only if the assembler
-can start it in time. It keeps a count of the index positions that the
-assembler still has to walk, at ``LANES`` a clock, and charges a beat two
-clocks of transit before it can reach the assembler. A beat taken at the next
-edge would start walking once that count has run out. ``cmd_ready`` is high
-only while that start is at most three clocks away (``3 * LANES`` positions,
-which at one lane leaves the beat's last triangle on ``tri`` 18 edges after
-it), after the clocks that the entries waiting in the result FIFOs and the
-output skid register take at the merge, one each. A command at the current
-edge counts as a whole beat, and it is taken from the late transfer itself
-so that an idle port keeps ``cmd_ready`` high. At one lane this takes a
-strip beat every four clocks, the rate at which its triangles are decided,
-and never two 4-index beats back to back. The retire stage reports the
-waiting entries and a stalled port a clock late, from registers beside the
-``tri`` pins.
+At one lane, in every other case, the command input takes a beat only if
+the assembler can start it in time. It keeps a count of the index positions
+that the assembler still has to walk, and charges a beat two clocks of
+transit before it can reach the assembler. A beat taken at the next edge
+would start walking once that count has run out. ``cmd_ready`` is high only
+while that start is at most three clocks away (which leaves the beat's last
+triangle on ``tri`` 18 edges after it), after the clocks that the entries
+waiting in the result FIFOs and the output skid register take at the merge,
+one each. A command at the current edge counts as a whole beat, and it is
+taken from the late transfer itself so that an idle port keeps ``cmd_ready``
+high. This takes a strip beat every four clocks, the rate at which its
+triangles are decided, and never two 4-index beats back to back. The retire
+stage reports the waiting entries and a stalled port a clock late, from
+registers beside the ``tri`` pins.
+
+At two and three lanes the lanes decide more triangles a clock than ``tri``
+carries whenever more than half of them survive, and which survive is known
+only at the end of the lane, about ten clocks after the deal. With the merge
+backlog in the rule above, the survivor rate fell to between 375 and 820 per
+1,000 clocks, because the backlog was seen only after the beats that made it.
+There ``cmd_ready`` instead holds the stream once ``4 * LANES`` index
+positions wait ahead of the assembler (16 at three lanes, so that the walk
+across beats keeps three positions a clock), or while more than ``10 *
+LANES`` entries are dealt and not yet merged. A strip with two of every three
+triangles culled is then decided at three a clock, and survivors queue behind
+a busy ``tri`` for at most about 50 edges.
 
 While ``tri_ready`` was low at the last edge that the command input sees,
-``cmd_ready`` instead holds the stream only once ``4 * LANES`` index
-positions wait ahead of the assembler, so that the block fills its lanes as
-section Back-pressure of Hillock-CCV interface states. Lanes never stall. The assembler
+``cmd_ready`` holds the stream only once ``4 * LANES`` index positions (16 at
+three lanes) wait ahead of the assembler, so that the block fills its lanes
+as section Back-pressure of Hillock-CCV interface states. Lanes never stall. The assembler
 deals a triangle to a lane only when that lane's result FIFO has room for
 everything already in the lane, so back-pressure from ``tri_ready`` stops at
 the assembler.
