@@ -192,8 +192,9 @@ module ccv_tap (
   // Checks
   // The BIST status holds its reset value while jtag_trst_n is low. No
   // capture comes soon enough after the reset to show a missing reset, so
-  // this check does.
-  always_ff @(posedge jtag_tck) begin
+  // this check does. It looks on the falling edge, after a rising one has
+  // applied a reset that was already low at power-up.
+  always_ff @(negedge jtag_tck) begin
     if (!jtag_trst_n) begin
       assert (!status_valid && !status_pass && status_macro == NO_FAIL);
     end
