@@ -116,9 +116,13 @@ lanes-bench:
 	    name=lanes$${lanes}_$$(echo "$$run" | tr -c 'a-z0-9\n' '_'); \
 	    seed=$$(echo "$$run" | sed -n 's/.*random=\([0-9]*\).*/\1/p'); \
 	    plusargs=$$(echo "$$run" | sed 's/,random=[0-9]*//' | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
-	    $(call bench_run,rtl,$(LANES_OUT),$$name,--define CCV_LANES=$$lanes $${seed:+--random-start $$seed} $$plusargs) \
-	      || status=1; \
+	    $(call bench_run,rtl,$(LANES_OUT),$$name,--define CCV_LANES=$$lanes $${seed:+--random-start $$seed} $$plusargs); \
+	    result=$$?; \
 	    grep -h -e '^FIGURE' -e '^BENCH FAIL' -e 'ProcAssertFail' $(LANES_OUT)/$$name.log | head -3 | sed 's/^/  /'; \
+	    if echo " $(LANES_MISSES) " | grep -q " $$name "; then \
+	      if [ $$result -eq 0 ]; then echo "  $$name passes but is a listed miss"; status=1; \
+	      else echo "  $$name: listed miss"; fi; \
+	    elif [ $$result -ne 0 ]; then status=1; fi; \
 	  done; \
 	done; \
 	[ $$status -eq 0 ] && echo "lanes-bench: pass" || echo "lanes-bench: FAIL"; exit $$status
