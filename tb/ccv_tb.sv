@@ -1002,6 +1002,7 @@ module ccv_tb;
   task automatic bist_reset_sweep();
     logic [63:0] captured;
     logic [7:0] status;
+    logic [3:0] ir;
     int period_ps;
     period_ps = clk_high_ps + clk_low_ps;
     bist_request();
@@ -1036,6 +1037,15 @@ module ccv_tb;
     bist_status(0, status);
     if (status[2:0] != 3'b000)
       fail($sformatf("BIST status %b after the request fell", status));
+
+    // jtag_trst_n over three TCK cycles while a completed run's done is high
+    bist_request();
+    bist_poll_done(status);
+    tap_reset_pulse(3 * TCK_PS);
+    shift_ir(IR_BIST, ir);
+    bist_status(0, status);
+    if (status != 8'hF8)
+      fail($sformatf("BIST status %h after jtag_trst_n ended a completed run, not f8", status));
   endtask
 
   task automatic run_bist(input logic [4:0] expected_macro = NO_FAILING_MACRO);
