@@ -417,7 +417,7 @@ asserts the bound on every hit triangle whose beat meets these conditions.
        three lanes
      - three triangles decided a clock, the assembler's walk going on into
        the next beat
-     - ``strip_triangles_per_kcycle``, 2,999
+     - ``strip_triangles_per_kcycle``, 2,998
      - 2,850
    * - unique indices, four a beat, fetch round trip of 28 clocks
      - 60 misses and 60 vertices in every 63 clocks

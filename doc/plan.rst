@@ -468,8 +468,8 @@ With one new index a beat, 60 take T + 32 clocks.
 
 The bench's fetch model answers with T = 28 in its unique-index run, whose
 beats bring four new indices each, and the run reads 951. With
-``+round_trip=T`` the same run on the RTL of commit 71bff62 reads 1,000 at
-T = 25 and 983 at T = 26. The 29 and the 3 follow the vertex unit's 15 stages
+``+round_trip=T`` the same run reads 1,000 at T = 25, 983 at T = 26 and 441
+at T = 100 (the simulator on the RTL of commit b758f7b). The 29 and the 3 follow the vertex unit's 15 stages
 and the register counts above, so a change there moves every threshold by the
 same number of clocks.
 
