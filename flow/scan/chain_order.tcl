@@ -191,6 +191,41 @@ proc scan_order_chains {elements blocks chains band_height gap_width untangle lo
   return $result
 }
 
+# Neighbouring chains meet at the south edge, where one ends and the next
+# starts. Where a strip wraps around a block, the repair and the even counts
+# can leave a chain's first stitch, or its last, over longest while the
+# element at that end lies close to the neighbour's end. Such an element
+# moves to the neighbour, at most two a pair of chains.
+proc scan_order_ends {chains positions longest} {
+  for {set j 0} {$j + 1 < [llength $chains]} {incr j} {
+    set west [lindex $chains $j]
+    set east [lindex $chains [expr {$j + 1}]]
+    set moved 0
+    while {abs($moved) < 2 && [llength $west] > 2 && [llength $east] > 2} {
+      set last [lindex $west end]
+      set first [lindex $east 0]
+      set join [scan_order_distance $positions $last $first]
+      if {$join > $longest} {
+        break
+      }
+      if {$moved >= 0 && [scan_order_distance $positions $first [lindex $east 1]] > $longest} {
+        lappend west $first
+        set east [lrange $east 1 end]
+        incr moved
+      } elseif {$moved <= 0 && [scan_order_distance $positions [lindex $west end-1] $last] > $longest} {
+        set east [linsert $east 0 $last]
+        set west [lrange $west 0 end-1]
+        incr moved -1
+      } else {
+        break
+      }
+    }
+    lset chains $j $west
+    lset chains [expr {$j + 1}] $east
+  }
+  return $chains
+}
+
 # Shorten the longest stitches of one chain by reversing a stretch of it, as
 # long as that makes both new stitches shorter than the old one. The ends of
 # the chain stay where they are.

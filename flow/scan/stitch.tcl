@@ -134,6 +134,14 @@ for {set i 0} {$i < $chains - 1} {incr i} {
   set running $count
 }
 
+# Ends over longest, which the even counts can bring back, move to the neighbour once the counts are
+# even, so two chains can differ by a few flops more
+set places {}
+foreach element $elements {
+  dict set places [lindex $element 0] [lrange $element 1 2]
+}
+set strips [scan_order_ends $strips $places $longest]
+
 # Strips are numbered west to east. Where the scan ports are placed already,
 # chain i takes the strip whose place matches that of scan_in[i].
 set ports {}
