@@ -568,9 +568,14 @@ Update-DR. Registers shift least significant bit first.
 In release 1.0 the IDCODE is ``32'h1C5C_0001``.
 In release 1.1 the IDCODE is ``32'h2C5C_0001``.
 In release 1.2 the IDCODE is ``32'h3C5C_0001``.
-Only the version field differs, so that a tester can tell the dies apart.
+In release 1.3 the IDCODE is ``32'h3C5C_0001``.
+The version field tells the dies of releases 1.0, 1.1 and 1.2 apart.
 Release 1.2 is built afresh from the RTL with the function of 1.1, and against
-1.1 it changes nothing at the ports but the IDCODE.
+1.1 it changes nothing at the ports but the IDCODE. Release 1.3 replaces 1.2
+as the base for tapeout and keeps its IDCODE, so a tester cannot tell a 1.2
+die from a 1.3 die by it. Against 1.2 it changes when ``cmd_ready`` holds the
+stream (section Latency and throughput) and the BIST register after a core
+reset (section Test access port).
 
 From release 1.2 on, the four version bits are captured from revision cells
 rather than from a constant. Each revision cell holds a tie-high and a

@@ -26,7 +26,7 @@ import revision_cells  # noqa: E402
 MACRO_MASTERS = ("fakeregfile_64x64", "fakeram_256x128")
 
 # The interface document gives the IDCODE of every release, so the check picks this tree's
-RELEASE = "1.2"
+RELEASE = "1.3"
 
 # Captured BIST bits by their RTL expression, in the interface document's words
 BIST_FIELDS = {

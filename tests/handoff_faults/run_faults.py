@@ -108,7 +108,7 @@ def main():
     old_tap.write_text(old_text.replace("IDCODE     = 32'h3C5C_0001;", "IDCODE     = 32'h2C5C_0001;"))
     cases.append(("rtl_idcode", [sys.executable, str(SCRIPTS / "tap_map.py"), "--rtl", str(old_rtl),
                                  "--doc", options.doc, "-o", str(out / "rtl_idcode_map.txt")],
-                  r"IDCODE differs from the interface document's release 1\.2 IDCODE"))
+                  r"IDCODE differs from the interface document's release 1\.3 IDCODE"))
 
     failed = False
     for name, command, expected in cases:
