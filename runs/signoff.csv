@@ -1,21 +1,21 @@
 name,figure,value
-ccv,bench_cycles,9760
+ccv,bench_cycles,9762
 ccv,bench_new_vertices_per_kcycle,951
 ccv,bench_strip_triangles_per_kcycle,1000
 ccv,bench_survivors_per_kcycle,1000
-ccv,cell_area_um2,15625
+ccv,cell_area_um2,15709.8
 ccv,core_area_um2,32518.2
 ccv,die_area_um2,33307.7
-ccv,excepted_endpoints,5208
+ccv,excepted_endpoints,5260
 ccv,exceptions,18
-ccv,hold_slack_ns,0.005323
+ccv,hold_slack_ns,0.005188
 ccv,max_delays_ns,12.709
 ccv,period_ns,0.709
-ccv,power_mw,93.8995
-ccv,setup_slack_ns,0.010219
-ccv,synth_cells,87886
-ccv,timed_endpoints,167387
-ccv,wire_length_um,779265
+ccv,power_mw,94.1916
+ccv,setup_slack_ns,0.011989
+ccv,synth_cells,89123
+ccv,timed_endpoints,167504
+ccv,wire_length_um,785103
 ccv_eco1,bench_cycles,9760
 ccv_eco1,bench_new_vertices_per_kcycle,951
 ccv_eco1,bench_strip_triangles_per_kcycle,1000
