@@ -8,7 +8,7 @@ reset and JTAG on the south. These notes list what the chip must provide and
 what it gets. Ports and protocols are specified in Hillock-CCV interface, and
 the floorplan in Hillock-CCV specification.
 
-These notes cover releases 1.0, 1.1 and 1.2. Release 1.0 (tag ``v1.0``) was
+These notes cover releases 1.0 to 1.3. Release 1.0 (tag ``v1.0``) was
 signed off by run 008 with ``SIGNOFF PASS`` at ``ccv``, also under the
 release bars. Release 1.1 (tag ``v1.1``) was signed off by run 011 with
 ``SIGNOFF PASS`` at ``ccv_eco1`` under the release bars. It is a functional
@@ -16,8 +16,11 @@ ECO on 1.0's layout, and section Release 1.1 below gives what changes for
 the chip. Release 1.2 (tag ``v1.2``), the base that goes to tapeout, was signed off
 by run 014 with ``SIGNOFF PASS`` at ``ccv`` under the release bars: 1.1's
 function built afresh from the RTL, with spare cells, on the same floorplan
-and pins. Section Release 1.2 gives what the chip must do again. Every figure here
-comes from run 008 unless it says otherwise.
+and pins. Section Release 1.2 gives what the chip must do again. Release 1.3
+replaces 1.2 as the base that goes to tapeout: 1.2 with four corrections to
+its RTL, placed and routed anew on the same floorplan and pins, and signed
+off by run 015. Section Release 1.3 gives what changes for the chip. Every
+figure here comes from run 008 unless it says otherwise.
 
 Clocks and modes
 ----------------
@@ -274,6 +277,9 @@ enable.
    * - 1.2
      - ``32'h3C5C_0001``
      - 3
+   * - 1.3
+     - ``32'h3C5C_0001``
+     - 3, as 1.2
 
 The part number (``16'hC5C0``) and the manufacturer field (0) are the same in
 every release. From release 1.2 on, the version bits come from revision
@@ -339,10 +345,14 @@ take it from the release that it tests.
      - 17,514
      - six of 1,094, ten of 1,095
      - 1,095
+   * - 1.3
+     - 17,527
+     - eight of 1,095, eight of 1,096
+     - 1,096
 
-A metal fix on 1.2 (the first would be release 1.3) that uses spare flops
-stitches them into the chains of 1,094 flops first, but the longest chain
-may reach 1,096 flops, and that release's notes give its own count.
+A metal fix on 1.3 (the first would be release 1.4) that uses spare flops
+stitches them into the chains of 1,095 flops first, but the longest chain
+may reach 1,097 flops, and that release's notes give its own count.
 
 BIST
 ~~~~
@@ -530,6 +540,62 @@ through the revision cells.
      - 94.00 mW
      - 93.90 mW
 
+Release 1.3
+-----------
+
+Release 1.3 corrects four faults of 1.2's RTL and is placed and routed anew
+by the same flow on the same floorplan. The outline, the pins (the LEF's pins
+equal 1.1's), the M7 bands, the bump array, the port budgets, the clocks, the
+resets, the spare-cell plan and the revision cells are those of 1.2. What
+changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+   * - ``cmd_ready`` on a live ``tri`` port
+     - held low whenever a beat taken at the next edge could not have its hit
+       triangles on ``tri`` within 18 edges, also after a stall while the
+       backlog drains; the index source sees more cycles with ``cmd_ready``
+       low, and the throughput figures stay (Hillock-CCV interface, section
+       Latency and throughput)
+   * - latency bound
+     - holds for a beat when ``tri_ready`` is high from the second edge
+       before its transfer, since the block sees a stall through a register
+   * - BIST register after ``rst_n`` alone
+     - reads the completed run's result or the new run, never done with pass
+       0 and no failing macro
+   * - IDCODE
+     - ``32'h3C5C_0001``, as 1.2, so a tester cannot tell the two apart by
+       it; only one of them should reach silicon, or a metal step of the
+       revision cells must tell them apart
+   * - scan
+     - 17,527 flops, shift count 1,096 (section Scan)
+   * - spares
+     - 98 clusters, 1,568 cells (the spare map in the hand-off)
+
+The chip must time the block again with 1.3's Liberty, SPEF and SDC views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 014)
+     - release 1.3 (run 015)
+   * - setup slack at SS
+     - +10.2 ps
+     - +12.0 ps
+   * - hold slack at FF
+     - +5.3 ps
+     - +5.2 ps
+   * - static drop, VDD and VSS
+     - 2.09%, 2.33%
+     - 2.14%, 2.35%
+   * - power at the workload
+     - 93.90 mW
+     - 94.19 mW
+
 Weaknesses
 ----------
 
@@ -544,7 +610,8 @@ Weaknesses
        estimates; a characterized view may move the block's margins
    * - Sign-off's DRC judges sampled windows of the layout (at most 288 of
        357 over four draws on run 005's layout; 213 of 357 over five draws
-       on release 1.2's, run 014), with the macros as black boxes; the
+       on release 1.2's, run 014; 211 of 357 over five draws on release
+       1.3's, run 015), with the macros as black boxes; the
        router's own check of the whole layout has 0 markers
      - a rule break outside the windows is not excluded by the sign-off
        deck
@@ -570,6 +637,13 @@ Weaknesses
    * - The back-pressure bound (Hillock-CCV interface, section
        Back-pressure) is checked at one lane only
      - a derivative with more lanes needs the bench run at its lane count
+   * - At two and three lanes the block takes beats before the lanes decide
+       which triangles survive, and a hit triangle can wait past the 18-edge
+       bound behind survivors while culled entries leave ``tri`` idle (the
+       lane runs reach 22 edges at two lanes and 39 at three, and stay in as
+       listed misses)
+     - a derivative with more lanes does not meet the latency bound for
+       every stream; the signed-off block has one lane
    * - Port budgets count from a named register clock pin of the flat
        netlist, which the abstract does not carry
      - the chip reads the budgets from this note and the Liberty views, not

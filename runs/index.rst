@@ -168,6 +168,15 @@ Runs
      - 31 tracks over adjusted capacity, none short
      - 0
      - 21,945 (15,625 cells, 6,320 macros)
+   * - release 1.3, four RTL corrections laid out afresh (run 015)
+     - fca702d (runs/signoff.csv in 5eda775)
+     - level to GDS and hand-off in 10.5 minutes from a clean checkout, every own check passed; whole sign-off with ``--record`` SIGNOFF PASS (29 passed); a first start on b758f7b was stopped in its own checks for a 75.3 um scan stitch
+     - +12.0 (sign-off, SS); +8.7 (flow)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 54 tracks over adjusted capacity, none short
+     - 0
+     - 22,030 (15,710 cells, 6,320 macros)
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``--record``. It was committed unedited from run 005, again from run 008,
@@ -178,4 +187,6 @@ layout as run 013's, which left the timing audit's figures at run 008's.
 Run 014 wrote it again with a whole ``signoff run signoff/ccv.toml
 --record`` on the same layout. A release run cannot record, and a later
 whole run compares its main figures with the file (within 2%, counts
-exactly); runs 013 and 014 did so.
+exactly); runs 013 and 014 did so. Run 015 wrote it for release 1.3 with a
+whole ``make signoff`` with ``SIGNOFF_FLAGS=--record`` from a clean checkout
+of fca702d.

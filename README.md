@@ -9,44 +9,54 @@ zero area, scissor, small primitive) and sends survivors in order on a
 SS, 0.63 V, 100 C), with `LANES` = 1, 17 macros, full scan in 16 chains,
 March C- BIST and an IEEE 1149.1 TAP.
 
-Main holds release 1.2, the base that goes to tapeout: release 1.1's
-function (the discard bit of the cull mode, which 1.1 added as a functional
-ECO on 1.0's routed level) built afresh from the RTL, with 99 spare-cell
-clusters designed into the placement and an IDCODE version (`32'h3C5C_0001`,
-version 3) captured from revision cells, so that a later fix can be made in
-metal alone. Ports, pins, outline, macro places and floorplan are those of
-1.0 and 1.1. The specification is doc/plan.rst, doc/interface.rst and
-doc/arithmetic.rst, each stating all three releases, the review table
-doc/design_review.rst, and the integration notes doc/integration.rst.
+Main holds release 1.3, the base that goes to tapeout in place of 1.2:
+release 1.2's design with four corrections to its RTL, placed and routed
+afresh by the same flow on the same floorplan and pins. At one lane,
+`cmd_ready` now holds the stream whenever a beat taken at the next edge could
+not have its hit triangles on `tri` within 18 edges, counting the entries
+that wait at the merge after a stall; at two and three lanes the assembler's
+walk goes on into the next beat, so three lanes decide three triangles a
+clock; the TAP loads the BIST result once per rise of done, so a core reset
+between a run and its read no longer reads done with pass 0; and the cull
+unit's packet check waits for the first packet after reset. Release 1.2's
+spare-cell plan (98 clusters on this netlist) and revision cells stay, and
+the IDCODE stays `32'h3C5C_0001` (version 3, as 1.2). The specification is
+doc/plan.rst, doc/interface.rst and doc/arithmetic.rst, each stating every
+release, the review table doc/design_review.rst, and the integration notes
+doc/integration.rst.
 
-![routed ccv level, release 1.2](doc/figures/ccv_layout.png)
+![routed ccv level, release 1.3](doc/figures/ccv_layout.png)
 
-The picture is release 1.2's layout, drawn from run 013's final DEF (run 014
-rebuilt it byte for byte and signed it off) by flow/ccv/picture.py (`make picture`): placed cells in grey, the
-17 macros named by unit, the 99 spare-cell clusters in magenta, pins
-coloured by interface, routing and supply hidden.
+The picture is release 1.3's layout, drawn from the final DEF of run 015's
+build (SHA-256 d9e0d0480c39f545…) by flow/ccv/picture.py (`make picture`):
+placed cells in grey, the 17 macros named by unit, the 98 spare-cell clusters
+in magenta, pins coloured by interface, routing and supply hidden.
 
-**Status.** Release 1.2 is signed off, tag `v1.2` on c8d7576. Run 014
-(runs/014-release-1.2-signoff.rst) first wrote runs/signoff.csv anew with
-a whole `signoff run signoff/ccv.toml --record` on run 013's layout
-(SIGNOFF PASS, 2 hours 20 minutes), then took a clean checkout of c8d7576
-through one `make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8
-RUN=014 SIGNOFF_FLAGS=--release` in 2 hours 38 minutes (its processes at most
-34.5 GB together, no swap): the level and its hand-off in 12.5
-minutes, byte for byte run 013's (38 of 38 views equal), every own check
-passed, and the sign-off with the release bars ended in **SIGNOFF PASS**
-(30 checks passed, `record` 19 of 19; frozen, antenna, rebuilt and levels not applicable). Run 013 (runs/013-release-1.2.rst) built the same layout
-and failed only `record`, on a timing-audit figure that the file still held
-from run 008. Releases 1.0 (`v1.0`, run 008) and 1.1 (`v1.1`, run 011)
-stay signed off, and are rebuilt from tag `v1.1`.
+**Status.** Release 1.3 is signed off by run 015 (runs/015-release-1.3.rst):
+a clean checkout of fca702d through one `make signoff SYNTH_THREADS=8
+PNR_THREADS=8 SIGNOFF_THREADS=8 RUN=015 SIGNOFF_FLAGS=--record` from
+07:29 to 09:31 on 2026-12-26 (2 hours 2 minutes, its processes at most 33.5 GB
+together, no swap): the level and its hand-off in 10.5 minutes, all 20 own
+checks passed in 6 more, and the whole sign-off, in all four modes (1
+hour 45 minutes at `-j 8`), ended in
+**SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable). It wrote runs/signoff.csv anew, committed
+unedited in 5eda775. The run with the release bars
+(`SIGNOFF_FLAGS=--release`, which holds a build to that file) has not been
+made on 1.3, and no tag is set for it yet. Release 1.2 (`v1.2`, run 014),
+1.1 (`v1.1`, run 011) and 1.0 (`v1.0`, run 008) stay signed off.
 
 ## Releases
 
 | release | level | tag | commit | signed off by | manifest |
 |---|---|---|---|---|---|
+| 1.3 | `ccv` | none yet | fca702d (build); 5eda775 (record) | run 015, 2026-12-26, whole sign-off with `--record`; the release-bar run is open | runs/015-handoff-manifest-1.3.txt |
 | 1.2 | `ccv` | `v1.2` | c8d7576 | run 014, 2026-12-25 | runs/014-handoff-manifest-1.2.txt (equal to run 013's) |
 | 1.1 | `ccv_eco1`, an ECO on 1.0's routed level | `v1.1` | 7e3076d | run 011, 2026-12-25 | runs/011-handoff-manifest-1.1.txt |
 | 1.0 | `ccv` | `v1.0` | 6db8a5f | run 008, 2026-12-24 (again by runs 010 and 011 from the 1.1 tree) | runs/009-handoff-manifest.txt |
+
+Release 1.2 is rebuilt from a clean checkout of tag `v1.2` with `make
+handoff SYNTH_THREADS=8 PNR_THREADS=8`; run 014 built it so (inside `make
+signoff`) and matched run 013's 38 views.
 
 Releases 1.0 and 1.1 are rebuilt from tag `v1.1`, whose tree builds 1.0's
 level unchanged and then 1.1 as an ECO on it. Take a clean checkout of
@@ -69,15 +79,52 @@ sign-offs of runs 008 and 011 stand on those bytes and were not run again.
 A build of tag `v1.0` is not a substitute: it writes dated GDS headers, so
 its GDS cannot match 1.0's manifest.
 
+## Release 1.3: targets and results
+
+Every figure comes from run 015 (runs/015-release-1.3.rst): the sign-off
+(`signoff run signoff/ccv.toml --record`, excerpt
+runs/015-signoff-excerpt-1.3.txt) and the own checks of `make signoff` on
+the clean-checkout build of fca702d, unless the row names another run.
+"Sign-off" names an item of the sign-off, "own" one of the project's checks.
+Release 1.2's figures are run 014's.
+
+| target | limit | release 1.3 | release 1.2, run 014 | source | state |
+|---|---|---|---|---|---|
+| clock, setup | 709 ps at SS, 21 ps uncertainty | +12.0 ps at SS in `func`, `capture`, `bist` (`cmd_count[2]` to the command register); `shift` +1,497 ps | +10.2 ps | sign-off `slack` | met |
+| clock, hold | 8 ps uncertainty, every corner | +5.2 ps at FF in every mode, +19.3 ps at SS | +5.3 ps | sign-off `slack` | met |
+| port budgets, constraints, exceptions | as 1.2 | `sdc` 39 of 39, `constrained` 33 of 33, `exceptions` 3 of 3 (18 exceptions over 5,260 of 167,504 endpoints) | the same counts, 5,208 of 167,387 | sign-off `sdc`, `constrained`, `exceptions` | met |
+| clock at the ports | port registers within the skew window | sign-off `clocks` 32 of 32 (port skew 16.9 ps); own check 16.7 ps from the mean at SS (limit 30) | 13.0 ps (own) | sign-off `clocks`; own clock check | met |
+| static IR drop | 2.4% at the workload | 2.14% VDD, 2.35% VSS; {{ir_offsets}} | 2.09%, 2.33% | sign-off `ir` | met, 0.05 points of margin |
+| power | estimate | 94.19 mW at the workload, `func`, TT (macros 58.9) | 93.90 mW | sign-off `power` | measured |
+| strip, new vertices, survivors | 950 per kcycle each | 1,000 / 951 / 1,000 | 1,000 / 951 / 1,000 | sign-off `goals`, `bench` | met |
+| latency bound | 18 edges for every hit triangle with `tri_ready` high from the second edge before its beat | 9,853 hit triangles checked by the sign-off bench, worst 18 edges (one lane) | checked only in segments without a stall | sign-off `bench` | met at one lane; at two and three lanes a listed miss |
+| three lanes | 2,850 strip triangles per kcycle with two of three culled | 2,998 (2,000 at two lanes with goal 1,900) | 2,000 | own `lanes-bench` (on the RTL) | met |
+| die area | at most 33,308 um2 | 33,307.7 um2, the same outline | 33,307.7 um2 | sign-off `goals` | met |
+| pins | 1.1's | LEF size and 1,142 pins equal to 1.1's; 0 pins off flow/ccv/pins.txt | the same | own `lef-pins`, floorplan check | met |
+| starting utilization | 62% | 62.1% | 62.0% | own floorplan check | met |
+| M7 blockage | bands over the macros | 33.0% of M7 tracks in 53 bands | 33.0% | own floorplan check | met |
+| SLVT share | under 28% of cells | 14.52% (15,610 of 107,475) | 13.11% | own `cell_mix` | met |
+| hold buffers | under 7% of cell area | 2.58% (5,080 buffers, no spare in use) | 2.47% (4,884) | own `cell_mix` | met |
+| cells | | 89,123 synthesized, 107,475 placed, 15,710 um2 | 87,886, 106,037, 15,625 um2 | sign-off `size`, `placement` | measured |
+| spares | every row point within 20 um of each of 12 kinds, on a 5 um grid | 98 clusters, 1,568 cells (1.5% of cells), worst 17.7 um (tie-low), inputs tied, outputs open | 99 clusters, 1,584 cells | own `check-spares` and its bad inputs | met |
+| revision cells | each version bit from its tie, the other beside it | 4 of 4, version 3 from the ties, partners 0.16 to 0.32 um away; moved wires read 7 (bit 2) and 4 (bits 0 to 2) | the same | own `check-revision`, `revision-wire` | met |
+| scan | 16 chains within 1%, no stitch over 30 um | 17,527 flops in eight chains of 1,095 and eight of 1,096, longest stitch 22.7 um, 196 spare flops in no chain; shift through all 16 chains | 17,514, 1,094 to 1,095, 23.2 um | own chain check, `scan-shift` | met |
+| BIST | every macro through the TAP on the final netlist | pass, IDCODE 32'h3C5C_0001, no failing macro | pass | own `bist-netlist` | met |
+| routing | no DRC | 0 router markers, wire length 785,103 um; sign-off 0 opens and shorts; DRC 0 violations in 72 of 357 windows, and 0 in each of four more draws (`--seed` 2 to 5), 211 of 357 windows over the five draws | 779,265 um, 213 of 357 windows over five draws | flow `route`, sign-off `routing`, `drc` | met |
+| global route | | 54 tracks over adjusted capacity, none short of real tracks | 31 | flow `grt` | listed |
+| equivalence | final netlist equal to the RTL | synthesized netlist equal to the RTL; final netlist without spares equal to it, register by register; sign-off `equiv` 6 of 6, `rtl` 6 of 6 | the same | own `equiv-final`; sign-off `equiv`, `rtl` | met |
+| bench | every run passes | 16 of 16 | 16 of 16 | sign-off `bench` | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 97.9% of branches | 99.8%, 97.5% | sign-off `coverage` | met |
+| mutants | 85% of all, 70% of control | 28 of 30, 19 of 20 (seeds 2 and 3: 28 and 29 of 30, 18 and 17 of 20) | 29 of 30, 19 of 20 | sign-off `mutants`, two more draws | met |
+| review faults | each planted rule fails its run | own `review-faults` 8 of 8; sign-off `faults` 8 of 8 | 8 of 8 | sign-off `faults`, own `review-faults` | met |
+| gate-level runs | every bench run on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` | met |
+
 ## Release 1.2: targets and results
 
-Every figure comes from run 013 (runs/013-release-1.2.rst) on the
-clean-checkout build of a2e02ff, unless the row names another run. Run 014's
-release run (c8d7576) rebuilt the same layout byte for byte, its own checks
-printed the same figures, and its sign-off, with the release bars, held the
-recorded figures to runs/signoff.csv (SIGNOFF PASS).
-"Sign-off" names an item of `signoff run signoff/ccv.toml`, "own" one of
-the project's checks in `make signoff`. Release 1.0's figures are run 008's.
+Release 1.2's figures, from run 013 on the clean-checkout build of a2e02ff
+unless the row names another run. Run 014's release run (c8d7576) rebuilt
+the same layout byte for byte and signed it off with the release bars.
+Release 1.0's figures are run 008's.
 
 | target | limit | release 1.2 | release 1.0, run 008 | source | state |
 |---|---|---|---|---|---|
@@ -191,61 +238,80 @@ and signed it off again with its figures held to runs/signoff.csv (record
 
 ## Closed and open
 
+Closed for release 1.3 (run 015): the four RTL defects of 1.2 (the latency
+bound at one lane, the three-lane strip rate, the BIST register after a core
+reset, the cull unit's check after reset), each with a bench test that fails
+on 1.2's RTL; the crossing reasons of the BIST status and `jtag_trst_n`; the
+bench's latency check widened to every beat with `tri_ready` high from the
+second edge before it; runs of the bench at two and three lanes in CI; the
+scan stitch's end elements; a new layout with every own check passed and a
+whole sign-off in all four modes; runs/signoff.csv written anew.
+
 Closed for release 1.2 (runs 013 and 014): the 1.1 patch folded into the
 RTL, bench, cases, generator, model and own checks; the IDCODE at version 3
-from four revision cells kept through synthesis and layout, with the
-revision check, its bad inputs and the moved-wire TAP runs; 99 spare-cell
-clusters with the spare check, its bad inputs and the spare map in the
-hand-off; the chains stitched on legal places, six of 1,094 and ten of
-1,095 flops; the equivalence proof of the final netlist without its spares;
-every own check on the final database, netlist and chain order; the LEF's
-pins held to 1.1's; the hand-off and its manifest
-(runs/014-handoff-manifest-1.2.txt, equal to run 013's); three mutant
-draws with a test or an assertion for every survivor; review rows S1 to
-S5; CI with the spare and revision checks; releases 1.0 and 1.1 rebuilt
-byte for byte from tag `v1.1` (run 012); main holding one design;
-runs/signoff.csv written by a whole recording run; the sign-off with the
-release bars (run 014, SIGNOFF PASS) and tag `v1.2`.
+from four revision cells, with the revision check, its bad inputs and the
+moved-wire TAP runs; spare-cell clusters with the spare check, its bad
+inputs and the spare map in the hand-off; the equivalence proof of the final
+netlist without its spares; the LEF's pins held to 1.1's; the hand-off and
+its manifest; releases 1.0 and 1.1 rebuilt byte for byte from tag `v1.1`
+(run 012); the sign-off with the release bars (run 014) and tag `v1.2`.
 
-Open: no item of release 1.2 is open. The weaknesses below stand.
+Open:
 
-Weaknesses found in release 1.2 and not closed:
+- The run with the release bars on release 1.3, and its tag.
+- At two and three lanes, hit triangles can still wait past the 18-edge
+  bound: the block takes beats before the lanes decide which triangles
+  survive, and culled entries leave `tri` idle while survivors queue. The
+  lane runs `lanes2_test_lane_hits` (22 edges) and `lanes3_test_lane_hits`
+  (39 edges) fail on it and stay in as listed misses (`LANES_MISSES` in
+  ci.mk). At one lane, the signed-off level, the bound holds.
+- Release 1.3 reads the IDCODE of 1.2 (version 3), so a tester cannot tell
+  the two apart by it, and their shift counts differ (1,095 and 1,096).
 
-- Setup slack shrank from +29.0 ps (1.0) to +10.2 ps. The new netlist, not
-  the spares, moved it: the critical paths are now in the tag lookup, and
-  the placement stage without the spare clusters was no better. Run 013
-  gives the stage-by-stage figures.
-- The spares are 99 clusters and 1.5% of the cells, against about 60 and 1%
+Weaknesses found in release 1.3 and not closed:
+
+- Setup slack is +12.0 ps at SS (1.2: +10.2 ps, 1.0: +29.0 ps), now on an
+  input path of the command port, and hold +5.2 ps at FF.
+- The latency bound holds only for beats with `tri_ready` high from the
+  second edge before their transfer, one edge earlier than 1.2 stated,
+  because the command input sees the port through a register.
+- The mutant `u_tap.status_valid is never reset` of the default draw
+  survives: no capture can follow `jtag_trst_n` closely enough to see it. It
+  is answered by a check in the TAP and a tap_bist step that holds
+  `jtag_trst_n` over three TCK cycles, which failed on a copy of the RTL
+  without that reset; the sign-off strips the check and still counts the
+  mutant.
+- Global routing ends with 54 tracks over the adjusted capacity (1.2: 31),
+  none short of real tracks, and 4.1% of the die above what detailed
+  routing can fill (1.2: 3.7%); detailed routing ends with no markers.
+- The sign-off bench takes about 55 s with its build, against the 40 s that
+  the sign-off asks for all runs together; the runs themselves take 6 s.
+
+Weaknesses found in release 1.2 and still standing:
+
+- The spares are 98 clusters and 1.5% of the cells, against about 60 and 1%
   in the plan. The lattice alone has 65 clusters; the narrow channels
-  between the macro stacks and the rows along the edges take 34 more to
+  between the macro stacks and the rows along the edges take the rest to
   keep every point within 20 um.
-- Ten mutant survivors of the three draws are answered by assertions, not
-  tests, and the sign-off, which strips assertions, still counts them as
-  survivors. For two of them the mutant changes no signal at all, so the
-  assertion was shown firing on a planted fault that breaks its premise.
-  The BIST race that catches seed 3's mutant 23 does so because one of its
-  delays (8 to 21 cycles) lands in the right cycle, which the bench does
-  not check.
-- The bench now fails a throughput figure under its goal of 950 per kcycle,
-  and new vertices are at 951.
+- Ten mutant survivors of the three draws of 1.2 are answered by
+  assertions, not tests, and the sign-off, which strips assertions, still
+  counts them as survivors. The draws on 1.3's RTL (default, seeds 2 and 3)
+  give 28, 28 and 29 of 30 and 19, 18 and 17 of 20. The BIST race that
+  catches seed 3's mutant 23 of 1.2 does so because one of its delays (8 to
+  21 cycles) lands in the right cycle, which the bench does not check.
+- New vertices are at 951 per kcycle against the goal of 950.
 - The plan's moved-wire test ("one bit's wire moved reads version 4")
   cannot hold: version 3 is `4'b0011` and 4 is `4'b0100`. The committed test
   moves bit 2 alone (reads 7) and bits 0 to 2 (reads 4).
 - The revision check is structural: a capture that reached the tie only
   through logic masking it would pass. The moved-wire TAP runs cover the
   function.
-- Review finding S3 did not reproduce: the paired proof of the final
-  netlist with its spares in place also passed, reporting 249 unpaired
-  stores (the spare flops and clock gates). The proof reads the copy without
-  spares, which has none unpaired.
-- The VSS drop is 2.33% against 2.4% with the array centred (0.07 points).
-- Global routing leaves 31 tracks over the adjusted capacity (none short of
-  real tracks); detailed routing ends with no markers.
+- Review finding S3 did not reproduce (the paired proof with the spares in
+  place also passed); the proof reads the copy without spares.
+- The VSS drop margin is small (see the table).
 - The Murphi models of the slot protocol are outside CI and the sign-off.
-  `make model` was run again on f34b650 in run 014 (4 threads, 4 minutes):
-  MODEL PASS: the two fixed models (message 18,864,592 states, pipeline
-  9,652,513) and the five small case models finish with no error, and each
-  of the nine models without one fix finds its error. Release 1.2 does not change their files.
+  `make model` last ran on f34b650 in run 014 (MODEL PASS); release 1.3 does
+  not change their files or the slot protocol.
 
 Weaknesses of releases 1.0 and 1.1 that still stand:
 
@@ -267,8 +333,9 @@ Weaknesses of releases 1.0 and 1.1 that still stand:
   one instead (the sign-off's own `rtl` and `equiv` checks prove both).
 - Sign-off's DRC judges sampled windows (72 of 357 in run 008; at most 288
   over four draws on run 005's layout; on release 1.2's layout, 213 of 357
-  over five draws in run 014, counted by scripts/drc_windows.py). The
-  macros are black boxes there.
+  over five draws in run 014; on release 1.3's, 211 of 357 over five draws
+  in run 015, counted by scripts/drc_windows.py). The macros are black
+  boxes there.
 - The hand-off SDCs count port budgets from a named register clock pin of
   the flat netlist, which the LEF and Liberty abstracts do not carry.
 - Clock-pin slew at SS reaches 38.3 ps on an adder-tree register, where the
@@ -318,32 +385,30 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/ccv.toml --only
-lock,design,bench,coverage,mutants`, the review rules against their bad
-copies of the RTL (`make review-faults`), the flow at full size through
+lock,design,bench,coverage,mutants`, the bench on the RTL at two and three
+lanes (`make lanes-bench`, with the runs listed in `LANES_MISSES` reported
+as misses and failing the target if they pass), the review rules against
+their bad copies of the RTL (`make review-faults`), the flow at full size through
 detailed routing and the ECO stage, the floorplan, cell-mix, chain, spare
 and revision checks of the routed level, `signoff run --early` on the placed
 DEF, the timing and router gate against signoff/pending, the two
 equivalence proofs of the final netlist (the second without the spare
 cells), the own layout checks, the spare and revision checks on bad copies
 of their inputs, the hand-off checks (`make check-handoff`), and the picture
-scripts and view comparisons on their bad inputs. A clean checkout of cab2b1c passed `.ci/run` with an empty HOME in 27
-minutes on 8 threads, sharing the machine with a release build; CI
-passed again on f34b650 (22 minutes), and a clean checkout of 4189c48
-passed `.ci/run` with an empty HOME in 22 minutes. Later commits change only
-runs/signoff.csv, which CI does not read, the README, the documents, the
-layout picture, the run records and scripts/drc_windows.py, which no make
-target runs.
+scripts and view comparisons on their bad inputs. A clean checkout of
+fca702d passed `.ci/run` with an empty HOME in 19 minutes on 8 threads
+(1,144 s), beside run 015's build; {{ci_later}}
 
-`make signoff` builds release 1.2 from a clean checkout: the level to GDS,
+`make signoff` builds release 1.3 from a clean checkout: the level to GDS,
 its hand-off, every own check, each held to signoff/pending under its own
 key, and then one sign-off run, held to runs/signoff.csv. A release run
 passes `SIGNOFF_FLAGS=--release`, and `--record` writes the run's figures
-to runs/signoff.csv, which is then committed. In run 014 the build to the hand-off took 12.5 minutes, the own checks 8
-more, and the sign-off 2 hours 17 minutes at `-j 8`, most of it in the
-per-port timing audit; the whole `make signoff` took 2 hours 38 minutes,
-and its processes held at most 34.5 GB together, without swap (run 013: 3
-hours 2 minutes, 33.0 GB). A whole run with `--record` alone took 2 hours 20
-minutes and 32.1 GB.
+to runs/signoff.csv, which is then committed. In run 015 the build to the
+hand-off took 10.5 minutes, the own checks 6 more, and the sign-off 1 hour
+45 minutes at `-j 8`, most of it in the per-port timing audit; the whole
+`make signoff` took 2 hours 2 minutes, and its processes held at most 33.5
+GB together, without swap (run 014, the release run of 1.2: 2 hours 38
+minutes, 34.5 GB).
 
 `make handoff RUN=NAME` writes the hand-off in build/ccv/handoff: the GDS,
 the LEF abstract, the Liberty of each corner (each written in a session of
@@ -363,7 +428,7 @@ Other targets: `synth`, `floorplan`, `pdn`, `ir`, `place`, `cts`, `grt`,
 `check-spares-faults`, `spare-map`, `check-revision`,
 `check-revision-faults`, `revision-wire`, `check-faults`, `check-picture`,
 `view-faults`, `scan-shift`, `bist-netlist`, `xcheck`, `sims-faults`,
-`review-faults`, `equiv`, `equiv-final`, `early` and `model` (the Murphi
+`review-faults`, `lanes-bench`, `equiv`, `equiv-final`, `early` and `model` (the Murphi
 models of the slot protocol, outside CI; they need the Debian package
 `rumur`, which the machine may lack; run 014 lists their last run). Every
 layout stage saves its database and is redone only when the content of its
