@@ -223,6 +223,10 @@ ran with seeds 2 to 5, each in its own ``--out`` folder beside the sign-off
 72 windows. scripts/drc_windows.py counted 211 of the die's 357 windows over
 the five draws; the other 146 were in none.
 
+``make ir-offsets`` on run 015's build (after the run, the sign-off's drop
+check with the bump array moved half a pitch): at most 2.25% VDD (x) and
+2.13% VSS (y), each ``PASS ir 2 of 2``.
+
 ``signoff run signoff/ccv.toml --only mutants --seed N -j 4`` on the tree of
 8e23721 (the RTL and bench of fca702d): seed 2 caught 28 of 30 and 18 of 20 in
 control logic, seed 3 29 of 30 and 17 of 20, the counts of release 1.2's
@@ -239,7 +243,9 @@ CI
 A clean checkout of fca702d passed ``.ci/run`` with an empty HOME in 1,144 s
 (19 minutes) on 8 threads, beside run 015's build. An earlier checkout of
 1ce7a85 failed it in the chain check on the 75.3 um stitch, as it must.
-{{ci_final}}
+A clean checkout of 320ae31 (this record's first version, and the TAP map
+check reading release 1.3's IDCODE line) passed it in 1,169 s, the lane runs
+reporting their two listed misses.
 
 What failed or went unchecked
 -----------------------------
@@ -250,7 +256,8 @@ What failed or went unchecked
 - The latency bound now needs ``tri_ready`` high from the second edge before
   a beat, one edge more than 1.2 stated.
 - Release 1.3 keeps 1.2's IDCODE.
-- {{ir_line}}
+- The VSS drop has 0.05 points of margin with the bump array centred
+  (2.35% against 2.4%).
 - DRC: 146 of the 357 windows were in none of the five draws.
 - The Murphi models were not run again (their files and the slot protocol
   did not change).

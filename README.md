@@ -94,7 +94,7 @@ Release 1.2's figures are run 014's.
 | clock, hold | 8 ps uncertainty, every corner | +5.2 ps at FF in every mode, +19.3 ps at SS | +5.3 ps | sign-off `slack` | met |
 | port budgets, constraints, exceptions | as 1.2 | `sdc` 39 of 39, `constrained` 33 of 33, `exceptions` 3 of 3 (18 exceptions over 5,260 of 167,504 endpoints) | the same counts, 5,208 of 167,387 | sign-off `sdc`, `constrained`, `exceptions` | met |
 | clock at the ports | port registers within the skew window | sign-off `clocks` 32 of 32 (port skew 16.9 ps); own check 16.7 ps from the mean at SS (limit 30) | 13.0 ps (own) | sign-off `clocks`; own clock check | met |
-| static IR drop | 2.4% at the workload | 2.14% VDD, 2.35% VSS; {{ir_offsets}} | 2.09%, 2.33% | sign-off `ir` | met, 0.05 points of margin |
+| static IR drop | 2.4% at the workload | 2.14% VDD, 2.35% VSS; array moved half a pitch in x, y, both: at most 2.25% VDD, 2.13% VSS (`make ir-offsets` on run 015's build) | 2.09%, 2.33% | sign-off `ir` | met, 0.05 points of margin |
 | power | estimate | 94.19 mW at the workload, `func`, TT (macros 58.9) | 93.90 mW | sign-off `power` | measured |
 | strip, new vertices, survivors | 950 per kcycle each | 1,000 / 951 / 1,000 | 1,000 / 951 / 1,000 | sign-off `goals`, `bench` | met |
 | latency bound | 18 edges for every hit triangle with `tri_ready` high from the second edge before its beat | 9,853 hit triangles checked by the sign-off bench, worst 18 edges (one lane) | checked only in segments without a stall | sign-off `bench` | met at one lane; at two and three lanes a listed miss |
@@ -284,8 +284,6 @@ Weaknesses found in release 1.3 and not closed:
 - Global routing ends with 54 tracks over the adjusted capacity (1.2: 31),
   none short of real tracks, and 4.1% of the die above what detailed
   routing can fill (1.2: 3.7%); detailed routing ends with no markers.
-- The sign-off bench takes about 55 s with its build, against the 40 s that
-  the sign-off asks for all runs together; the runs themselves take 6 s.
 
 Weaknesses found in release 1.2 and still standing:
 
@@ -397,7 +395,9 @@ cells), the own layout checks, the spare and revision checks on bad copies
 of their inputs, the hand-off checks (`make check-handoff`), and the picture
 scripts and view comparisons on their bad inputs. A clean checkout of
 fca702d passed `.ci/run` with an empty HOME in 19 minutes on 8 threads
-(1,144 s), beside run 015's build; {{ci_later}}
+(1,144 s), beside run 015's build, and a clean checkout of 320ae31 passed
+it again in 1,169 s, the lane runs reporting their two listed misses. Later
+commits change only the README and the run record.
 
 `make signoff` builds release 1.3 from a clean checkout: the level to GDS,
 its hand-off, every own check, each held to signoff/pending under its own
