@@ -42,8 +42,12 @@ hour 45 minutes at `-j 8`), ended in
 **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable). It wrote runs/signoff.csv anew, committed
 unedited in 5eda775. The run with the release bars
 (`SIGNOFF_FLAGS=--release`, which holds a build to that file) has not been
-made on 1.3, and no tag is set for it yet. Release 1.2 (`v1.2`, run 014),
-1.1 (`v1.1`, run 011) and 1.0 (`v1.0`, run 008) stay signed off.
+made on 1.3, and no tag is set for it yet. The commits after fca702d change
+only runs/signoff.csv, the documents, the run records, tools/README.rst and
+the release named by the TAP map check (scripts/tap_map.py and its fault
+test), whose map and
+verdict are unchanged. Release 1.2 (`v1.2`, run 014), 1.1 (`v1.1`, run 011)
+and 1.0 (`v1.0`, run 008) stay signed off.
 
 ## Releases
 
