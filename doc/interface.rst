@@ -395,8 +395,11 @@ cycle since its bound passed, and never later than 64 edges. The block holds
 unless misses are still out or ``tri_ready`` is low. At two and three lanes
 the lanes decide more triangles a clock than ``tri`` carries, and the block
 sees survivors only once they wait at the merge, so a hit triangle can also
-queue behind survivors that were decided after its beat was taken. The bench
-asserts the bound on every hit triangle whose beat meets these conditions.
+queue behind survivors that were decided after its beat was taken. Where
+culled entries then leave ``tri`` idle, it leaves later than the bound
+allows, so at two and three lanes the bound does not hold for every stream.
+The bench asserts the bound on every hit triangle whose beat meets these
+conditions.
 
 .. list-table::
    :header-rows: 1
