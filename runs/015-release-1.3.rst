@@ -84,8 +84,8 @@ a copy of the RTL without the reset of ``status_valid`` (the one new survivor
 of the sign-off's mutant draw, see below).
 
 ``make lanes-bench`` runs seven tests of the bench at two and three lanes in
-the simulator. On fca702d's RTL all pass but ``lane_hits``, the issue's case
-C, which fails at two lanes (a hit triangle 22 edges after its beat) and at
+the simulator. On fca702d's RTL all pass but ``lane_hits`` (a strip of survivors with eight
+zero-area triangles in every tenth beat, then random hit streams), which fails at two lanes (a hit triangle 22 edges after its beat) and at
 three (39 edges): there the block takes beats before the lanes decide which
 triangles survive, and culled entries leave ``tri`` idle while survivors
 queue. The two runs are listed misses (``LANES_MISSES`` in ci.mk); the
