@@ -1516,8 +1516,59 @@ def lane_hits():
     return case
 
 
+def culled_runs():
+    """Hits for runs at more than one lane, with raster setup never stalling,
+    so that the latency bound is checked on every hit triangle. A strip
+    around a circle of 48 cached vertices with zero-area cull alone, so that
+    every triangle of the circle survives, offered a beat of four every
+    cycle, with every tenth beat replaced by two that repeat one index: the
+    survivors of the beats ahead queue behind tri while the lanes decide
+    several triangles a clock, and eight culled triangles follow them. Then
+    the same strip with runs of 1 to 14 repeated indices at random places,
+    and random lists and strips of hits with packets among them, still at
+    full rate."""
+    case = Case("culled_runs", 13)
+    rng = case.rng
+    case.profile(FULL_RATE)
+    screen_viewport(case)
+    case.packet(cull_mode(zero=True))
+    case.packet(restart_index(RESTART))
+    case.packet(topology(model.LIST))
+    ring = circle(case, 48)
+    case.beats(ring)
+    case.end_segment(DRAIN)
+
+    def strip(beats, repeat):
+        """Beats of four along the ring, each after repeat(k) copies of its
+        first index; the sequence is offered in beats of four."""
+        case.start_hits(len(ring))
+        case.packet(topology(model.STRIP))
+        case.pause(40)
+        sequence = []
+        for k in range(beats):
+            sequence += [ring[4 * k % len(ring)]] * repeat(k)
+            sequence += [ring[(4 * k + j) % len(ring)] for j in range(4)]
+        for k in range(0, len(sequence), 4):
+            case.beat(sequence[k:k + 4])
+        case.packet(topology(model.LIST))
+        case.end_segment(DRAIN)
+
+    # every tenth beat two beats of one repeated index
+    strip(150, lambda k: 8 if k % 10 == 9 else 0)
+    # runs of repeated indices of random length at random places
+    strip(300, lambda k: rng.randrange(1, 15) if rng.random() < 0.2 else 0)
+
+    # lists and strips of hits with culled triangles among them
+    case.packet(cull_mode(zero=False))
+    pool = [case.inside(i) for i in case.fresh_indices(RESIDENT_LIMIT)]
+    case.beats(pool)
+    case.end_segment(DRAIN)
+    hit_traffic(case, pool, 3000, FULL_RATE)
+    return case
+
+
 RUNS = (workload, unique, survivors, topologies, configs, review_cases, special_values, resets, tap_bist, crossings,
-        polygon_strip, lane_hits)
+        polygon_strip, lane_hits, culled_runs)
 
 
 def main():
