@@ -324,6 +324,7 @@ module ccv #(
   logic [128*LANES-1:0]       tin_cfg_data;
   logic [TAG_WIDTH*LANES-1:0] tin_tag;
   logic [LANES-1:0]           returned;
+  logic [LANES-1:0]           dropped;
   logic                       assembler_idle;
 
   ccv_assembler #(
@@ -348,6 +349,7 @@ module ccv #(
     .tin_cfg_data(tin_cfg_data),
     .tin_tag     (tin_tag),
     .returned    (returned),
+    .dropped     (dropped),
     .waiting     (assembler_waiting),
     .consumed    (assembler_consumed),
     .in_flight   (assembler_in_flight),
@@ -487,6 +489,7 @@ module ccv #(
     .rout_slots    (rout_slots),
     .rout_tag      (rout_tag),
     .returned      (returned),
+    .dropped       (dropped),
     .release_valid (release_valid),
     .release_mark  (release_mark),
     .release_anchor(release_anchor),

@@ -42,6 +42,7 @@ module ccv_assembler #(
   output logic [TAG_WIDTH*LANES-1:0] tin_tag,
 
   input  logic [LANES-1:0]           returned,
+  input  logic [LANES-1:0]           dropped,
 
   output logic                       waiting,
   output logic [2:0]                 consumed,
@@ -470,11 +471,15 @@ module ccv_assembler #(
     end
   end
 
-  // The late deal only selects between counts made ready from the registers
+  // The late deal only selects between counts made ready from the registers.
+  // With more lanes a dropped entry gives its place back on arrival, in the
+  // same clock as a survivor of its lane can leave the FIFOs.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (core_reset) begin
         credit[l] <= CW'(CREDITS);
+      end else if (LANES > 1) begin
+        credit[l] <= credit[l] - CW'(dealt[l]) + CW'(returned[l]) + CW'(dropped[l]);
       end else if (dealt[l] && !returned[l]) begin
         credit[l] <= credit[l] - CW'(1);
       end else if (!dealt[l] && returned[l]) begin
