@@ -249,13 +249,64 @@ module ccv_cmd_in #(
                         && backlog_positions <= 7'(BEAT_ROOM);
   end
 
+  // The walk ahead with more than one lane, in steps at LANES a clock. The
+  // assembler takes a step for each of a beat's four positions, present or
+  // not, and a packet takes a clock of its own and can end the clock of the
+  // beat before it, so a beat costs four and a packet 2 * LANES - 1 whatever
+  // their counts. Survivors that wait at the merge are left out, since a hit
+  // triangle behind them leaves behind a busy tri port.
+  logic walk_on_time;
+
+  if (LANES > 1) begin : g_walk
+    localparam int PACKET_COST = 2 * LANES - 1;
+    localparam int WALK_LIMIT  = 8 * LANES - 4;
+
+    logic [2:0] arrive_cost;
+    logic [2:0] arrived_cost;
+    logic [6:0] walk;
+    logic [6:0] walk_less;
+    logic [6:0] walk_early;
+    logic [6:0] walk_next;
+    logic [6:0] walk_start;
+
+    always_comb begin
+      arrive_cost = '0;
+      if (arrive) begin
+        arrive_cost = cmd_config ? 3'(PACKET_COST) : 3'd4;
+      end
+      walk_less  = (walk > 7'(LANES)) ? walk - 7'(LANES) : 7'd0;
+      walk_early = walk_less;
+      if (arrived_cost != 3'd0) begin
+        walk_early = ((walk_less > 7'(LANES)) ? walk_less : 7'(LANES)) + 7'(arrived_cost);
+      end
+      walk_next  = (7'(ahead_floor) > walk_early) ? 7'(ahead_floor) : walk_early;
+      walk_start = (7'(queued_early) > walk_early) ? 7'(queued_early) : walk_early;
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        arrived_cost <= '0;
+        walk         <= '0;
+      end else begin
+        arrived_cost <= arrive_cost;
+        walk         <= (walk_next > 7'd63) ? 7'd63 : walk_next;
+      end
+    end
+
+    assign walk_on_time = !arrive ? walk_start <= 7'(WALK_LIMIT)
+                        : cmd_config ? walk_start <= 7'(WALK_LIMIT - PACKET_COST)
+                        : walk_start <= 7'(WALK_LIMIT - 4);
+  end else begin : g_one_walk
+    assign walk_on_time = 1'b0;
+  end
+
   // Ready is the skid register being empty in the next cycle
   logic skid_next;
   logic on_time;
   logic room;
 
   assign skid_next = skid_valid ? !main_load : skid_load;
-  assign on_time   = LANES == 1 ? (arrive ? on_time_beat : on_time_idle) : room && in_flight <= 6'(FLIGHT_LIMIT);
+  assign on_time   = LANES == 1 ? (arrive ? on_time_beat : on_time_idle) : room && in_flight <= 6'(FLIGHT_LIMIT) && walk_on_time;
   assign room      = work_small && work_bound <= 6'(WORK_LIMIT);
 
   always_ff @(posedge clk) begin
