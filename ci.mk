@@ -18,10 +18,9 @@ ci: ci-function ci-lanes ci-review ci-layout ci-early ci-gate ci-equiv ci-check-
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
 
-# Runs at more than one lane that fail and stay in as listed misses: there the block takes beats
-# before it knows which triangles survive, so a hit triangle can wait behind later survivors past the
-# latency bound while culled entries leave the port idle. A listed run that passes fails the target.
-LANES_MISSES := lanes2_test_lane_hits lanes3_test_lane_hits
+# Runs at more than one lane that fail and stay in as listed misses, by name (lanes2_test_lane_hits,
+# say); none is listed. A listed run that passes fails the target.
+LANES_MISSES :=
 
 # The sign-off runs keep the RTL's default of one lane, so the other lane counts run here
 ci-lanes:
