@@ -100,12 +100,12 @@ review-faults:
 	[ $$status -eq 0 ] && echo "review-faults: pass" || echo "review-faults: FAIL"; exit $$status
 
 # The bench on the RTL by poppy at more than one lane, which the sign-off runs cannot set: the polygon
-# strip's figure, hits under stalls, BIST with and without a planted fault, and resets after power-up
-# from random register states. A run is its plusargs joined by commas, and random=N starts the design
-# from poppy's random state N.
+# strip's figure, hits under stalls and behind runs of culled triangles, BIST with and without a
+# planted fault, and resets after power-up from random register states. A run is its plusargs joined
+# by commas, and random=N starts the design from poppy's random state N.
 LANES_OUT ?= $(SIMS_OUT)/lanes
 LANES_COUNTS ?= 2 3
-LANES_RUNS ?= test=polygon_strip test=lane_hits test=tap_bist test=bist_fault,macro_fault=sram \
+LANES_RUNS ?= test=polygon_strip test=lane_hits test=culled_runs test=tap_bist test=bist_fault,macro_fault=sram \
 	test=bist_fault,macro_fault=rf test=resets,power_up,random=1 test=configs,power_up,random=4
 
 .PHONY: lanes-bench
