@@ -596,6 +596,16 @@ The chip must time the block again with 1.3's Liberty, SPEF and SDC views.
      - 93.90 mW
      - 94.19 mW
 
+After run 015 the RTL changed for two and three lanes only: the retire
+stage's FIFOs hold survivors alone there, so that a hit triangle queued
+behind survivors leaves behind a busy ``tri`` port, and the command input
+also holds ``cmd_ready`` low while the assembler's walk could not reach a
+new beat in time (Hillock-CCV specification, section Pipeline and the
+18-cycle bound). The bench's runs at two and three lanes meet the latency
+bound. At one lane synthesis gives the same netlist byte for byte, and the
+equivalence checker proves run 015's synthesized netlist equal to the
+changed RTL, so run 015's layout and views stand for the one-lane block.
+
 Weaknesses
 ----------
 
@@ -635,15 +645,10 @@ Weaknesses
      - that the spares are unconnected rests on the block's own spare
        check, not on a proof
    * - The back-pressure bound (Hillock-CCV interface, section
-       Back-pressure) is checked at one lane only
-     - a derivative with more lanes needs the bench run at its lane count
-   * - At two and three lanes the block takes beats before the lanes decide
-       which triangles survive, and a hit triangle can wait past the 18-edge
-       bound behind survivors while culled entries leave ``tri`` idle (the
-       lane runs reach 22 edges at two lanes and 39 at three, and stay in as
-       listed misses)
-     - a derivative with more lanes does not meet the latency bound for
-       every stream; the signed-off block has one lane
+       Back-pressure) is stated for one lane, and the bench's runs at two
+       and three lanes hold the block to the same capacities
+     - a derivative with more lanes is checked against one lane's
+       capacities, not against what its lanes hold
    * - Port budgets count from a named register clock pin of the flat
        netlist, which the abstract does not carry
      - the chip reads the budgets from this note and the Liberty views, not

@@ -390,16 +390,16 @@ The block takes commands on a stalled port (section Back-pressure) and sees
 ``tri_ready`` through a register, so a beat taken within two edges of a stall
 is not bound. "Waiting" is seen at the ports: a hit triangle may leave later
 than 18 edges only if an earlier triangle transferred on ``tri`` in every
-cycle since its bound passed, and never later than 64 edges. The block holds
-``cmd_ready`` low rather than let hit triangles queue behind one another,
-unless misses are still out or ``tri_ready`` is low. At two and three lanes
-the lanes decide more triangles a clock than ``tri`` carries, and the block
-sees survivors only once they wait at the merge, so a hit triangle can also
-queue behind survivors that were decided after its beat was taken. Where
-culled entries then leave ``tri`` idle, it leaves later than the bound
-allows, so at two and three lanes the bound does not hold for every stream.
-The bench asserts the bound on every hit triangle whose beat meets these
-conditions.
+cycle since its bound passed, and never later than 64 edges. At one lane
+the block holds ``cmd_ready`` low rather than let hit triangles queue behind
+one another, unless misses are still out or ``tri_ready`` is low. At two and
+three lanes the lanes decide more triangles a clock than ``tri`` carries, and
+which survive is known only at the end of the lane, so a hit triangle can
+queue behind survivors that were decided after its beat was taken. Such a
+triangle may leave after its bound, but only behind a ``tri`` port that is
+busy in every cycle, because culled triangles and mark-only entries between
+survivors take no cycle at the merge. The bench asserts the bound on every hit triangle whose beat meets
+these conditions, at one, two and three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -413,8 +413,8 @@ conditions.
      - ``LANES`` triangles decided a clock at one and two lanes, a survivor
        on ``tri`` every clock; at three lanes the survivors fill ``tri``
        every clock, which bounds the stream at two triangles a clock
-     - ``strip_triangles_per_kcycle``, 1,000 at one lane (2,000 at two or
-       three)
+     - ``strip_triangles_per_kcycle``, 1,000 at one lane (2,000 at two,
+       1,998 at three)
      - 950 at one lane (1,900 at two or three)
    * - strips whose vertices hit, two of every three triangles culled, at
        three lanes

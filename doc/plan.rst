@@ -83,8 +83,8 @@ drives them out on the east edge.
        lane's clock gates
    * - retire
      - ``ccv_retire``
-     - per-lane result FIFOs, in-order merge, release mark, attribute read,
-       output skid buffer on ``tri_*``
+     - result FIFOs (survivors alone at more than one lane), in-order merge,
+       release mark, attribute read, output skid buffer on ``tri_*``
    * - memory BIST
      - ``ccv_mbist``
      - March C- on every macro and both ports of each 1R1W
@@ -222,20 +222,50 @@ carries whenever more than half of them survive, and which survive is known
 only at the end of the lane, about ten clocks after the deal. With the merge
 backlog in the rule above, the survivor rate fell to between 375 and 820 per
 1,000 clocks, because the backlog was seen only after the beats that made it.
-There ``cmd_ready`` instead holds the stream once ``4 * LANES`` index
-positions wait ahead of the assembler (16 at three lanes, so that the walk
-across beats keeps three positions a clock), or while more than ``10 *
-LANES`` entries are dealt and not yet merged. A strip with two of every three
-triangles culled is then decided at three a clock, and survivors queue behind
-a busy ``tri`` for at most about 50 edges.
+There ``cmd_ready`` is instead high while three things hold. After this
+clock's walk, at most 8 index positions (16 at three lanes, so that the walk
+across beats keeps three positions a clock) wait ahead of the assembler, a
+beat taken at the current edge counted as four. At most ``10 * LANES``
+entries are in the lanes or wait in the result FIFOs, as the assembler's
+credits showed a clock before. And a beat taken at the next edge would start
+its walk in time. For this the command input keeps a second count of the
+walk ahead, in steps at ``LANES`` a clock. The assembler takes a step for
+each of a beat's four positions, present or not, and walks into the next
+beat only past the fourth, so every beat costs four steps. A packet takes a
+clock of its own and can end the clock of the beat before it, so it costs
+``2 * LANES - 1``. The count is kept like the one-lane count, with two clocks
+of transit and never below the queued work. The triangle at position ``p``
+of a beat whose walk starts ``W`` steps late is dealt ``(W + p) / LANES``
+clocks late (rounded down) and leaves at edge 14 plus that, so the bound
+holds for ``W`` up to ``5 * LANES - 4``. The count is read three clocks
+before the beat can reach the assembler, so ``cmd_ready`` is high only while
+it is at most ``8 * LANES - 4`` (20 at three lanes), less four for a beat or
+``2 * LANES - 1`` for a packet at the current edge. A strip with two of
+every three triangles culled is decided at three a clock under these rules.
+
+With these rules a hit triangle can queue behind survivors that were decided
+after its beat was taken, and the retire stage keeps such a queue moving one
+survivor a clock. At more than one lane its FIFOs hold survivors alone,
+stored in turn across the FIFOs, and a culled triangle or mark-only entry is
+dropped as it leaves its lane. What it releases goes with the survivor
+before it when that survivor arrives in the same clock or is the last one
+stored, else with the next survivor. Once no survivor is stored, it goes
+through the merge register alone. So ``tri`` is busy in every cycle while a
+decided survivor waits, and a hit triangle that leaves after its bound does
+so behind a busy port. In the bench's runs at two and three lanes (``make
+lanes-bench``, run 016) the latest hit triangle left 33 and 52 edges after
+its beat, against the limit of 64.
 
 While ``tri_ready`` was low at the last edge that the command input sees,
-``cmd_ready`` holds the stream only once ``4 * LANES`` index positions (16 at
-three lanes) wait ahead of the assembler, so that the block fills its lanes
-as section Back-pressure of Hillock-CCV interface states. Lanes never stall. The assembler
-deals a triangle to a lane only when that lane's result FIFO has room for
-everything already in the lane, so back-pressure from ``tri_ready`` stops at
-the assembler.
+``cmd_ready`` holds the stream only once more than 4 index positions (8 at
+two lanes, 16 at three) wait ahead of the assembler, counted as above, so
+that the block fills its lanes as section Back-pressure of Hillock-CCV
+interface states. Lanes never stall. The assembler deals an entry to a lane
+only while the lane has fewer than 16 entries in flight, which are those in
+the lane and, at one lane, those in its result FIFO or, at more lanes, its
+survivors in the FIFOs. A dropped entry gives its place back as it leaves
+the lane. No result FIFO then holds more than 16 entries, and back-pressure
+from ``tri_ready`` stops at the assembler.
 
 Vertex cache and slot protocol
 ------------------------------
@@ -263,7 +293,12 @@ least one index, and every list that ends inside a triangle, ends with exactly
 one mark-only entry, whose release value is its last ring occurrence. A list
 that ends on a whole triangle needs none, because that triangle released its
 last index. The retire stage moves the release mark to each entry's value as
-the entry leaves the merge, culled or not.
+the entry leaves the merge, culled or not. At more than one lane a culled
+triangle or mark-only entry moves it together with a survivor next to it,
+or alone once no survivor is stored (section Pipeline and the 18-cycle
+bound). An entry's value is never behind an earlier entry's, so a survivor's
+own value covers the dropped entries before it, and it also carries the fan
+anchors that they free.
 
 .. list-table::
    :header-rows: 1
