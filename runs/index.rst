@@ -177,6 +177,15 @@ Runs
      - 54 tracks over adjusted capacity, none short
      - 0
      - 22,030 (15,710 cells, 6,320 macros)
+   * - latency bound at two and three lanes (run 016)
+     - b96ae6b
+     - bench at one, two and three lanes; synthesis at one lane, run 015's netlist byte for byte, proved equal to the RTL; function levels of the sign-off passed; no layout
+     - run 015's layout
+     - run 015's layout
+     - run 015's layout
+     - not run
+     - not run
+     - 22,030 (run 015's netlist)
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``--record``. It was committed unedited from run 005, again from run 008,
