@@ -50,7 +50,7 @@ made on 1.3, and no tag is set for it yet. The commits after fca702d change
 runs/signoff.csv, the documents, the run records, tools/, the release named
 by the TAP map check (scripts/tap_map.py and its fault test, whose map and
 verdict are unchanged), the bench's cases and CI's lane runs, and the RTL at
-two and three lanes (29e2eb5, b96ae6b). At one lane synthesis of b96ae6b
+two and three lanes (e58bd85, b96ae6b). At one lane synthesis of b96ae6b
 gives run 015's netlist byte for byte (SHA-256 d21c7507e5eaaacf…), and the
 equivalence checker proves that netlist equal to b96ae6b's RTL (run 016,
 runs/016-lanes-latency.rst), so run 015's layout and sign-off stand for
